@@ -30,8 +30,8 @@ Clocks and resets
 
 A core reset alone (``rst_n`` low, ``hresetn`` high) clears the key table, every
 pipeline, the reorder slots, the order queue, the counters and the
-configuration registers. While it lasts, and until the slices have left it,
-``s_axis_probe_tready``, ``m0_axi_arvalid``, ``m1_axi_arvalid``,
+configuration registers. From the first ``clk`` edge after ``rst_n`` falls
+until the slices have left the reset, ``s_axis_probe_tready``, ``m0_axi_arvalid``, ``m1_axi_arvalid``,
 ``m0_axi_rready``, ``m1_axi_rready`` and ``m_axis_join_tvalid`` are low. The
 memory controller shares the core reset, so no beat of a read issued before the
 reset arrives after it. On the AHB-Lite side, the access in flight when the core
@@ -361,7 +361,8 @@ release buses of the slices.
    * - ``cfg_clear``
      - in
      - 1
-     - clear every valid bit of the key table, in record order
+     - clear every valid bit of the key table, in record order. A clear and a
+       record in the same cycle: the clear acts first.
    * - ``cfg_batch_age``
      - in
      - 8
@@ -369,7 +370,8 @@ release buses of the slices.
    * - ``res_valid``, ``res_count``
      - out
      - 1, 3
-     - match count of a probe, exactly four cycles after its ``rec_valid``
+     - match count of a probe, exactly four cycles after its ``rec_valid``.
+       A build record gives no result.
    * - ``gat_valid``, ``gat_row``, ``gat_slot``
      - out
      - 1, 28, 6
