@@ -21,8 +21,8 @@ package hj_pkg;
   localparam int PAIR_QUEUE_DEPTH = 16;
   localparam int MAX_MATCHES = 4;
 
-  // Sort batch, chosen after the first synthesis (4 to 16)
-  localparam int SORT_BATCH = 8;
+  // Sort batch: 4 brings the slice nearest its estimate at the first synthesis
+  localparam int SORT_BATCH = 4;
 
   // Build page: row ID bits 27:7 (8 KiB of 64-byte payloads)
   localparam int PAGE_LSB = 7;
