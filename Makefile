@@ -1,7 +1,7 @@
 # Sungazer-HJ build: make <target>; build/ holds every result
 SHELL := /bin/bash
 export TMPDIR := /tmp
-THREADS ?= 8
+THREADS ?= 4
 
 .PHONY: all
 all: place

@@ -1,0 +1,30 @@
+# Slice global placement, timing driven, then the scan chains
+
+source [file dirname [info script]]/../common/openroad.tcl
+
+read_views slow
+read_db $build_dir/pdn.odb
+tee -variable sdc_messages [list read_sdc $::env(SDC)]
+source $setrc_file
+set_dont_use $dont_use_cells
+
+# Port buffers, so that the top sees one known cell at every pin
+buffer_ports -inputs -outputs -buffer_cell $port_driver_cell
+global_connect
+
+# The macros and their halos already cut the rows, and the density target
+# leaves room for repair and the clock tree.
+set_routing_layers -signal M2-M5 -clock M2-M5
+global_placement -timing_driven -routability_driven -skip_io -density 0.65 \
+  -pad_left 1 -pad_right 1
+
+source [file dirname [info script]]/scan_stitch.tcl
+global_connect
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_tns
+report_vt_share
+write_stage gpl
+
+source [file dirname [info script]]/check.tcl
