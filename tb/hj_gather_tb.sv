@@ -1,0 +1,1246 @@
+// Self-checking testbench of hj_gather
+module hj_gather_tb;
+
+  import hj_ref_model::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_GATHER_BASE_LO = 12'h008;
+  localparam logic [11:0] REG_GATHER_BASE_HI = 12'h00C;
+  localparam logic [11:0] REG_BATCH_AGE = 12'h010;
+  localparam logic [11:0] REG_STATUS = 12'h014;
+  localparam logic [11:0] REG_PROBE_COUNT = 12'h020;
+  localparam logic [11:0] REG_BUILD_COUNT = 12'h024;
+  localparam logic [11:0] REG_KIND_DROP_COUNT = 12'h028;
+  localparam logic [11:0] REG_SET_FULL_COUNT = 12'h02C;
+  localparam logic [11:0] REG_BEAT_DROP_COUNT = 12'h030;
+  localparam logic [11:0] REG_RESP_ERROR_COUNT = 12'h034;
+  localparam logic [11:0] REG_ROW_COUNT = 12'h038;
+
+  localparam logic [3:0] PROBE = 4'd0;
+  localparam logic [3:0] BUILD = 4'd1;
+
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int ABORTED = 2;
+
+  // Clocks and resets
+  real         clk_period_ns = 0.9375;
+  real         hclk_period_ns = 1.873;
+  real         hclk_phase_ns = 0.29;
+  logic        clk = 0;
+  logic        hclk = 0;
+  logic        rst_n = 0;
+  logic        hresetn = 0;
+
+  // Record stream
+  logic [63:0]  s_axis_probe_tdata;
+  logic         s_axis_probe_tvalid;
+  logic         s_axis_probe_tready;
+  logic         s_axis_probe_tlast;
+
+  // Joined rows
+  logic [543:0] m_axis_join_tdata;
+  logic         m_axis_join_tvalid;
+  logic         m_axis_join_tready;
+  logic         m_axis_join_tlast;
+
+  // Read ports
+  logic [39:0]  m0_axi_araddr;
+  logic [8:0]   m0_axi_arid;
+  logic [7:0]   m0_axi_arlen;
+  logic [2:0]   m0_axi_arsize;
+  logic [1:0]   m0_axi_arburst;
+  logic         m0_axi_arvalid;
+  logic         m0_axi_arready;
+  logic [255:0] m0_axi_rdata;
+  logic [8:0]   m0_axi_rid;
+  logic [1:0]   m0_axi_rresp;
+  logic         m0_axi_rlast;
+  logic         m0_axi_rvalid;
+  logic         m0_axi_rready;
+  logic [39:0]  m1_axi_araddr;
+  logic [8:0]   m1_axi_arid;
+  logic [7:0]   m1_axi_arlen;
+  logic [2:0]   m1_axi_arsize;
+  logic [1:0]   m1_axi_arburst;
+  logic         m1_axi_arvalid;
+  logic         m1_axi_arready;
+  logic [255:0] m1_axi_rdata;
+  logic [8:0]   m1_axi_rid;
+  logic [1:0]   m1_axi_rresp;
+  logic         m1_axi_rlast;
+  logic         m1_axi_rvalid;
+  logic         m1_axi_rready;
+
+  // AHB-Lite
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  // Scan, held off
+  logic         scan_en = 0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  hj_gather dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .hclk                (hclk),
+    .hresetn             (hresetn),
+    .s_axis_probe_tdata  (s_axis_probe_tdata),
+    .s_axis_probe_tvalid (s_axis_probe_tvalid),
+    .s_axis_probe_tready (s_axis_probe_tready),
+    .s_axis_probe_tlast  (s_axis_probe_tlast),
+    .m_axis_join_tdata   (m_axis_join_tdata),
+    .m_axis_join_tvalid  (m_axis_join_tvalid),
+    .m_axis_join_tready  (m_axis_join_tready),
+    .m_axis_join_tlast   (m_axis_join_tlast),
+    .m0_axi_araddr       (m0_axi_araddr),
+    .m0_axi_arid         (m0_axi_arid),
+    .m0_axi_arlen        (m0_axi_arlen),
+    .m0_axi_arsize       (m0_axi_arsize),
+    .m0_axi_arburst      (m0_axi_arburst),
+    .m0_axi_arvalid      (m0_axi_arvalid),
+    .m0_axi_arready      (m0_axi_arready),
+    .m0_axi_rdata        (m0_axi_rdata),
+    .m0_axi_rid          (m0_axi_rid),
+    .m0_axi_rresp        (m0_axi_rresp),
+    .m0_axi_rlast        (m0_axi_rlast),
+    .m0_axi_rvalid       (m0_axi_rvalid),
+    .m0_axi_rready       (m0_axi_rready),
+    .m1_axi_araddr       (m1_axi_araddr),
+    .m1_axi_arid         (m1_axi_arid),
+    .m1_axi_arlen        (m1_axi_arlen),
+    .m1_axi_arsize       (m1_axi_arsize),
+    .m1_axi_arburst      (m1_axi_arburst),
+    .m1_axi_arvalid      (m1_axi_arvalid),
+    .m1_axi_arready      (m1_axi_arready),
+    .m1_axi_rdata        (m1_axi_rdata),
+    .m1_axi_rid          (m1_axi_rid),
+    .m1_axi_rresp        (m1_axi_rresp),
+    .m1_axi_rlast        (m1_axi_rlast),
+    .m1_axi_rvalid       (m1_axi_rvalid),
+    .m1_axi_rready       (m1_axi_rready),
+    .ahb_hsel            (ahb_hsel),
+    .ahb_haddr           (ahb_haddr),
+    .ahb_htrans          (ahb_htrans),
+    .ahb_hwrite          (ahb_hwrite),
+    .ahb_hsize           (ahb_hsize),
+    .ahb_hwdata          (ahb_hwdata),
+    .ahb_hready          (ahb_hready),
+    .ahb_hreadyout       (ahb_hreadyout),
+    .ahb_hresp           (ahb_hresp),
+    .ahb_hrdata          (ahb_hrdata),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  hj_stream_source source (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tdata  (s_axis_probe_tdata),
+    .tvalid (s_axis_probe_tvalid),
+    .tlast  (s_axis_probe_tlast),
+    .tready (s_axis_probe_tready)
+  );
+
+  hj_stream_sink sink (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tdata  (m_axis_join_tdata),
+    .tvalid (m_axis_join_tvalid),
+    .tlast  (m_axis_join_tlast),
+    .tready (m_axis_join_tready)
+  );
+
+  hj_axi_memory #(.PORT(0)) memory0 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .araddr  (m0_axi_araddr),
+    .arid    (m0_axi_arid),
+    .arlen   (m0_axi_arlen),
+    .arsize  (m0_axi_arsize),
+    .arburst (m0_axi_arburst),
+    .arvalid (m0_axi_arvalid),
+    .arready (m0_axi_arready),
+    .rdata   (m0_axi_rdata),
+    .rid     (m0_axi_rid),
+    .rresp   (m0_axi_rresp),
+    .rlast   (m0_axi_rlast),
+    .rvalid  (m0_axi_rvalid),
+    .rready  (m0_axi_rready)
+  );
+
+  hj_axi_memory #(.PORT(1)) memory1 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .araddr  (m1_axi_araddr),
+    .arid    (m1_axi_arid),
+    .arlen   (m1_axi_arlen),
+    .arsize  (m1_axi_arsize),
+    .arburst (m1_axi_arburst),
+    .arvalid (m1_axi_arvalid),
+    .arready (m1_axi_arready),
+    .rdata   (m1_axi_rdata),
+    .rid     (m1_axi_rid),
+    .rresp   (m1_axi_rresp),
+    .rlast   (m1_axi_rlast),
+    .rvalid  (m1_axi_rvalid),
+    .rready  (m1_axi_rready)
+  );
+
+  hj_ahb_master ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
+  );
+
+  // Clock generation
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever begin
+      #(clk_period_ns / 2.0) clk = 1;
+      #(clk_period_ns / 2.0) clk = 0;
+    end
+  end
+
+  // The fabric clock drifts against the core clock, so every phase occurs
+  initial begin
+    #(hclk_phase_ns);
+    forever begin
+      #(hclk_period_ns / 2.0) hclk = 1;
+      #(hclk_period_ns / 2.0) hclk = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n)
+      reset_core();
+  end
+
+  // Test settings
+  string       test_name = "workload";
+  int          seed = 1;
+  int unsigned cycle_limit = 60000;
+  int unsigned stall_limit = 6000;
+
+  // Watchdogs
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run passed %0d cycles (%0d rows still expected)", cycle_limit, expected_rows.size()));
+      finish_run();
+    end
+    if (expected_rows.size() != 0 && !sink.hold_low && sink.idle_cycles > stall_limit) begin
+      fail($sformatf("watchdog: no joined row for %0d cycles with %0d rows expected, next probe %h",
+                     stall_limit, expected_rows.size(), expected_rows[0].row.probe));
+      finish_run();
+    end
+  end
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("records %0d (%0d stall cycles), rows %0d, gathers %0d, AHB transfers %0d (%0d ERROR)",
+             records_accepted, source.stall_cycles, sink.rows, gathers_total, ahb.transfers_done, ahb.errors_seen);
+    $display("port 0: %0d requests, at most %0d open, %0d stray beats; port 1: %0d requests, at most %0d open, %0d stray beats",
+             memory0.requests, memory0.most_outstanding, memory0.strays_queued,
+             memory1.requests, memory1.most_outstanding, memory1.strays_queued);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures in test %s", failures, test_name);
+    $finish;
+  endfunction
+
+  // Keys: {slice, set, low} products, with low[20] set only for keys that are never built
+  bit bucket_used[2048];
+
+  function automatic logic [10:0] fresh_bucket(int slice = -1);
+    logic [10:0] bucket;
+    repeat (100000) begin
+      bucket = 11'($urandom_range(2047));
+      if (slice >= 0)
+        bucket[10:8] = 3'(slice);
+      if (!bucket_used[bucket]) begin
+        bucket_used[bucket] = 1;
+        return bucket;
+      end
+    end
+    fail("no free bucket left for a test key");
+    return bucket;
+  endfunction
+
+  function automatic logic [31:0] build_key(logic [10:0] bucket);
+    logic [20:0] low = 21'($urandom);
+    low[20] = 0;
+    return key_for(bucket[10:8], bucket[7:0], low);
+  endfunction
+
+  function automatic logic [31:0] miss_key(int slice = -1);
+    logic [10:0] bucket = 11'($urandom);
+    logic [20:0] low = 21'($urandom);
+    if (slice >= 0)
+      bucket[10:8] = 3'(slice);
+    low[20] = 1;
+    return key_for(bucket[10:8], bucket[7:0], low);
+  endfunction
+
+  function automatic void forget_buckets();
+    foreach (bucket_used[i])
+      bucket_used[i] = 0;
+  endfunction
+
+  function automatic logic [27:0] random_row();
+    return 28'($urandom);
+  endfunction
+
+  function automatic logic [3:0] unknown_kind();
+    return 4'($urandom_range(15, 2));
+  endfunction
+
+  // Bus and reset tasks
+  task automatic clocks(input int unsigned count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic core_reset(input int unsigned length);
+    #(clk_period_ns * 0.37);
+    rst_n = 0;
+    repeat (length) @(posedge clk);
+    #(clk_period_ns * 0.21);
+    rst_n = 1;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    ahb.write_okay(address, data);
+  endtask
+
+  task automatic set_gather_base(input logic [39:0] base);
+    write_register(REG_GATHER_BASE_LO, base[31:0]);
+    write_register(REG_GATHER_BASE_HI, {24'($urandom), base[39:32]});
+    gather_base = {base[39:6], 6'd0};
+  endtask
+
+  task automatic set_batch_age(input logic [7:0] age);
+    write_register(REG_BATCH_AGE, {24'($urandom), age});
+    if (age != 0)
+      batch_age = age;
+  endtask
+
+  task automatic check_counters();
+    ahb.read_check(REG_PROBE_COUNT, probe_count);
+    ahb.read_check(REG_BUILD_COUNT, build_count);
+    ahb.read_check(REG_KIND_DROP_COUNT, kind_drop_count);
+    ahb.read_check(REG_SET_FULL_COUNT, set_full_count);
+    ahb.read_check(REG_BEAT_DROP_COUNT, beat_drop_count);
+    ahb.read_check(REG_RESP_ERROR_COUNT, resp_error_count);
+    ahb.read_check(REG_ROW_COUNT, row_count);
+  endtask
+
+  task automatic check_configuration();
+    ahb.read_check(REG_ID, ID_VALUE);
+    ahb.read_check(REG_CONTROL, 32'd0);
+    ahb.read_check(REG_GATHER_BASE_LO, gather_base[31:0]);
+    ahb.read_check(REG_GATHER_BASE_HI, {24'd0, gather_base[39:32]}, 32'h0000_00FF);
+    ahb.read_check(REG_BATCH_AGE, {24'd0, batch_age}, 32'h0000_00FF);
+  endtask
+
+  task automatic check_idle_status();
+    ahb.read_check(REG_STATUS, 32'd0, 32'd1);
+  endtask
+
+  // Wait until every record is taken and every expected row and gather is seen
+  task automatic wait_idle(input int unsigned limit = 20000);
+    int unsigned start = cycle;
+    int unsigned quiet = 0;
+    while (quiet < 40) begin
+      @(posedge clk);
+      if (source.empty() && expected_rows.size() == 0 && memory0.outstanding() == 0 && memory1.outstanding() == 0
+          && memory0.stray_queue_id.size() == 0 && memory1.stray_queue_id.size() == 0 && !memory0.beat_valid
+          && !memory1.beat_valid)
+        quiet++;
+      else
+        quiet = 0;
+      if (cycle - start > limit) begin
+        fail($sformatf("not idle after %0d cycles: %0d records to send, %0d rows expected, %0d gathers owed, %0d and %0d bursts open",
+                       limit, source.records.size(), expected_rows.size(), gathers_owed.size(),
+                       memory0.outstanding(), memory1.outstanding()));
+        finish_run();
+      end
+    end
+    if (gathers_owed.size() != 0)
+      fail($sformatf("%0d gathers never requested", gathers_owed.size()));
+  endtask
+
+  task automatic wait_records_taken();
+    while (!source.empty())
+      @(posedge clk);
+  endtask
+
+  // Memory knobs for both ports
+  task automatic memory_latency(input int unsigned low, input int unsigned high);
+    memory0.latency_min = low;
+    memory0.latency_max = high;
+    memory1.latency_min = low;
+    memory1.latency_max = high;
+  endtask
+
+  task automatic memory_order(input int mode);
+    memory0.order_mode = mode;
+    memory1.order_mode = mode;
+  endtask
+
+  task automatic memory_arready(input int unsigned per_256);
+    memory0.arready_per_256 = per_256;
+    memory1.arready_per_256 = per_256;
+  endtask
+
+  task automatic memory_rvalid(input int unsigned per_256);
+    memory0.rvalid_per_256 = per_256;
+    memory1.rvalid_per_256 = per_256;
+  endtask
+
+  task automatic memory_reverse(input int unsigned per_256);
+    memory0.reverse_per_256 = per_256;
+    memory1.reverse_per_256 = per_256;
+  endtask
+
+  // Workload tables: keys with one, two and four build records, by slice
+  logic [31:0] single_keys[8][$];
+  logic [31:0] double_keys[8][$];
+  logic [31:0] quad_keys[8][$];
+
+  function automatic void plan_builds(int singles, int doubles, int quads);
+    logic [31:0] key;
+    for (int slice = 0; slice < 8; slice++) begin
+      single_keys[slice].delete();
+      double_keys[slice].delete();
+      quad_keys[slice].delete();
+    end
+    for (int i = 0; i < singles; i++) begin
+      key = build_key(fresh_bucket(i % 8));
+      single_keys[i % 8].push_back(key);
+      source.send(BUILD, key, random_row());
+    end
+    for (int i = 0; i < doubles; i++) begin
+      key = build_key(fresh_bucket(i % 8));
+      double_keys[i % 8].push_back(key);
+      repeat (2) source.send(BUILD, key, random_row());
+    end
+    for (int i = 0; i < quads; i++) begin
+      key = build_key(fresh_bucket(i % 8));
+      quad_keys[i % 8].push_back(key);
+      repeat (4) source.send(BUILD, key, random_row());
+    end
+  endfunction
+
+  // Probes with about one match each, spread evenly over the slices
+  function automatic void plan_probes(int count, int tlast_per_256 = 2);
+    int order[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    for (int i = 0; i < count; i++) begin
+      int slice;
+      int draw = $urandom_range(99);
+      logic [31:0] key;
+      if (i % 8 == 0)
+        order.shuffle();
+      slice = order[i % 8];
+      if (draw < 22 || single_keys[slice].size() == 0)
+        key = miss_key(slice);
+      else if (draw < 85)
+        key = single_keys[slice][$urandom_range(single_keys[slice].size() - 1)];
+      else if (draw < 95 && double_keys[slice].size() != 0)
+        key = double_keys[slice][$urandom_range(double_keys[slice].size() - 1)];
+      else if (quad_keys[slice].size() != 0)
+        key = quad_keys[slice][$urandom_range(quad_keys[slice].size() - 1)];
+      else
+        key = single_keys[slice][0];
+      source.send(PROBE, key, random_row(), i == count - 1 || $urandom_range(255) < tlast_per_256);
+    end
+  endfunction
+
+  // Tests
+  task automatic test_workload();
+    int probes = 3200;
+
+    // Bursts come back whole, in the order in which their latency ends
+    set_gather_base(40'h12_3456_7000);
+    memory_latency(40, 80);
+    memory_order(IN_ORDER);
+    plan_builds(640, 64, 32);
+    wait_records_taken();
+    clocks(20);
+
+    sink.open_window();
+    plan_probes(probes, 0);
+    wait_idle();
+    begin
+      real rate = sink.window_rate();
+      $display("workload: %0d rows in %0d cycles, %0.3f matches per probe",
+               sink.window_rows, sink.window_last - sink.window_first + 1, real'(matches_total) / real'(probes));
+      $display("FIGURE throughput_pct %0.2f", 100.0 * rate);
+    end
+  endtask
+
+  task automatic test_registers();
+    int          status;
+    logic [31:0] data;
+    int          id[$];
+    logic [11:0] unlisted[7] = '{12'h018, 12'h01C, 12'h03C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
+
+    // Values after reset
+    check_configuration();
+    check_counters();
+    check_idle_status();
+
+    // Sizes, unaligned byte addresses and unlisted words
+    for (int size = 0; size < 3; size++) begin
+      int one = ahb.queue_transfer(1, 0, REG_ID | 12'(size), 32'd0, 3'(size));
+      ahb.wait_result(one, status, data);
+      if (status != OKAY || data !== ID_VALUE)
+        fail($sformatf("ID read with hsize %0d at %h gave %h", size, REG_ID | 12'(size), data));
+    end
+    foreach (unlisted[i]) begin
+      write_register(unlisted[i], $urandom());
+      ahb.read_check(unlisted[i], 32'd0);
+    end
+
+    // Writes land whole, and bits below 64 bytes read as zero
+    write_register(REG_GATHER_BASE_LO, 32'hFFFF_FFFF);
+    ahb.read_check(REG_GATHER_BASE_LO, 32'hFFFF_FFC0);
+    write_register(REG_GATHER_BASE_HI, 32'hFFFF_FFFF);
+    ahb.read_check(REG_GATHER_BASE_HI, 32'h0000_00FF, 32'h0000_00FF);
+    write_register(REG_GATHER_BASE_LO, 32'h0000_0000);
+    ahb.read_check(REG_GATHER_BASE_LO, 32'h0000_0000);
+    write_register(REG_GATHER_BASE_HI, 32'h0000_0000);
+    ahb.read_check(REG_GATHER_BASE_HI, 32'h0000_0000, 32'h0000_00FF);
+    write_register(REG_GATHER_BASE_LO, 32'hA5A5_5A7F);
+    ahb.read_check(REG_GATHER_BASE_LO, 32'hA5A5_5A40);
+    write_register(REG_ID, 32'h0);
+    ahb.read_check(REG_ID, ID_VALUE);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    check_idle_status();
+    ahb.read_check(REG_CONTROL, 32'd0);
+
+    // BATCH_AGE ignores zero
+    set_batch_age(8'hA7);
+    ahb.read_check(REG_BATCH_AGE, 32'h0000_00A7, 32'h0000_00FF);
+    set_batch_age(8'h00);
+    ahb.read_check(REG_BATCH_AGE, 32'h0000_00A7, 32'h0000_00FF);
+    set_batch_age(8'h01);
+    ahb.read_check(REG_BATCH_AGE, 32'h0000_0001, 32'h0000_00FF);
+    set_batch_age(8'hFF);
+    ahb.read_check(REG_BATCH_AGE, 32'h0000_00FF, 32'h0000_00FF);
+
+    // Back-to-back transfers, mixed with a second slave that inserts wait states
+    ahb.other_wait_max = 4;
+    repeat (12) begin
+      id.push_back(ahb.queue_transfer(0, 1, 12'($urandom), $urandom()));
+      id.push_back(ahb.queue_transfer(1, 1, REG_BATCH_AGE, 32'h0000_0033));
+      id.push_back(ahb.queue_transfer(0, 0, 12'($urandom), 32'd0));
+      id.push_back(ahb.queue_transfer(1, 0, REG_BATCH_AGE, 32'd0));
+      id.push_back(ahb.queue_transfer(1, 0, REG_ID, 32'd0, 3'd0, 2'b11));
+      // IDLE and BUSY transfers carry nothing
+      id.push_back(ahb.queue_transfer(1, 1, REG_BATCH_AGE, 32'h0000_0077, 3'd2, 2'b00));
+      id.push_back(ahb.queue_transfer(1, 1, REG_BATCH_AGE, 32'h0000_0066, 3'd2, 2'b01));
+      id.push_back(ahb.queue_transfer(1, 0, REG_BATCH_AGE, 32'd0));
+    end
+    for (int i = 0; i < id.size(); i++) begin
+      ahb.wait_result(id[i], status, data);
+      if (status != OKAY)
+        fail($sformatf("pipelined transfer %0d ended with status %0d", i, status));
+      if (i % 8 == 3 || i % 8 == 7)
+        if (data[7:0] !== 8'h33)
+          fail($sformatf("pipelined read of BATCH_AGE gave %h", data));
+      if (i % 8 == 4 && data !== ID_VALUE)
+        fail($sformatf("pipelined read of ID gave %h", data));
+    end
+    batch_age = 8'h33;
+    ahb.other_wait_max = 3;
+
+    // GATHER_BASE reaches araddr, with a wrap at 2**40
+    set_gather_base(40'hFF_FFFF_F000);
+    check_configuration();
+    plan_builds(48, 8, 4);
+    plan_probes(200, 4);
+    wait_idle();
+    set_gather_base(40'h00_0000_0040 + (40'($urandom) << 6));
+    plan_probes(200, 4);
+    wait_idle();
+
+    // Counters clear on request
+    check_counters();
+    write_register(REG_CONTROL, 32'h0000_0002);
+    clear_counters();
+    check_counters();
+    check_configuration();
+  endtask
+
+  task automatic test_core_reset();
+    int          status;
+    logic [31:0] data;
+    int          id;
+    logic [31:0] kept_key;
+
+    // Mid-traffic reset
+    set_gather_base(40'h00_8000_0000);
+    set_batch_age(8'd20);
+    memory_latency(30, 60);
+    memory_order(RANDOM_ORDER);
+    plan_builds(200, 16, 8);
+    plan_probes(600, 4);
+    while (sink.rows < 150)
+      @(posedge clk);
+    kept_key = single_keys[0][0];
+    core_reset(6);
+    forget_buckets();
+    source.records.delete();
+    clocks(4);
+    check_configuration();
+    check_counters();
+    check_idle_status();
+
+    // The table is empty after the reset
+    for (int slice = 0; slice < 8; slice++)
+      foreach (single_keys[slice][i])
+        if (i < 8)
+          source.send(PROBE, single_keys[slice][i], random_row());
+    wait_idle();
+    check_counters();
+
+    // A write across a one-cycle reset pulse ends in ERROR and has no effect
+    for (int delay = 0; delay < 4; delay++) begin
+      bit pending;
+      id = ahb.queue_transfer(1, 1, REG_GATHER_BASE_LO, 32'hDEAD_BE40);
+      while (!(ahb.data_valid && ahb.data_phase.id == id))
+        @(posedge hclk);
+      repeat (delay) @(posedge clk);
+      #(clk_period_ns * 0.37);
+      pending = !ahb.results.exists(id);
+      rst_n = 0;
+      @(posedge clk);
+      #(clk_period_ns * 0.21);
+      rst_n = 1;
+      ahb.wait_result(id, status, data);
+      if (pending && status != ERROR)
+        fail($sformatf("write across a core reset (delay %0d) ended with status %0d", delay, status));
+      if (!pending)
+        $display("core reset %0d came after the write completed", delay);
+      if (!pending && delay == 0)
+        fail("the core reset did not meet the write in flight");
+      clocks(40);
+      check_configuration();
+    end
+
+    // A read across a core reset ends in ERROR
+    id = ahb.queue_transfer(1, 0, REG_ID, 32'd0);
+    while (!(ahb.data_valid && ahb.data_phase.id == id))
+      @(posedge hclk);
+    core_reset(3);
+    ahb.wait_result(id, status, data);
+    if (status != ERROR)
+      fail($sformatf("read across a core reset ended with status %0d", status));
+
+    // Accesses during a long reset end in ERROR and change nothing
+    fork
+      core_reset(120);
+      begin
+        clocks(8);
+        ahb.write(REG_BATCH_AGE, 32'h0000_0099, status);
+        if (status != ERROR)
+          fail($sformatf("write during core reset ended with status %0d", status));
+        ahb.read(REG_ID, data, status);
+        if (status != ERROR)
+          fail($sformatf("read during core reset ended with status %0d", status));
+      end
+    join
+
+    // A record and an access in the first cycle after the reset
+    fork
+      core_reset(50);
+      begin
+        while (rst_n)
+          @(posedge clk);
+        source.send(BUILD, kept_key, 28'h0ABCDEF);
+        while (!rst_n)
+          @(posedge hclk);
+        ahb.write(REG_BATCH_AGE, 32'h0000_0055, status);
+        if (status != OKAY)
+          fail($sformatf("write in the first cycle after the core reset ended with status %0d", status));
+        else
+          batch_age = 8'h55;
+      end
+    join
+    source.send(PROBE, kept_key, 28'h1234567, 1);
+    wait_idle();
+    if (row_count != 1)
+      fail($sformatf("record taken after the reset gave %0d rows, expected 1", row_count));
+    check_configuration();
+    check_counters();
+
+    // Traffic after the reset
+    plan_builds(100, 8, 4);
+    plan_probes(300, 4);
+    wait_idle();
+  endtask
+
+  task automatic test_fabric_reset();
+    int          status;
+    logic [31:0] data;
+    int          id;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+
+    memory_latency(20, 60);
+    memory_order(RANDOM_ORDER);
+    plan_builds(300, 16, 8);
+    wait_records_taken();
+
+    // Fabric resets while the core runs without gathers
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      for (int i = 0; i < 200; i++)
+        source.send(i % 3 == 0 ? BUILD : PROBE, i % 3 == 0 ? build_key(fresh_bucket()) : miss_key(), random_row());
+      old_value = {gather_base[31:6], 6'd0};
+      new_value = ~old_value & 32'hFFFF_FFC0;
+      id = ahb.queue_transfer(1, 1, REG_GATHER_BASE_LO, new_value);
+      while (!(ahb.data_valid && ahb.data_phase.id == id))
+        @(posedge hclk);
+      repeat (attempt) @(posedge hclk);
+      #(hclk_period_ns * 0.4);
+      hresetn = 0;
+      ahb.wait_result(id, status, data);
+      if (status == OKAY)
+        $display("fabric reset %0d came after the write completed", attempt);
+      repeat (2 + attempt % 3) @(posedge hclk);
+      #(hclk_period_ns * 0.3);
+      hresetn = 1;
+      ahb.read(REG_GATHER_BASE_LO, data, status);
+      if (status != OKAY)
+        fail($sformatf("read after a fabric reset ended with status %0d", status));
+      else if (data !== old_value && data !== new_value)
+        fail($sformatf("write cut by a fabric reset left %h, neither %h nor %h", data, old_value, new_value));
+      else
+        gather_base[31:0] = data;
+      wait_records_taken();
+    end
+
+    // A read cut by a fabric reset, with full traffic
+    plan_probes(400, 4);
+    id = ahb.queue_transfer(1, 0, REG_PROBE_COUNT, 32'd0);
+    while (!(ahb.data_valid && ahb.data_phase.id == id))
+      @(posedge hclk);
+    #(hclk_period_ns * 0.6);
+    hresetn = 0;
+    repeat (8) @(posedge hclk);
+    #(hclk_period_ns * 0.1);
+    hresetn = 1;
+
+    // An access in the first cycle after the reset ends
+    ahb.read_check(REG_BATCH_AGE, {24'd0, batch_age}, 32'h0000_00FF);
+    ahb.write(REG_BATCH_AGE, 32'h0000_0011, status);
+    if (status != OKAY)
+      fail($sformatf("write in the first cycle after a fabric reset ended with status %0d", status));
+    batch_age = 8'h11;
+    ahb.read_check(REG_BATCH_AGE, 32'h0000_0011, 32'h0000_00FF);
+
+    // A write of BATCH_AGE cut by a fabric reset, with full traffic
+    plan_probes(400, 4);
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      old_value = {24'd0, batch_age};
+      new_value = {24'd0, 8'(~batch_age | 8'h01)};
+      id = ahb.queue_transfer(1, 1, REG_BATCH_AGE, new_value);
+      while (!(ahb.data_valid && ahb.data_phase.id == id))
+        @(posedge hclk);
+      repeat (attempt * 2) @(posedge hclk);
+      #(hclk_period_ns * 0.7);
+      hresetn = 0;
+      repeat (3) @(posedge hclk);
+      #(hclk_period_ns * 0.3);
+      hresetn = 1;
+      ahb.read(REG_BATCH_AGE, data, status);
+      if (status != OKAY)
+        fail($sformatf("read after a fabric reset ended with status %0d", status));
+      else if (data[7:0] !== old_value[7:0] && data[7:0] !== new_value[7:0])
+        fail($sformatf("BATCH_AGE write cut by a fabric reset left %h", data));
+      else
+        batch_age = data[7:0];
+    end
+    wait_idle();
+    check_configuration();
+  endtask
+
+  task automatic test_backpressure();
+    int status;
+    logic [31:0] data;
+
+    memory_latency(20, 50);
+    memory_order(RANDOM_ORDER);
+    plan_builds(400, 32, 16);
+    wait_records_taken();
+
+    // Long back-pressure on the joined rows
+    sink.hold_low = 1;
+    plan_probes(500, 4);
+    clocks(1500);
+    ahb.read(REG_STATUS, data, status);
+    if (status != OKAY || data[0] !== 1'b1)
+      fail($sformatf("STATUS.BUSY not set while rows wait (status %0d, data %h)", status, data));
+    sink.hold_low = 0;
+    wait_idle();
+
+    // arready low for 200 cycles, then random
+    memory0.arready_low_from = cycle;
+    memory0.arready_low_until = cycle + 200;
+    memory1.arready_low_from = cycle;
+    memory1.arready_low_until = cycle + 200;
+    plan_probes(500, 4);
+    clocks(100);
+    if (memory0.outstanding() != 0 || memory1.outstanding() != 0)
+      fail("a request was taken while arready was low");
+    wait_idle();
+    memory_arready(90);
+    sink.ready_per_256 = 140;
+    plan_probes(600, 4);
+    wait_idle();
+
+    // Short gaps everywhere
+    memory_arready(200);
+    memory_rvalid(150);
+    sink.ready_per_256 = 60;
+    source.valid_per_256 = 180;
+    plan_probes(400, 8);
+    clocks(300);
+    sink.hold_low = 1;
+    clocks(400);
+    sink.hold_low = 0;
+    wait_idle();
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] key;
+    logic [10:0] bucket;
+
+    hj_ref_model::error_per_256 = 48;
+    memory_latency(10, 40);
+    memory_order(RANDOM_ORDER);
+    memory_reverse(64);
+    memory0.stray_per_256 = 12;
+    memory1.stray_per_256 = 12;
+    memory0.duplicate_per_256 = 24;
+    memory1.duplicate_per_256 = 24;
+
+    // Builds into full sets, and unknown kinds among the records
+    plan_builds(300, 24, 16);
+    for (int i = 0; i < 24; i++) begin
+      bucket = fresh_bucket();
+      key = build_key(bucket);
+      repeat (5 + i % 3) source.send(BUILD, key, random_row());
+      source.send(BUILD, key_for(bucket[10:8], bucket[7:0], 21'($urandom) | 21'h0F_0000), random_row());
+      source.send(PROBE, key, random_row());
+      source.send(unknown_kind(), key, random_row(), i % 5 == 0);
+    end
+    plan_probes(800, 4);
+    for (int i = 0; i < 60; i++)
+      source.send(unknown_kind(), $urandom(), random_row(), i % 7 == 0);
+    plan_probes(300, 4);
+    wait_idle();
+    check_counters();
+
+    // Beats for slots that wait for nothing
+    memory0.stray_per_256 = 0;
+    memory1.stray_per_256 = 0;
+    repeat (20) begin
+      memory0.queue_stray(1);
+      memory1.queue_stray(1);
+    end
+    wait_idle();
+    check_counters();
+
+    // Counters clear, then count again
+    write_register(REG_CONTROL, 32'h0000_0002);
+    clear_counters();
+    check_counters();
+    plan_probes(200, 4);
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic test_clustered();
+    logic [31:0] key;
+
+    memory_latency(20, 50);
+    memory_order(RANDOM_ORDER);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        set_batch_age(8'd2);
+      forget_buckets();
+      plan_builds(64, 8, 16);
+      wait_records_taken();
+      for (int run = 0; run < 8; run++) begin
+        int slice = (run * 5 + round) % 8;
+        key = quad_keys[slice][run % quad_keys[slice].size()];
+        for (int i = 0; i < 16 + run * 2; i++)
+          source.send(PROBE, key, random_row(), round == 1 && i == 7);
+        plan_probes(24, 2);
+      end
+      // Two slices at once, then one match keys between
+      for (int i = 0; i < 40; i++) begin
+        source.send(PROBE, quad_keys[1][0], random_row());
+        source.send(PROBE, quad_keys[6][0], random_row());
+      end
+      wait_idle();
+      write_register(REG_CONTROL, 32'h0000_0001);
+      clear_table();
+    end
+    check_counters();
+  endtask
+
+  task automatic test_interleave();
+    logic [31:0] key;
+
+    // A slice full of completed rows drains while first beats arrive ahead of second beats
+    memory_latency(10, 30);
+    memory_order(FIRST_BEATS_FIRST);
+    memory0.group_size = 48;
+    memory0.group_wait = 60;
+    memory1.group_size = 48;
+    memory1.group_wait = 60;
+    plan_builds(200, 16, 32);
+    wait_records_taken();
+    for (int round = 0; round < 3; round++) begin
+      sink.hold_low = 1;
+      for (int i = 0; i < 16; i++)
+        source.send(PROBE, quad_keys[1][i % quad_keys[1].size()], random_row());
+      plan_probes(300, 2);
+      clocks(600);
+      sink.hold_low = 0;
+      wait_idle();
+    end
+
+    // Four-match probes over every slice
+    memory_order(IN_ORDER);
+    memory_latency(30, 30);
+    sink.open_window();
+    begin
+      int order[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+      for (int i = 0; i < 400; i++) begin
+        int slice;
+        if (i % 8 == 0)
+          order.shuffle();
+        slice = order[i % 8];
+        key = quad_keys[slice][$urandom_range(quad_keys[slice].size() - 1)];
+        source.send(PROBE, key, random_row());
+      end
+    end
+    wait_idle();
+    $display("four-match probes: %0d rows in %0d cycles", sink.window_rows, sink.window_last - sink.window_first + 1);
+    $display("FIGURE four_match_rows_per_cycle %0.3f", sink.window_rate());
+  endtask
+
+  task automatic test_descending();
+    logic [31:0] keys[$];
+    logic [31:0] key;
+    int          count = 1600;
+
+    memory_latency(40, 80);
+    memory_order(RANDOM_ORDER);
+    for (int i = 0; i < count; i++) begin
+      // One page lower for every probe, with the slices taken in turn
+      logic [27:0] row = {21'(21'd4000 - 21'(i)), 7'($urandom)};
+      key = build_key(fresh_bucket(i % 8));
+      keys.push_back(key);
+      source.send(BUILD, key, row);
+    end
+    wait_records_taken();
+    clocks(20);
+    sink.open_window();
+    foreach (keys[i])
+      source.send(PROBE, keys[i], random_row(), i == count - 1);
+    wait_idle();
+    $display("descending pages: %0d rows in %0d cycles", sink.window_rows, sink.window_last - sink.window_first + 1);
+    $display("FIGURE descending_throughput_pct %0.2f", 100.0 * sink.window_rate());
+  endtask
+
+  task automatic test_clear();
+    logic [31:0] old_keys[$];
+    logic [31:0] new_keys[$];
+    logic [31:0] key;
+    logic [31:0] overlay;
+    logic [31:0] union_key;
+    int          status;
+    int          id;
+
+    memory_latency(20, 40);
+    memory_order(RANDOM_ORDER);
+
+    // Keys A and B share a set and no bit, and A | B falls into that set too
+    key = 0;
+    overlay = 0;
+    union_key = 0;
+    for (int tries = 0; tries < 400000; tries++) begin
+      logic [31:0] a = key_for(3'd0, 8'd0, 21'($urandom_range(21'h0F_FFFF)));
+      logic [31:0] b = key_for(3'd0, 8'd0, 21'($urandom_range(21'h0F_FFFF)));
+      if ((a & b) == 0 && bucket_of(a | b) == 11'd0 && a != 0 && b != 0) begin
+        key = a;
+        overlay = b;
+        union_key = a | b;
+        break;
+      end
+    end
+    if (union_key == 0)
+      fail("no key pair found for the overwrite case");
+    bucket_used[0] = 1;
+
+    // Build, probe, clear
+    for (int i = 0; i < 120; i++) begin
+      logic [31:0] k = build_key(fresh_bucket(i % 8));
+      old_keys.push_back(k);
+      source.send(BUILD, k, random_row());
+    end
+    source.send(BUILD, key, random_row());
+    foreach (old_keys[i])
+      source.send(PROBE, old_keys[i], random_row());
+    source.send(PROBE, key, random_row(), 1);
+    wait_idle();
+    write_register(REG_CONTROL, 32'h0000_0001);
+    clear_table();
+
+    // Other keys into the same sets
+    foreach (old_keys[i]) begin
+      logic [31:0] product = product_of(old_keys[i]);
+      logic [20:0] low = (product[20:0] ^ 21'($urandom_range(1023, 1))) & 21'h0F_FFFF;
+      logic [31:0] k = key_for(product[31:29], product[28:21], low);
+      new_keys.push_back(k);
+      source.send(BUILD, k, random_row());
+    end
+    source.send(BUILD, overlay, random_row());
+    foreach (old_keys[i]) begin
+      source.send(PROBE, old_keys[i], random_row());
+      source.send(PROBE, new_keys[i], random_row());
+    end
+    source.send(PROBE, key, random_row());
+    source.send(PROBE, overlay, random_row());
+    source.send(PROBE, union_key, random_row(), 1);
+    wait_idle();
+
+    // Clear with records in flight: probes of old keys up to the write, neutral records during it
+    for (int round = 0; round < 4; round++) begin
+      int unsigned last_dependent = source.accepted + source.records.size() + new_keys.size();
+      foreach (new_keys[i])
+        source.send(PROBE, new_keys[i], random_row());
+      for (int i = 0; i < 400; i++)
+        source.send(i % 5 == 4 ? unknown_kind() : PROBE, miss_key(), random_row());
+      while (source.accepted < last_dependent + round * 20)
+        @(posedge clk);
+      id = ahb.queue_transfer(1, 1, REG_CONTROL, 32'h0000_0001 | 32'($urandom) & 32'hFFFF_FFFC);
+      begin
+        logic [31:0] ignored;
+        ahb.wait_result(id, status, ignored);
+      end
+      if (status != OKAY)
+        fail($sformatf("clear ended with status %0d", status));
+      clear_table();
+      foreach (new_keys[i])
+        source.send(PROBE, new_keys[i], random_row());
+      foreach (new_keys[i])
+        source.send(BUILD, new_keys[i], random_row());
+      wait_idle();
+    end
+    check_counters();
+
+    // Every set of every slice: four ways and a fifth build that finds the set full
+    write_register(REG_CONTROL, 32'h0000_0001);
+    clear_table();
+    for (int round = 0; round < 5; round++)
+      for (int index = 0; index < 2048; index++)
+        source.send(BUILD, sweep_key(11'(index), round), random_row());
+    for (int index = 0; index < 2048; index++) begin
+      source.send(PROBE, sweep_key(11'(index), 3), random_row());
+      source.send(PROBE, sweep_key(11'(index), 4), random_row());
+    end
+    wait_idle(40000);
+    check_counters();
+
+    // Then a clear, and four ways again over other keys
+    write_register(REG_CONTROL, 32'h0000_0001);
+    clear_table();
+    for (int round = 8; round < 12; round++)
+      for (int index = 0; index < 2048; index++)
+        source.send(BUILD, sweep_key(11'(index), round), random_row());
+    for (int index = 0; index < 2048; index++) begin
+      source.send(PROBE, sweep_key(11'(index), 11), random_row());
+      source.send(PROBE, sweep_key(11'(index), 3), random_row());
+    end
+    wait_idle(40000);
+  endtask
+
+  // Consecutive indices fall into different slices, so that probes of the sweep keep every slice busy
+  function automatic logic [31:0] sweep_key(logic [10:0] index, int round);
+    return key_for(index[2:0], index[10:3], {1'b0, 4'(round), 5'd0, index});
+  endfunction
+
+  task automatic test_stall();
+    int unsigned start;
+
+    memory_latency(10, 20);
+    memory_order(IN_ORDER);
+    plan_builds(64, 0, 0);
+    wait_records_taken();
+
+    // Stream stops mid-batch without tlast, at the reset value and at the largest age
+    for (int round = 0; round < 3; round++) begin
+      if (round == 1)
+        set_batch_age(8'd255);
+      if (round == 2) begin
+        core_reset(4);
+        forget_buckets();
+        clocks(4);
+        plan_builds(64, 0, 0);
+        wait_records_taken();
+      end
+      for (int i = 0; i < 3; i++)
+        source.send(PROBE, single_keys[i][0], random_row());
+      wait_records_taken();
+      start = cycle;
+      wait_idle(3000);
+
+      // The batch closes by age, and the merger waits at most that long for a second run
+      $display("rows after a stall with BATCH_AGE %0d: %0d cycles", batch_age, sink.last_row_cycle - start);
+      if (sink.last_row_cycle - start > 2 * batch_age + 200)
+        fail($sformatf("rows after a stall took %0d cycles with BATCH_AGE %0d", sink.last_row_cycle - start, batch_age));
+    end
+
+    // tlast on a record of unknown kind closes the batches
+    set_batch_age(8'd255);
+    for (int i = 0; i < 3; i++)
+      source.send(PROBE, single_keys[i + 3][0], random_row());
+    source.send(unknown_kind(), miss_key(), random_row(), 1);
+    wait_records_taken();
+    start = cycle;
+    wait_idle(3000);
+    $display("rows after tlast on an unknown kind: %0d cycles", sink.last_row_cycle - start);
+    if (sink.last_row_cycle - start > 255 + 200)
+      fail($sformatf("tlast on an unknown kind did not close the batches (%0d cycles)", sink.last_row_cycle - start));
+
+    // tlast on a build record that finds its set full
+    for (int i = 0; i < 2; i++)
+      source.send(PROBE, single_keys[i + 5][0], random_row());
+    begin
+      logic [10:0] bucket = fresh_bucket();
+      logic [31:0] full_key = build_key(bucket);
+      repeat (4) source.send(BUILD, full_key, random_row());
+      wait_idle(3000);
+      source.send(PROBE, single_keys[7][0], random_row());
+      source.send(BUILD, full_key, random_row(), 1);
+    end
+    wait_records_taken();
+    start = cycle;
+    wait_idle(3000);
+    if (sink.last_row_cycle - start > 255 + 200)
+      fail($sformatf("tlast on a dropped build did not close the batches (%0d cycles)", sink.last_row_cycle - start));
+    check_counters();
+  endtask
+
+  task automatic test_random();
+    for (int phase = 0; phase < 6; phase++) begin
+      int draw = $urandom_range(9);
+      memory_latency($urandom_range(2, 30), $urandom_range(30, 140));
+      memory_order($urandom_range(FIRST_BEATS_FIRST));
+      memory_arready($urandom_range(256, 64));
+      memory_rvalid($urandom_range(256, 100));
+      memory_reverse($urandom_range(100));
+      memory0.group_size = $urandom_range(4, 40);
+      memory1.group_size = $urandom_range(4, 40);
+      memory0.stray_per_256 = $urandom_range(8);
+      memory1.stray_per_256 = $urandom_range(8);
+      memory0.duplicate_per_256 = $urandom_range(16);
+      memory1.duplicate_per_256 = $urandom_range(16);
+      hj_ref_model::error_per_256 = $urandom_range(40);
+      sink.ready_per_256 = $urandom_range(256, 64);
+      source.valid_per_256 = $urandom_range(256, 128);
+      if (draw < 3)
+        set_batch_age(8'($urandom_range(255, 1)));
+      if (draw == 4)
+        set_gather_base({8'($urandom), 32'($urandom)});
+      forget_buckets();
+      if (phase != 0) begin
+        write_register(REG_CONTROL, 32'h0000_0001);
+        clear_table();
+      end
+      plan_builds($urandom_range(40, 200), $urandom_range(20), $urandom_range(20));
+      for (int i = 0; i < 10; i++)
+        source.send(unknown_kind(), $urandom(), random_row(), $urandom_range(1));
+      plan_probes($urandom_range(200, 500), $urandom_range(40));
+      if (draw == 5) begin
+        clocks($urandom_range(50, 400));
+        sink.hold_low = 1;
+        clocks($urandom_range(50, 600));
+        sink.hold_low = 0;
+      end
+      wait_idle();
+      check_counters();
+    end
+  endtask
+
+  // Main sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    image_seed = seed;
+    hclk_phase_ns = 0.11 + 0.37 * (seed % 5);
+    forget_buckets();
+    if (test_name == "workload" || test_name == "random")
+      cycle_limit = 100000;
+
+    // Both resets from the start, long enough for the slice reset pipeline from any state
+    rst_n = 0;
+    hresetn = 0;
+    #(clk_period_ns * 20.3);
+    rst_n = 1;
+    #(clk_period_ns * 3.7);
+    hresetn = 1;
+    clocks(20);
+
+    case (test_name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "clustered": test_clustered();
+      "interleave": test_interleave();
+      "descending": test_descending();
+      "clear": test_clear();
+      "stall": test_stall();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle();
+    check_counters();
+    check_configuration();
+    check_idle_status();
+    finish_run();
+  end
+
+endmodule
