@@ -104,7 +104,8 @@ Every port has a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
      - in, in, out
      - 
      - scan shift. Chains 0 to 6 hold the ``clk`` flops, chain 7 the ``hclk``
-       flops.
+       flops. The scan flops have an inverting output, so the shifted value
+       is inverted at every flop of a chain.
 
 Records
 -------
@@ -159,6 +160,12 @@ order of the read data. The fields of a row are:
 ``m_axis_join_tvalid`` stays high, with the row unchanged, until
 ``m_axis_join_tready`` is high. Back-pressure of any length is allowed.
 
+No row waits for later input. The open sort batch of a slice closes at most
+``BATCH_AGE`` + 1 cycles after its oldest pair entered it, and a closed run
+that finds no partner is merged alone ``BATCH_AGE`` cycles later, so with the
+stream stopped every row leaves within about 2 x ``BATCH_AGE`` cycles plus the
+read latency.
+
 Throughput is one record accepted and one joined row sent per cycle, sustained,
 when keys spread evenly over the slices and read data returns at the rate of the
 two ports (one beat a cycle each).
@@ -188,8 +195,8 @@ return in any order and their beats may interleave. The beat with ``rlast`` low
 carries bytes 0 to 31, the one with ``rlast`` high bytes 32 to 63. A beat whose
 ``rid`` names a slice of the other port, or a slot that is not waiting for a
 beat of that kind, is dropped and counted in ``BEAT_DROP_COUNT``. The drop has no
-other effect. Every beat whose ``rresp`` is not OKAY is counted in
-``RESP_ERROR_COUNT``, and the row carries the response.
+other effect. Every beat whose ``rresp`` is not OKAY, dropped or not, is
+counted in ``RESP_ERROR_COUNT``, and the row carries the response.
 
 Registers
 ---------
@@ -237,7 +244,7 @@ domain, so every access takes some wait states for the crossing.
    * - 0x014
      - ``STATUS``
      - R
-     - 
+     - 0
      - bit 0 ``BUSY``: a record, pair, gather or row is in flight
    * - 0x020
      - ``PROBE_COUNT``
@@ -275,7 +282,8 @@ domain, so every access takes some wait states for the crossing.
      - 0
      - joined rows sent
 
-Counters are 32 bits wide and wrap. ``ahb_hreadyout`` is high while no access
+Bits that the table does not name read as zero. Counters are 32 bits wide and
+wrap. ``ahb_hreadyout`` is high while no access
 is pending. A selected transfer (``hsel``, ``htrans[1]`` and ``hready`` high) is
 always captured in its address phase, and its data phase lasts until the core
 has done it. An ERROR response takes two cycles, the first with
@@ -333,7 +341,9 @@ The slice (``hj_slice``) has ``clk`` only. Its reset input ``rst_n`` is
 synchronous, driven by a reset pipeline in the spine that has the same depth for
 all eight slices. Every input goes straight into a flop and every output comes
 from a flop. The outputs are zero when not valid, because the spine ORs the
-release buses of the slices.
+release buses of the slices. Every slice input but ``rst_n`` must be low while
+``rst_n`` is low, and the spine starts to drive them six cycles after the
+slice's ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +367,8 @@ release buses of the slices.
    * - ``rec_flush``
      - in
      - 1
-     - close the open batch after this cycle's record (if any)
+     - close the open batch once the pairs of this cycle's record and of every
+       earlier record have entered it (at once if none is queued)
    * - ``cfg_clear``
      - in
      - 1
@@ -417,3 +428,25 @@ takes four of each when it is dispatched. When its result returns, the spine
 gives back four slot credits less the match count and four pair credits less
 the match count. Each ``crd_pair`` pulse gives back one pair credit, and each
 pulled row one slot credit.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the slice's registers. A
+spine register reaches a slice pin over up to about 330 um of wire in one
+cycle, which leaves 500 ps for the wire in each direction. The minimum delays
+count no wire, so a slice meets hold at its own pins even where a spine
+register faces it across a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - minimum (ps)
+     - maximum (ps)
+   * - inputs
+     - -10
+     - 500
+   * - outputs
+     - -60
+     - 500
