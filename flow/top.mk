@@ -1,0 +1,81 @@
+# Top level hj_gather: the spine around eight placed slice abstracts
+
+TOP_DIR := build/top
+TOP_THREADS := 4
+TOP_SDC := constraints/hj_gather_func.sdc
+TOP_SHIFT_SDC := constraints/hj_gather_shift.sdc
+SLICE_LEF ?= build/slice/hj_slice.lef
+SLICE_LIB_SLOW ?= build/slice/hj_slice_slow.lib
+
+# Floorplan settings (um). The die is the specification's outline, and the
+# register band is centred on the clock root at mid-height.
+TOP_DIE_WIDTH := 295
+TOP_DIE_HEIGHT := 860
+TOP_CHANNEL := 11.5
+TOP_FLOP_BAND := 400
+TOP_HCLK_BAND := 40
+TOP_HCLK_GROUPS := u_ahb_regs.* u_fabric_reset_sync.*
+
+# Placement density, above the band's own utilization of about 44%
+TOP_PLACE_DENSITY := 0.68
+
+TOP_RTL := rtl/spine/files.f rtl/slice/files.f
+TOP_RTL_FILES = $(shell cat $(TOP_RTL) 2>/dev/null)
+TOP_FLOW := flow/common/platform.tcl flow/common/openroad.tcl flow/top/setup.tcl
+TOP_ENV = THREADS=$(TOP_THREADS) BUILD_DIR=$(TOP_DIR) DESIGN=hj_gather SLICE_LEF=$(SLICE_LEF) \
+  SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) TOP_SDC=$(TOP_SDC)
+OPENROAD_BATCH := openroad -no_init -no_splash -exit
+
+.PHONY: top-synth top-floorplan top-place top-signoff-early check-floorplan check-floorplan-test
+
+# Synthesis. Yosys writes the slice's local parameters onto the black-box
+# instances, which no netlist reader accepts for a LEF macro, so they are
+# dropped from the netlist.
+top-synth: $(TOP_DIR)/synth/netlist.v
+$(TOP_DIR)/synth/netlist.v: $(call content,top_synth,$(TOP_RTL) $(TOP_RTL_FILES) flow/synth.tcl flow/common/platform.tcl)
+	mkdir -p $(TOP_DIR)/synth
+	SYNTH_TOP=hj_gather SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=hj_slice \
+	  SYNTH_DIR=$(TOP_DIR)/synth SYNTH_LIB_DIR=build/lib SYNTH_PERIOD_PS=937.5 \
+	  TMPDIR=/tmp yosys -q -l $(TOP_DIR)/synth/yosys.log -c flow/synth.tcl
+	perl -0pi -e 's/\bhj_slice\s+#\((?:[^()]|\([^()]*\))*\)/hj_slice/g' $(TOP_DIR)/synth/netlist.v
+
+# Floorplan and power grid
+top-floorplan: $(TOP_DIR)/pdn.odb
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/netlist.v $(SLICE_LEF) \
+    $(call content,top_floorplan,flow/top/floorplan.tcl flow/top/grid.tcl flow/top/scan_swap.tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE_LEF) flow/top.mk)
+	$(TOP_ENV) TOP_NETLIST=$(TOP_DIR)/synth/netlist.v OUT_ODB=$@ \
+	  DIE_WIDTH=$(TOP_DIE_WIDTH) DIE_HEIGHT=$(TOP_DIE_HEIGHT) CHANNEL=$(TOP_CHANNEL) \
+	  FLOP_BAND=$(TOP_FLOP_BAND) HCLK_BAND=$(TOP_HCLK_BAND) HCLK_GROUPS="$(TOP_HCLK_GROUPS)" \
+	  $(OPENROAD_BATCH) -log $(TOP_DIR)/floorplan.log flow/top/floorplan.tcl
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb $(call content,top_pdn,flow/top/pdn.tcl flow/top/joins.tcl flow/top/grid.tcl $(TOP_FLOW))
+	$(TOP_ENV) IN_ODB=$< OUT_ODB=$@ $(OPENROAD_BATCH) -log $(TOP_DIR)/pdn.log flow/top/pdn.tcl
+
+# Placement, repair and reports
+top-place: $(TOP_DIR)/place.odb
+$(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb \
+    $(call content,top_place,flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/picture.tcl $(TOP_FLOW) $(TOP_SDC) $(wildcard $(SLICE_LIB_SLOW)))
+	$(TOP_ENV) IN_ODB=$< OUT_ODB=$@ PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	  $(OPENROAD_BATCH) -log $(TOP_DIR)/place.log flow/top/place.tcl
+
+# Early sign-off on the placed database. Until the slice build writes a
+# typical view, pass one in TOP_SIGNOFF_ARGS (-D slice_typical=FILE).
+TOP_SIGNOFF_ARGS ?=
+top-signoff-early: $(TOP_DIR)/place.odb
+	signoff run signoff/hj_gather.toml --early $< --out $(TOP_DIR)/signoff_early $(TOP_SIGNOFF_ARGS)
+
+# Floorplan and scan targets of both levels
+check-floorplan: $(TOP_DIR)/place.odb
+	CHECK_LEVEL=top CHECK_ODB=$(TOP_DIR)/place.odb $(OPENROAD_BATCH) scripts/check_floorplan.tcl
+	CHECK_LEVEL=slice CHECK_ODB=build/slice/place.odb $(OPENROAD_BATCH) scripts/check_floorplan.tcl
+
+# The check must fail on a slice turned the wrong way
+check-floorplan-test: $(TOP_DIR)/place.odb
+	mkdir -p $(TOP_DIR)/check_test
+	IN_ODB=$(TOP_DIR)/place.odb OUT_ODB=$(TOP_DIR)/check_test/turned.odb \
+	  $(OPENROAD_BATCH) tests/cases/turn_slice.tcl
+	if CHECK_LEVEL=top CHECK_ODB=$(TOP_DIR)/check_test/turned.odb $(OPENROAD_BATCH) \
+	    scripts/check_floorplan.tcl > $(TOP_DIR)/check_test/check.log 2>&1; then \
+	  echo "check-floorplan-test: the check passed a turned slice"; exit 1; \
+	fi
+	grep -q "^FAIL orientation" $(TOP_DIR)/check_test/check.log
+	echo "check-floorplan-test: the check failed the turned slice"

@@ -1,0 +1,43 @@
+# Supply strap geometry, shared by the pin placement and the power grid (um)
+
+# Slice joins: horizontal M6 straps over the whole die. Each slice M5 strap is
+# crossed by a strap of its own net every 20 um, under the 25 um join spacing.
+set m6_width 0.544
+set m6_pitch 20.0
+set m6_offset 5.0
+set m6_gap 10.0
+
+# Vertical M7 straps from the M6 joins up to the mesh
+set m7_width 0.544
+set m7_pitch 21.6
+set m7_offset 3.0
+set m7_gap 10.8
+
+# Mesh fed from the bumps
+set m8_width 1.6
+set m8_pitch 20.0
+set m8_offset 2.0
+set m8_gap 10.0
+set m9_width 1.6
+set m9_pitch 10.0
+set m9_offset 2.0
+set m9_gap 5.0
+
+# Spine rails and straps
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 0.3
+set m5_gap 2.7
+
+# Centre lines of the straps of one layer between lo and hi, both nets.
+# pdngen puts the first strap's centre line at the offset.
+proc strap_centres {pitch offset gap lo hi} {
+  set centres {}
+  for {set start [expr {$lo + $offset}]} {$start < $hi} {set start [expr {$start + $pitch}]} {
+    foreach shift [list 0 $gap] {
+      set centre [expr {$start + $shift}]
+      if {$centre < $hi} { lappend centres $centre }
+    }
+  }
+  return $centres
+}

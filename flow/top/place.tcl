@@ -1,0 +1,119 @@
+# hj_gather spine placement, timing driven at the slow corner, with repair
+source [file dirname [info script]]/setup.tcl
+read_top_views slow
+read_db $::env(IN_ODB)
+set block [ord::get_db_block]
+tee -variable sdc_messages [list read_sdc $::env(TOP_SDC)]
+source $setrc_file
+set_dont_use $dont_use_cells
+
+# Long spine wires run on M6 and M7, whose resistance is about a third of the
+# platform's average signal estimate, which would buffer every wire to the
+# far pairs several times over.
+set_wire_rc -signal -layer M6
+
+# Spine signals and the clock may use M1 to M7. M8 and M9 carry power only.
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Port and repair buffers join no group, and the placers would push those
+# that land in a fenced region out of it. Each one is given to the region
+# at its height, since both regions span the spine column.
+proc adopt_new_cells {} {
+  set block [ord::get_db_block]
+  set regions [$block getRegions]
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+    lassign [$inst getLocation] x y
+    foreach region $regions {
+      foreach box [$region getBoundaries] {
+        if {$y >= [$box yMin] && $y < [$box yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+          incr adopted
+        }
+      }
+    }
+  }
+  puts "place: $adopted new cells joined their region"
+}
+
+# Port buffers, so that every switching port has one known cell behind it
+buffer_ports -inputs -outputs -buffer_cell $port_driver_cell
+adopt_new_cells
+global_connect
+
+# Global placement
+global_placement -timing_driven -skip_io -density $::env(PLACE_DENSITY) \
+  -pad_left 1 -pad_right 1
+source [file dirname [info script]]/scan_stitch.tcl
+global_connect
+write_db $build_dir/gpl.odb
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+# Slew, capacitance and fanout, then legal rows
+repair_design
+
+# Repair drops buffers along the route of the east and west port nets, over
+# the slices, where there are no rows. They are pulled onto the nearest edge
+# of the spine column first, because the detailed placer searches only about
+# 27 um to either side.
+set rows [$block getRows]
+set column_left [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
+set column_right [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMax}]]
+set pulled 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  set limit [expr {$column_right - [[$inst getMaster] getWidth]}]
+  if {$x < $column_left || $x > $limit} {
+    $inst setLocation [expr {min(max($x, $column_left), $limit)}] $y
+    incr pulled
+  }
+}
+puts "place: $pulled cells pulled into the spine column"
+adopt_new_cells
+write_db $build_dir/repaired.odb
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+
+# Setup only. Hold waits for the clock tree, once the port budgets follow the
+# real clock arrivals.
+repair_timing -setup -repair_tns 100 -setup_margin 0
+adopt_new_cells
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+set report_dir $build_dir/reports
+file mkdir $report_dir
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 1 > $report_dir/place_setup.txt
+report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+  -format end > $report_dir/place_endpoints.txt
+# Failing endpoints by spine unit
+tee -variable endpoints -quiet {
+  report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end -slack_max 0
+}
+set units {}
+foreach line [split $endpoints "\n"] {
+  if {[regexp {^\s*(\S+).*\s(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+    set unit [lindex [split [string trimleft $pin \\] ./] 0]
+    dict lappend units $unit $slack
+  }
+}
+dict for {unit slacks} $units {
+  puts [format "place: %-22s %5d failing endpoints, worst %.1f ps" $unit [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
+report_design_area
+report_vt_share
+
+write_db $::env(OUT_ODB)
+source [file dirname [info script]]/picture.tcl
