@@ -11,15 +11,30 @@ include flow/common.mk
 -include flow/top.mk
 -include model/model.mk
 -include tb/bench.mk
+-include tests/reset.mk
 
-# Landing checks, run by .ci/run on every landing
+# Landing checks, run by .ci/run on every landing. The two function runs and
+# the flow go side by side (make -j3 ci), four cores each.
 CI_OUT := build/ci
-.PHONY: ci
-ci:
-	signoff run signoff/hj_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/slice_function
-	signoff run signoff/hj_gather.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+CI_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+.PHONY: ci ci-function-slice ci-function-top ci-flow
+ci: ci-function-slice ci-function-top ci-flow
+	@echo "ci: every landing check passed"
+
+ci-function-slice:
+	signoff run signoff/hj_slice.toml -j 4 --only lock,design,bench,mutants --out $(CI_OUT)/slice_function
+
+ci-function-top:
+	signoff run signoff/hj_gather.toml -j 4 --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+
+# The slice is placed through global placement and the top through its
+# floorplan, since the top's placement takes most of an hour
+ci-flow:
 	$(MAKE) slice-gpl
-	signoff run signoff/hj_slice.toml -j $(THREADS) --early build/slice/3_gpl.odb --out $(CI_OUT)/slice_early
+	signoff run signoff/hj_slice.toml -j 4 --early build/slice/gpl.odb --out $(CI_OUT)/slice_early
 	$(MAKE) top-synth
-	signoff run signoff/hj_gather.toml -j $(THREADS) --early build/top/1_synth.v --out $(CI_OUT)/top_early
-	$(MAKE) check-floorplan check-floorplan-test
+	signoff run signoff/hj_gather.toml -j 4 --early build/top/synth/netlist.v --out $(CI_OUT)/top_early
+	$(MAKE) top-floorplan SLICE_ABSTRACT_STAGE=pdn
+	CHECK_LEVEL=slice CHECK_ODB=build/slice/gpl.odb $(CI_OPENROAD) scripts/check_floorplan.tcl
+	CHECK_LEVEL=top CHECK_STAGE=floorplan CHECK_ODB=build/top/pdn.odb $(CI_OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) reset-sim reset-sim-test
