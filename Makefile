@@ -12,6 +12,7 @@ include flow/common.mk
 -include model/model.mk
 -include tb/bench.mk
 -include tests/reset.mk
+-include flow/clock.mk
 
 # Landing checks, run by .ci/run on every landing. The two function runs and
 # the flow go side by side (make -j3 ci), four cores each.
