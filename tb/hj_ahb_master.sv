@@ -34,10 +34,12 @@ module hj_ahb_master (
     int          status;
     logic [31:0] data;
     int unsigned waits;
+    int unsigned address_cycle;
   } result_t;
 
   // Knobs, set by the bench top
   int unsigned other_wait_max = 3;
+  int          other_wait_exact = -1;
   int unsigned wait_limit = 40;
 
   transfer_t   pending[$];
@@ -51,12 +53,20 @@ module hj_ahb_master (
   transfer_t   data_phase;
   int unsigned data_waits;
   int unsigned other_waits_left;
+  int unsigned data_address_cycle;
 
   // Response checks
   bit          error_first_seen;
   bit          reset_before;
   int unsigned transfers_done = 0;
   int unsigned errors_seen = 0;
+
+  // Scenario counters, so that a test can tell that its case occurred
+  int unsigned hclk_cycle = 0;
+  int unsigned fabric_reset_end_cycle = 0;
+  int unsigned held_address_cycles = 0;
+  int unsigned idle_after_error = 0;
+  int unsigned last_address_cycle = 0;
 
   initial begin
     hsel = 0;
@@ -100,6 +110,9 @@ module hj_ahb_master (
   endfunction
 
   always @(posedge hclk) begin
+    hclk_cycle++;
+    if (!hresetn)
+      fabric_reset_end_cycle = hclk_cycle;
     if (reset_before) begin
       if (hreadyout !== 1'b1 || hresp !== 1'b0)
         fail($sformatf("AHB: hreadyout %b hresp %b during fabric reset", hreadyout, hresp));
@@ -109,12 +122,12 @@ module hj_ahb_master (
     if (!hresetn) begin
       // Every transfer on the bus is lost with the fabric reset
       foreach (pending[i])
-        results[pending[i].id] = '{ABORTED, 32'd0, 0};
+        results[pending[i].id] = '{ABORTED, 32'd0, 0, hclk_cycle};
       pending.delete();
       if (address_valid)
-        results[address_phase.id] = '{ABORTED, 32'd0, 0};
+        results[address_phase.id] = '{ABORTED, 32'd0, 0, hclk_cycle};
       if (data_valid)
-        results[data_phase.id] = '{ABORTED, 32'd0, data_waits};
+        results[data_phase.id] = '{ABORTED, 32'd0, data_waits, data_address_cycle};
       address_valid = 0;
       data_valid = 0;
       error_first_seen = 0;
@@ -144,6 +157,7 @@ module hj_ahb_master (
           result.status = (data_phase.to_dut && hresp === 1'b1) ? ERROR : OKAY;
           result.data = data_phase.to_dut ? hrdata : 32'd0;
           result.waits = data_waits;
+          result.address_cycle = data_address_cycle;
           if (data_phase.to_dut && !data_phase.write && result.status == OKAY && $isunknown(hrdata))
             fail($sformatf("AHB: hrdata unknown in read of %h", data_phase.address));
           // Every register sits behind the crossing, so an access without a wait state was never taken
@@ -155,14 +169,26 @@ module hj_ahb_master (
             errors_seen++;
         end
 
+        // An IDLE transfer right after an ERROR must see a zero-wait OKAY,
+        // which the response rules above check in its data phase
+        if (data_valid && data_phase.to_dut && hresp === 1'b1 && address_valid && address_phase.to_dut
+            && !address_phase.trans[1])
+          idle_after_error++;
+
         // Address phase moves to the data phase
         data_valid = address_valid && address_phase.trans[1];
         if (address_valid && !address_phase.trans[1])
-          results[address_phase.id] = '{OKAY, 32'd0, 0};
+          results[address_phase.id] = '{OKAY, 32'd0, 0, hclk_cycle};
         if (data_valid) begin
           data_phase = address_phase;
           data_waits = 0;
-          other_waits_left = data_phase.to_dut ? 0 : $urandom_range(other_wait_max);
+          data_address_cycle = hclk_cycle;
+          if (data_phase.to_dut)
+            other_waits_left = 0;
+          else if (other_wait_exact >= 0)
+            other_waits_left = other_wait_exact;
+          else
+            other_waits_left = $urandom_range(other_wait_max);
           hwdata <= data_phase.write ? data_phase.data : 32'($urandom);
         end
         address_valid = 0;
@@ -172,6 +198,8 @@ module hj_ahb_master (
         end
         drive_address();
       end else begin
+        if (address_valid && address_phase.to_dut && address_phase.trans[1])
+          held_address_cycles++;
         data_waits++;
         if (other_waits_left != 0)
           other_waits_left--;
@@ -204,6 +232,7 @@ module hj_ahb_master (
       @(posedge hclk);
     status = results[id].status;
     data = results[id].data;
+    last_address_cycle = results[id].address_cycle;
     results.delete(id);
   endtask
 

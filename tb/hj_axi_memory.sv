@@ -41,6 +41,9 @@ module hj_axi_memory #(
   int unsigned stray_per_256 = 0;
   int unsigned duplicate_per_256 = 0;
   int unsigned reverse_per_256 = 0;
+  logic [1:0]  stray_resp = 2'd0;
+  bit          hold_slice[8];
+  bit          log_requests = 0;
 
   burst_t      bursts[$];
   int          group[$];
@@ -48,6 +51,7 @@ module hj_axi_memory #(
   int unsigned requests = 0;
   int unsigned strays_queued = 0;
   int unsigned most_outstanding = 0;
+  logic [39:0] request_log[$];
 
   // Beat on the R channel and what it belongs to
   bit          beat_valid;
@@ -128,14 +132,22 @@ module hj_axi_memory #(
     beat_valid = 1;
     beat_id = id;
     beat_payload = {8{$urandom()}};
-    beat_response = 2'd0;
+    beat_response = stray_resp;
     beat_is_stray = 1;
     beat_burst = -1;
     beat_kind = kind;
   endfunction
 
   function automatic bit is_ready(int index);
-    return bursts[index].ready_cycle <= cycle;
+    return bursts[index].ready_cycle <= cycle && !hold_slice[bursts[index].id[8:6]];
+  endfunction
+
+  function automatic int outstanding_for(int slice);
+    int count = 0;
+    foreach (bursts[i])
+      if (bursts[i].id[8:6] == 3'(slice))
+        count++;
+    return count;
   endfunction
 
   function automatic bit next_kind(int index);
@@ -240,6 +252,16 @@ module hj_axi_memory #(
     end
     reset_before = !rst_n;
 
+    // Two synchronizer edges, at least one edge of the slice reset pipeline,
+    // and the slices leave the reset on the next edge, so the handshake
+    // outputs stay low through the fourth edge after rst_n rises
+    if (rst_n && cycles_out_of_reset < 4) begin
+      if (arvalid !== 1'b0)
+        fail($sformatf("port %0d: arvalid high %0d edges after the core reset", PORT, cycles_out_of_reset + 1));
+      if (rready !== 1'b0)
+        fail($sformatf("port %0d: rready high %0d edges after the core reset", PORT, cycles_out_of_reset + 1));
+    end
+
     if (!rst_n) begin
       // The memory controller shares the core reset
       cycles_out_of_reset = 0;
@@ -282,6 +304,8 @@ module hj_axi_memory #(
         burst.sent[0] = 0;
         burst.sent[1] = 0;
         bursts.push_back(burst);
+        if (log_requests)
+          request_log.push_back(araddr);
         requests++;
         if (bursts.size() > most_outstanding)
           most_outstanding = bursts.size();
@@ -298,6 +322,8 @@ module hj_axi_memory #(
         beat_valid = 0;
         if (beat_is_stray) begin
           beat_drop_count++;
+          if (beat_response != 2'd0)
+            resp_error_count++;
         end else begin
           automatic bit kind = beat_kind;
           automatic int index = beat_burst;

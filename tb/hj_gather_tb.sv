@@ -25,6 +25,12 @@ module hj_gather_tb;
   localparam int ERROR = 1;
   localparam int ABORTED = 2;
 
+  // Fixed keys of the protocol check's bench tests: three of slice 0 and one of slice 1
+  localparam logic [31:0] KEY_SLICE0 = 32'h0000_0005;
+  localparam logic [31:0] KEY_SLICE0_B = 32'h0000_000D;
+  localparam logic [31:0] KEY_SLICE0_C = 32'h0000_0012;
+  localparam logic [31:0] KEY_SLICE1 = 32'h0000_0002;
+
   // Clocks and resets
   real         clk_period_ns = 0.9375;
   real         hclk_period_ns = 1.873;
@@ -304,9 +310,14 @@ module hj_gather_tb;
     return key_for(bucket[10:8], bucket[7:0], low);
   endfunction
 
+  // The sets of the fixed keys stay out of the random workload
   function automatic void forget_buckets();
     foreach (bucket_used[i])
       bucket_used[i] = 0;
+    bucket_used[bucket_of(KEY_SLICE0)] = 1;
+    bucket_used[bucket_of(KEY_SLICE0_B)] = 1;
+    bucket_used[bucket_of(KEY_SLICE0_C)] = 1;
+    bucket_used[bucket_of(KEY_SLICE1)] = 1;
   endfunction
 
   function automatic logic [27:0] random_row();
@@ -498,6 +509,36 @@ module hj_gather_tb;
                sink.window_rows, sink.window_last - sink.window_first + 1, real'(matches_total) / real'(probes));
       $display("FIGURE throughput_pct %0.2f", 100.0 * rate);
     end
+
+    // Beats of different bursts interleaved at random, while ROW_COUNT is
+    // read. A read must count every row sent before its address phase and
+    // none sent after its data phase.
+    memory_order(RANDOM_ORDER);
+    sink.open_window();
+    plan_probes(1600, 0);
+    begin
+      bit done = 0;
+      int reads = 0;
+      fork
+        begin
+          wait_idle();
+          done = 1;
+        end
+        while (!done) begin
+          int unsigned sent_before = row_count;
+          int          status;
+          logic [31:0] data;
+          int          id = ahb.queue_transfer(1, 0, REG_ROW_COUNT, 32'd0);
+          ahb.wait_result(id, status, data);
+          if (status != OKAY || data < sent_before || data > row_count)
+            fail($sformatf("ROW_COUNT read %0d (status %0d) while %0d to %0d rows were sent", data, status, sent_before, row_count));
+          reads++;
+        end
+      join
+      $display("interleaved beats: %0d rows in %0d cycles, %0d reads of ROW_COUNT", sink.window_rows,
+               sink.window_last - sink.window_first + 1, reads);
+      $display("FIGURE interleaved_throughput_pct %0.2f", 100.0 * sink.window_rate());
+    end
   endtask
 
   task automatic test_registers();
@@ -576,6 +617,30 @@ module hj_gather_tb;
     batch_age = 8'h33;
     ahb.other_wait_max = 3;
 
+    // A transfer whose address phase sits through another slave's wait
+    // states is taken once, when hready rises
+    begin
+      int unsigned held_before = ahb.held_address_cycles;
+      int          other;
+      int          write_id;
+      int          read_id;
+      ahb.other_wait_exact = 6;
+      other = ahb.queue_transfer(0, 1, 12'($urandom), $urandom());
+      write_id = ahb.queue_transfer(1, 1, REG_BATCH_AGE, 32'h0000_003C);
+      other = ahb.queue_transfer(0, 0, 12'($urandom), 32'd0);
+      read_id = ahb.queue_transfer(1, 0, REG_BATCH_AGE, 32'd0);
+      ahb.wait_result(write_id, status, data);
+      if (status != OKAY)
+        fail($sformatf("write behind another slave's wait states ended with status %0d", status));
+      ahb.wait_result(read_id, status, data);
+      if (status != OKAY || data[7:0] !== 8'h3C)
+        fail($sformatf("read behind another slave's wait states gave %h (status %0d)", data, status));
+      if (ahb.held_address_cycles - held_before < 12)
+        fail("no address phase waited through another slave's wait states");
+      ahb.other_wait_exact = -1;
+      batch_age = 8'h3C;
+    end
+
     // GATHER_BASE reaches araddr, with a wrap at 2**40
     set_gather_base(40'hFF_FFFF_F000);
     check_configuration();
@@ -629,7 +694,9 @@ module hj_gather_tb;
     // A write across a one-cycle reset pulse ends in ERROR and has no effect
     for (int delay = 0; delay < 4; delay++) begin
       bit pending;
+      int follow;
       id = ahb.queue_transfer(1, 1, REG_GATHER_BASE_LO, 32'hDEAD_BE40);
+      follow = ahb.queue_transfer(1, 0, REG_GATHER_BASE_LO, 32'd0);
       while (!(ahb.data_valid && ahb.data_phase.id == id))
         @(posedge hclk);
       repeat (delay) @(posedge clk);
@@ -646,6 +713,11 @@ module hj_gather_tb;
         $display("core reset %0d came after the write completed", delay);
       if (!pending && delay == 0)
         fail("the core reset did not meet the write in flight");
+
+      // The read behind it is the first access after the reset
+      ahb.wait_result(follow, status, data);
+      if (pending && (status != OKAY || data !== gather_base[31:0]))
+        fail($sformatf("first access after a core reset pulse gave %h with status %0d", data, status));
       clocks(40);
       check_configuration();
     end
@@ -663,10 +735,17 @@ module hj_gather_tb;
     fork
       core_reset(120);
       begin
+        int unsigned idle_before = ahb.idle_after_error;
+        int          idle;
         clocks(8);
-        ahb.write(REG_BATCH_AGE, 32'h0000_0099, status);
+        id = ahb.queue_transfer(1, 1, REG_BATCH_AGE, 32'h0000_0099);
+        idle = ahb.queue_transfer(1, 1, REG_BATCH_AGE, 32'h0000_0077, 3'd2, 2'b00);
+        ahb.wait_result(id, status, data);
         if (status != ERROR)
           fail($sformatf("write during core reset ended with status %0d", status));
+        ahb.wait_result(idle, status, data);
+        if (ahb.idle_after_error == idle_before)
+          fail("no IDLE transfer followed the ERROR");
         ahb.read(REG_ID, data, status);
         if (status != ERROR)
           fail($sformatf("read during core reset ended with status %0d", status));
@@ -702,6 +781,15 @@ module hj_gather_tb;
     wait_idle();
   endtask
 
+  // A read whose address phase is in the first cycle after hresetn rises
+  task automatic read_after_fabric_reset(input logic [11:0] address, output logic [31:0] data, output int status);
+    int id = ahb.queue_transfer(1, 0, address, 32'd0);
+    ahb.wait_result(id, status, data);
+    if (ahb.last_address_cycle != ahb.fabric_reset_end_cycle + 2)
+      fail($sformatf("the read of %h after the fabric reset was not addressed in its first cycle (hclk %0d, reset until %0d)",
+                     address, ahb.last_address_cycle, ahb.fabric_reset_end_cycle));
+  endtask
+
   task automatic test_fabric_reset();
     int          status;
     logic [31:0] data;
@@ -714,13 +802,18 @@ module hj_gather_tb;
     plan_builds(300, 16, 8);
     wait_records_taken();
 
-    // Fabric resets while the core runs without gathers
+    // Fabric resets during writes of GATHER_BASE. The read after each one is
+    // the first access after the reset, and a gather then shows that the
+    // core uses the value read back, old or new but never a mix.
     for (int attempt = 0; attempt < 8; attempt++) begin
+      logic [11:0] address = attempt % 2 ? REG_GATHER_BASE_HI : REG_GATHER_BASE_LO;
+      logic [31:0] mask = attempt % 2 ? 32'h0000_00FF : 32'hFFFF_FFC0;
+      logic [31:0] key;
       for (int i = 0; i < 200; i++)
         source.send(i % 3 == 0 ? BUILD : PROBE, i % 3 == 0 ? build_key(fresh_bucket()) : miss_key(), random_row());
-      old_value = {gather_base[31:6], 6'd0};
-      new_value = ~old_value & 32'hFFFF_FFC0;
-      id = ahb.queue_transfer(1, 1, REG_GATHER_BASE_LO, new_value);
+      old_value = attempt % 2 ? {24'd0, gather_base[39:32]} : {gather_base[31:6], 6'd0};
+      new_value = ~old_value & mask;
+      id = ahb.queue_transfer(1, 1, address, new_value);
       while (!(ahb.data_valid && ahb.data_phase.id == id))
         @(posedge hclk);
       repeat (attempt) @(posedge hclk);
@@ -732,14 +825,20 @@ module hj_gather_tb;
       repeat (2 + attempt % 3) @(posedge hclk);
       #(hclk_period_ns * 0.3);
       hresetn = 1;
-      ahb.read(REG_GATHER_BASE_LO, data, status);
+      read_after_fabric_reset(address, data, status);
+      data = data & mask;
       if (status != OKAY)
         fail($sformatf("read after a fabric reset ended with status %0d", status));
       else if (data !== old_value && data !== new_value)
         fail($sformatf("write cut by a fabric reset left %h, neither %h nor %h", data, old_value, new_value));
+      else if (attempt % 2)
+        gather_base[39:32] = data[7:0];
       else
         gather_base[31:0] = data;
-      wait_records_taken();
+      key = build_key(fresh_bucket());
+      source.send(BUILD, key, random_row());
+      source.send(PROBE, key, random_row(), 1);
+      wait_idle();
     end
 
     // A read cut by a fabric reset, with full traffic
@@ -754,7 +853,9 @@ module hj_gather_tb;
     hresetn = 1;
 
     // An access in the first cycle after the reset ends
-    ahb.read_check(REG_BATCH_AGE, {24'd0, batch_age}, 32'h0000_00FF);
+    read_after_fabric_reset(REG_BATCH_AGE, data, status);
+    if (status != OKAY || data[7:0] !== batch_age)
+      fail($sformatf("read in the first cycle after a fabric reset gave %h with status %0d", data, status));
     ahb.write(REG_BATCH_AGE, 32'h0000_0011, status);
     if (status != OKAY)
       fail($sformatf("write in the first cycle after a fabric reset ended with status %0d", status));
@@ -775,7 +876,7 @@ module hj_gather_tb;
       repeat (3) @(posedge hclk);
       #(hclk_period_ns * 0.3);
       hresetn = 1;
-      ahb.read(REG_BATCH_AGE, data, status);
+      read_after_fabric_reset(REG_BATCH_AGE, data, status);
       if (status != OKAY)
         fail($sformatf("read after a fabric reset ended with status %0d", status));
       else if (data[7:0] !== old_value[7:0] && data[7:0] !== new_value[7:0])
@@ -819,6 +920,25 @@ module hj_gather_tb;
     memory_arready(90);
     sink.ready_per_256 = 140;
     plan_probes(600, 4);
+    wait_idle();
+
+    // The order queue stays nearly full for more than a lap. Single-match
+    // probes take every slot while the sink is held, and then the sink takes
+    // a row every other cycle while the input waits. The slices are shuffled
+    // in every group of eight, so that entries 128 apart differ.
+    memory_arready(256);
+    sink.hold_low = 1;
+    begin
+      int order[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+      for (int i = 0; i < 1100; i++) begin
+        if (i % 8 == 0)
+          order.shuffle();
+        source.send(PROBE, single_keys[order[i % 8]][(i / 8) % single_keys[order[i % 8]].size()], random_row());
+      end
+    end
+    clocks(700);
+    sink.ready_per_256 = 128;
+    sink.hold_low = 0;
     wait_idle();
 
     // Short gaps everywhere
@@ -881,11 +1001,13 @@ module hj_gather_tb;
     plan_probes(200, 4);
     wait_idle();
     check_counters();
+    test_duplicate_beats();
   endtask
 
   task automatic test_clustered();
     logic [31:0] key;
 
+    test_pair_credits();
     memory_latency(20, 50);
     memory_order(RANDOM_ORDER);
     for (int round = 0; round < 2; round++) begin
@@ -911,10 +1033,14 @@ module hj_gather_tb;
       clear_table();
     end
     check_counters();
+    test_slot_wrap();
   endtask
 
   task automatic test_interleave();
     logic [31:0] key;
+
+    test_order_across_slices();
+    test_write_buffer();
 
     // A slice full of completed rows drains while first beats arrive ahead of second beats
     memory_latency(10, 30);
@@ -953,6 +1079,7 @@ module hj_gather_tb;
     wait_idle();
     $display("four-match probes: %0d rows in %0d cycles", sink.window_rows, sink.window_last - sink.window_first + 1);
     $display("FIGURE four_match_rows_per_cycle %0.3f", sink.window_rate());
+    test_single_match_rate();
   endtask
 
   task automatic test_descending();
@@ -960,6 +1087,7 @@ module hj_gather_tb;
     logic [31:0] key;
     int          count = 1600;
 
+    test_merger_fairness();
     memory_latency(40, 80);
     memory_order(RANDOM_ORDER);
     for (int i = 0; i < count; i++) begin
@@ -988,6 +1116,7 @@ module hj_gather_tb;
     int          status;
     int          id;
 
+    test_clear_behind_stall();
     memory_latency(20, 40);
     memory_order(RANDOM_ORDER);
 
@@ -1157,6 +1286,13 @@ module hj_gather_tb;
     if (sink.last_row_cycle - start > 255 + 200)
       fail($sformatf("tlast on a dropped build did not close the batches (%0d cycles)", sink.last_row_cycle - start));
     check_counters();
+
+    // The protocol check's cases: a lone probe, and a busy input behind a slice that waits for its batch age
+    set_batch_age(8'd48);
+    test_lone_probe(0);
+    test_lone_probe(1);
+    test_busy_input(8'd48);
+    test_busy_input(8'd255);
   endtask
 
   task automatic test_random();
@@ -1200,6 +1336,433 @@ module hj_gather_tb;
     end
   endtask
 
+  // Protocol check tests with the fixed keys
+  function automatic void check_fixed_keys();
+    if (slice_of(KEY_SLICE0) != 0 || slice_of(KEY_SLICE0_B) != 0 || slice_of(KEY_SLICE0_C) != 0
+        || slice_of(KEY_SLICE1) != 1)
+      fail("the fixed keys do not hash to slices 0 and 1");
+  endfunction
+
+  function automatic void give_up_after(int unsigned start, int unsigned limit, string what);
+    if (cycle - start > limit) begin
+      fail($sformatf("%s: still waiting after %0d cycles", what, limit));
+      finish_run();
+    end
+  endfunction
+
+  task automatic fresh_table();
+    wait_idle();
+    write_register(REG_CONTROL, 32'h0000_0001);
+    clear_table();
+  endtask
+
+  // Four probes of a four-match key take the 16 pair credits of slice 0, and
+  // with arready low no gather can return a slot, so the twelve probes after
+  // them get in only as pairs leave the pair queue, one a cycle.
+  task automatic test_pair_credits();
+    int unsigned rows_before;
+    int          first_gap = 16;
+    int unsigned span;
+
+    fresh_table();
+    memory_latency(10, 30);
+    repeat (4) source.send(BUILD, KEY_SLICE0, random_row());
+    wait_records_taken();
+    clocks(10);
+    rows_before = sink.rows;
+    memory0.arready_low_from = cycle;
+    memory0.arready_low_until = cycle + 200;
+    source.accept_cycles.delete();
+    source.log_accepts = 1;
+    for (int i = 0; i < 16; i++)
+      source.send(PROBE, KEY_SLICE0, random_row(), i == 15);
+    wait_records_taken();
+    source.log_accepts = 0;
+    if (cycle >= memory0.arready_low_until || sink.rows != rows_before)
+      fail("pair credits: the 16 probes were not all taken before the first gather");
+
+    for (int i = 1; i < 16; i++)
+      if (first_gap == 16 && source.accept_cycles[i] != source.accept_cycles[i - 1] + 1)
+        first_gap = i;
+    span = source.accept_cycles[15] - source.accept_cycles[0];
+    $display("pair credits: tready fell after %0d probes, 16 probes taken in %0d cycles", first_gap, span + 1);
+
+    // The spine buffers a few records ahead of the credit check, so tready
+    // falls a few probes after the fourth. The last probe needs 48 pairs to
+    // have left the queue, less what those buffers hold.
+    if (first_gap < 4 || first_gap > 10)
+      fail($sformatf("pair credits: tready fell after %0d probes, expected 4 to 10", first_gap));
+    if (span < 36)
+      fail($sformatf("pair credits: 16 probes of four matches taken in %0d cycles", span + 1));
+    wait_idle();
+    ahb.read_check(REG_BEAT_DROP_COUNT, 32'd0);
+  endtask
+
+  // Every slot of slices 0 and 1 gets a copy of one beat, with other data
+  // and SLVERR, while it still waits for the other beat: first the second
+  // beat and then the first beat leads. The copy must be dropped and counted,
+  // and neither its data nor its response may reach the row.
+  task automatic test_duplicate_beats();
+    fresh_table();
+    memory_latency(10, 30);
+    memory_order(RANDOM_ORDER);
+    hj_ref_model::error_per_256 = 0;
+    memory0.stray_per_256 = 0;
+    memory0.duplicate_per_256 = 256;
+    memory0.stray_resp = 2'd2;
+    repeat (4) source.send(BUILD, KEY_SLICE0, random_row());
+    repeat (4) source.send(BUILD, KEY_SLICE1, random_row());
+    for (int round = 0; round < 2; round++) begin
+      memory0.reverse_per_256 = round == 0 ? 256 : 0;
+      for (int i = 0; i < 16; i++) begin
+        source.send(PROBE, KEY_SLICE0, random_row());
+        source.send(PROBE, KEY_SLICE1, random_row(), i == 15);
+      end
+      wait_idle();
+    end
+    check_counters();
+    memory0.reverse_per_256 = 0;
+    memory0.duplicate_per_256 = 0;
+    memory0.stray_resp = 2'd0;
+  endtask
+
+  // Four build records of one key and 40 probes of it, so the 64 slots of
+  // slice 0 wrap more than twice
+  task automatic test_slot_wrap();
+    fresh_table();
+    memory_latency(20, 50);
+    memory_order(RANDOM_ORDER);
+    repeat (4) source.send(BUILD, KEY_SLICE0, random_row());
+    for (int i = 0; i < 40; i++)
+      source.send(PROBE, KEY_SLICE0, random_row(), i == 39);
+    wait_idle();
+  endtask
+
+  // One probe and then no input, with and without tlast
+  task automatic test_lone_probe(input bit last);
+    int unsigned start;
+    int unsigned elapsed;
+    int unsigned limit;
+    string       with_last = "with";
+
+    if (!last)
+      with_last = "without";
+    fresh_table();
+    memory_latency(10, 20);
+    memory_order(IN_ORDER);
+    source.send(BUILD, KEY_SLICE0, random_row());
+    wait_records_taken();
+    clocks(20);
+    source.send(PROBE, KEY_SLICE0, random_row(), last);
+    wait_records_taken();
+    start = source.last_accept_cycle;
+    wait_idle(3000);
+    elapsed = sink.last_row_cycle - start;
+    $display("lone probe %s tlast, BATCH_AGE %0d: row after %0d cycles", with_last, batch_age, elapsed);
+
+    // The lone run waits BATCH_AGE for a partner, and without tlast the batch
+    // first waits as long to close. On top come the read latency (at most 20)
+    // and 80 cycles of pipeline.
+    limit = (last ? 1 : 2) * batch_age + 20 + 80;
+    if (elapsed < batch_age || elapsed > limit)
+      fail($sformatf("lone probe %s tlast: row after %0d cycles, expected %0d to %0d",
+                     with_last, elapsed, batch_age, limit));
+  endtask
+
+  // A probe for slice 0 without tlast, then 17 probes of a four-match key of
+  // slice 1 and more behind them. The 17th waits for slice 1's slots, which
+  // come back only after slice 0's row has left, so slice 0's batch must close
+  // by age while the input waits.
+  task automatic test_busy_input(input logic [7:0] age);
+    int unsigned accepted_before;
+    int unsigned rows_before;
+    int unsigned start;
+    int unsigned elapsed;
+    bit          waiting;
+
+    fresh_table();
+    set_batch_age(age);
+    memory_latency(10, 30);
+    memory_order(IN_ORDER);
+    source.send(BUILD, KEY_SLICE0, random_row());
+    repeat (4) source.send(BUILD, KEY_SLICE1, random_row());
+    wait_records_taken();
+    clocks(20);
+
+    accepted_before = source.accepted;
+    rows_before = sink.rows;
+    source.send(PROBE, KEY_SLICE0, random_row());
+    repeat (17) source.send(PROBE, KEY_SLICE1, random_row());
+    repeat (8) source.send(PROBE, miss_key(1), random_row());
+    start = cycle;
+    while (source.accepted == accepted_before) begin
+      @(posedge clk);
+      give_up_after(start, 100, "busy input");
+    end
+    start = source.last_accept_cycle;
+    while (sink.rows == rows_before) begin
+      @(posedge clk);
+      give_up_after(start, 3 * age + 400, "busy input, first row");
+    end
+    waiting = !source.empty();
+    elapsed = sink.last_row_cycle - start;
+    $display("busy input, BATCH_AGE %0d: first row after %0d cycles", age, elapsed);
+    if (!waiting)
+      fail("busy input: every record was taken before the first row left");
+    if (elapsed < age || elapsed > 2 * age + 30 + 80)
+      fail($sformatf("busy input: first row after %0d cycles with BATCH_AGE %0d", elapsed, age));
+    wait_idle();
+  endtask
+
+  // Page order on the read port for probes whose pairs arrive in this order,
+  // from the batch rules (full or tlast) and the merger's pairs of runs
+  function automatic void merged_pages(input int pages[$], input bit close_after[$], output int order[$]);
+    int run_first[$];
+    int run_last[$];
+    int fill = 0;
+    int first = 0;
+    order.delete();
+    foreach (pages[i]) begin
+      fill++;
+      if (fill == hj_pkg::SORT_BATCH || close_after[i]) begin
+        run_first.push_back(first);
+        run_last.push_back(i);
+        first = i + 1;
+        fill = 0;
+      end
+    end
+    if (fill != 0) begin
+      run_first.push_back(first);
+      run_last.push_back(pages.size() - 1);
+    end
+    for (int run = 0; run < run_first.size(); run += 2) begin
+      int merged[$];
+      int partner = (run + 1 < run_first.size()) ? run + 1 : run;
+      for (int i = run_first[run]; i <= run_last[partner]; i++)
+        merged.push_back(pages[i]);
+      merged.sort();
+      foreach (merged[i])
+        order.push_back(merged[i]);
+    end
+  endfunction
+
+  // Runs at page 1000, 992 and 984: the oldest run must not wait behind a
+  // younger one that refills the merger
+  task automatic test_merger_fairness();
+    int    pages[$];
+    bit    close_after[$];
+    int    expected[$];
+    int    seen[$];
+    string seen_text = "";
+
+    fresh_table();
+    memory_latency(10, 20);
+    memory_order(IN_ORDER);
+    memory_arready(256);
+    source.send(BUILD, KEY_SLICE0, 28'h1F400);
+    for (int i = 0; i < 4; i++)
+      source.send(BUILD, KEY_SLICE0_B, 28'h1F000 + 28'(i));
+    for (int i = 0; i < 4; i++)
+      source.send(BUILD, KEY_SLICE0_C, 28'h1EC00 + 28'(i));
+    wait_records_taken();
+    clocks(20);
+
+    memory0.request_log.delete();
+    memory0.log_requests = 1;
+    source.send(PROBE, KEY_SLICE0, random_row(), 1);
+    source.send(PROBE, KEY_SLICE0_B, random_row());
+    source.send(PROBE, KEY_SLICE0_B, random_row());
+    source.send(PROBE, KEY_SLICE0_C, random_row(), 1);
+    wait_idle();
+    memory0.log_requests = 0;
+
+    pages = '{1000, 992, 992, 992, 992, 992, 992, 992, 992, 984, 984, 984, 984};
+    close_after = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1};
+    merged_pages(pages, close_after, expected);
+    foreach (memory0.request_log[i]) begin
+      logic [39:0] offset = memory0.request_log[i] - gather_base;
+      seen.push_back(int'(offset >> 13));
+      seen_text = {seen_text, $sformatf(" %0d", int'(offset >> 13))};
+    end
+    $display("merger fairness: pages on port 0:%s", seen_text);
+    if (seen != expected)
+      fail($sformatf("merger fairness: page order%s differs from the expected one", seen_text));
+  endtask
+
+  // Slice 1's beats are held back 100 cycles after slice 0's row is complete
+  task automatic test_order_across_slices();
+    int unsigned requests_before;
+    int unsigned rows_before;
+    int unsigned start;
+
+    fresh_table();
+    memory_latency(10, 20);
+    memory_order(IN_ORDER);
+    repeat (2) source.send(BUILD, KEY_SLICE1, random_row());
+    source.send(BUILD, KEY_SLICE0, random_row());
+    wait_records_taken();
+    clocks(20);
+
+    requests_before = memory0.requests;
+    rows_before = sink.rows;
+    memory0.hold_slice[1] = 1;
+    source.send(PROBE, KEY_SLICE1, random_row());
+    source.send(PROBE, KEY_SLICE0, random_row(), 1);
+    start = cycle;
+    while (memory0.requests != requests_before + 3 || memory0.outstanding_for(0) != 0) begin
+      @(posedge clk);
+      give_up_after(start, 2000, "order across slices");
+    end
+    clocks(100);
+    if (sink.rows != rows_before)
+      fail("order across slices: a row left while the first probe's beats were held back");
+    memory0.hold_slice[1] = 0;
+    wait_idle();
+  endtask
+
+  // Slice 0 holds 32 complete rows behind a held probe of slice 1. Once it
+  // drains, port 0 returns the first beats of 32 other slice 0 bursts in a
+  // row and then their second beats, which all meet pulls.
+  task automatic test_write_buffer();
+    int unsigned requests_before;
+    int unsigned rows_before;
+    int unsigned start;
+
+    fresh_table();
+    memory_latency(10, 20);
+    memory_order(IN_ORDER);
+    repeat (2) source.send(BUILD, KEY_SLICE1, random_row());
+    repeat (4) source.send(BUILD, KEY_SLICE0, random_row());
+    wait_records_taken();
+    clocks(20);
+
+    requests_before = memory0.requests;
+    rows_before = sink.rows;
+    memory0.hold_slice[1] = 1;
+    source.send(PROBE, KEY_SLICE1, random_row(), 1);
+    for (int i = 0; i < 8; i++)
+      source.send(PROBE, KEY_SLICE0, random_row(), i == 7);
+    start = cycle;
+    while (memory0.requests != requests_before + 34 || memory0.outstanding_for(0) != 0) begin
+      @(posedge clk);
+      give_up_after(start, 3000, "write buffer, first 32 rows");
+    end
+
+    memory0.hold_slice[0] = 1;
+    for (int i = 0; i < 8; i++)
+      source.send(PROBE, KEY_SLICE0, random_row(), i == 7);
+    while (memory0.outstanding_for(0) != 32) begin
+      @(posedge clk);
+      give_up_after(start, 6000, "write buffer, second 32 bursts");
+    end
+    clocks(20);
+    if (sink.rows != rows_before)
+      fail("write buffer: a row left ahead of the held probe");
+
+    memory0.hold_slice[1] = 0;
+    while (memory0.outstanding_for(1) != 0) begin
+      @(posedge clk);
+      give_up_after(start, 8000, "write buffer, held probe");
+    end
+    memory0.order_mode = FIRST_BEATS_FIRST;
+    memory0.group_size = 32;
+    memory0.group_wait = 100000;
+    while (sink.rows < rows_before + 3) begin
+      @(posedge clk);
+      give_up_after(start, 8000, "write buffer, drain");
+    end
+    memory0.hold_slice[0] = 0;
+    wait_idle();
+    ahb.read_check(REG_BEAT_DROP_COUNT, 32'd0);
+    memory0.group_size = 32;
+    memory0.group_wait = 40;
+  endtask
+
+  // Rows of single-match probes spread over every slice must leave at close
+  // to one a cycle. We allow 10% for batch closing and port arbitration.
+  task automatic test_single_match_rate();
+    int   order[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    real  rate;
+
+    fresh_table();
+    forget_buckets();
+    memory_latency(30, 30);
+    memory_order(IN_ORDER);
+    plan_builds(64, 0, 0);
+    wait_records_taken();
+    clocks(20);
+    sink.open_window();
+    for (int i = 0; i < 640; i++) begin
+      if (i % 8 == 0)
+        order.shuffle();
+      source.send(PROBE, single_keys[order[i % 8]][(i / 8) % 8], random_row(), i == 639);
+    end
+    wait_idle();
+    rate = sink.window_rate();
+    $display("single-match probes: %0d rows in %0d cycles", sink.window_rows, sink.window_last - sink.window_first + 1);
+    $display("FIGURE single_match_rows_per_cycle %0.3f", rate);
+    if (rate < 0.9)
+      fail($sformatf("single-match probes left at %0.3f rows per cycle", rate));
+  endtask
+
+  // Build records of query A wait in the spine behind a probe that lacks
+  // slot credits when CONTROL.CLEAR is written. They were accepted before the
+  // write's address phase, so the clear removes them. The builds still at
+  // the port are accepted after the OKAY and stay.
+  task automatic test_clear_behind_stall();
+    logic [31:0] query_keys[$];
+    int unsigned probes_taken;
+    int unsigned query_taken;
+    int unsigned taken_at_write;
+    int unsigned start;
+    int unsigned quiet = 0;
+    int          status;
+    int          id;
+    logic [31:0] ignored;
+
+    fresh_table();
+    memory_latency(20, 40);
+    memory_order(RANDOM_ORDER);
+    repeat (4) source.send(BUILD, KEY_SLICE0, random_row());
+    wait_records_taken();
+    clocks(10);
+
+    memory0.arready_low_from = cycle;
+    memory0.arready_low_until = cycle + 100000;
+    repeat (17) source.send(PROBE, KEY_SLICE0, random_row());
+    probes_taken = source.accepted + 17;
+    for (int i = 0; i < 12; i++) begin
+      logic [31:0] key = build_key(fresh_bucket(1 + i % 7));
+      query_keys.push_back(key);
+      source.send(BUILD, key, random_row());
+    end
+    start = cycle;
+    while (quiet < 30) begin
+      @(posedge clk);
+      quiet = (s_axis_probe_tready === 1'b0 && !source.empty()) ? quiet + 1 : 0;
+      give_up_after(start, 2000, "clear behind a stall");
+    end
+    query_taken = source.accepted - probes_taken;
+    $display("clear behind a stall: %0d of 12 build records taken before the write", query_taken);
+    if (source.accepted < probes_taken || query_taken == 0 || query_taken >= 12)
+      fail("clear behind a stall: no build record was held in the spine, or none was left at the port");
+
+    taken_at_write = source.accepted;
+    id = ahb.queue_transfer(1, 1, REG_CONTROL, 32'h0000_0001);
+    ahb.wait_result(id, status, ignored);
+    if (status != OKAY)
+      fail($sformatf("clear behind a stall: write ended with status %0d", status));
+    if (source.accepted != taken_at_write)
+      fail("clear behind a stall: a record was taken during the write");
+    clear_table();
+    memory0.arready_low_until = cycle;
+
+    foreach (query_keys[i])
+      source.send(PROBE, query_keys[i], random_row());
+    source.send(PROBE, KEY_SLICE0, random_row(), 1);
+    wait_idle();
+  endtask
+
   // Main sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1207,6 +1770,7 @@ module hj_gather_tb;
     void'($urandom(seed));
     image_seed = seed;
     hclk_phase_ns = 0.11 + 0.37 * (seed % 5);
+    check_fixed_keys();
     forget_buckets();
     if (test_name == "workload" || test_name == "random")
       cycle_limit = 100000;

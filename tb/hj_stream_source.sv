@@ -23,7 +23,11 @@ module hj_stream_source (
   record_t     presented;
   int unsigned accepted = 0;
   int unsigned stall_cycles = 0;
+  int unsigned last_accept_cycle = 0;
+  int unsigned accept_cycles[$];
+  bit          log_accepts = 0;
   bit          reset_before = 0;
+  int unsigned edges_out_of_reset = 0;
 
   initial begin
     tdata = '0;
@@ -50,10 +54,19 @@ module hj_stream_source (
       fail("s_axis_probe_tready not low during core reset");
     reset_before = !rst_n;
 
+    // The slices leave the reset at the fourth edge after rst_n rises at the
+    // earliest, and no record may be taken before that
+    if (rst_n && edges_out_of_reset < 4 && tready !== 1'b0)
+      fail($sformatf("s_axis_probe_tready high %0d edges after the core reset", edges_out_of_reset + 1));
+    edges_out_of_reset = rst_n ? edges_out_of_reset + 1 : 0;
+
     // A record counts only while the core is out of reset
     if (presenting && tready === 1'b1 && rst_n) begin
       accept(presented.data, presented.last);
       accepted++;
+      last_accept_cycle = cycle;
+      if (log_accepts)
+        accept_cycles.push_back(cycle);
       presenting = 0;
     end else if (presenting) begin
       stall_cycles++;
