@@ -1,4 +1,4 @@
-# Slice (hj_slice): synthesis, floorplan, grid, placement, abstract and views
+# Slice (hj_slice): synthesis to GDS, abstract and views
 
 # Every tool runs on four threads, and make should start at most two tools
 # at once (make -j2), since the machine is shared.
@@ -11,8 +11,10 @@ SLICE_SDC ?= constraints/hj_slice_func.sdc
 SLICE_RTL := rtl/hj_pkg.sv $(SLICE_FILES) $(shell sed -e 's@//.*@@' -e 's/#.*//' $(SLICE_FILES) 2>/dev/null)
 SLICE_COMMON := flow/common/platform.tcl flow/common/openroad.tcl
 
-# The abstract comes from the grid until the slice is placed
-SLICE_ABSTRACT_STAGE ?= pdn
+# The abstract and the timing views come from the clock-tree database until
+# the slice routes; any stage (pdn, place, cts, route) can be named.
+SLICE_ABSTRACT_STAGE ?= cts
+SLICE_VIEW_STAGE ?= cts
 
 SLICE_OPENROAD = env BUILD_DIR=$(SLICE_DIR) DESIGN=hj_slice THREADS=$(THREADS) SDC=$(SLICE_SDC) \
   openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -24,14 +26,21 @@ slice_run = mkdir -p $(SLICE_DIR)/logs && \
   { /usr/bin/time -f "$(1): %e s" $(2) > $(call slice_log,$(1)) 2>&1 \
     || { tail -30 $(call slice_log,$(1)); false; } } && tail -1 $(call slice_log,$(1))
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-abstract slice-views
+.PHONY: slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-cts slice-grt slice-route \
+  slice-finish slice-gds slice-abstract slice-views slice-typical
 slice-synth: $(SLICE_DIR)/synth/netlist.v
 slice-floorplan: $(SLICE_DIR)/floorplan.odb
 slice-pdn: $(SLICE_DIR)/pdn.odb
 slice-gpl: $(SLICE_DIR)/gpl.odb
 slice-place: $(SLICE_DIR)/place.odb
+slice-cts: $(SLICE_DIR)/cts.odb
+slice-grt: $(SLICE_DIR)/grt.odb
+slice-route: $(SLICE_DIR)/route.odb
+slice-finish: $(SLICE_DIR)/hj_slice.v
+slice-gds: $(SLICE_DIR)/hj_slice.gds
 slice-abstract: $(SLICE_DIR)/hj_slice.lef
 slice-views: $(SLICE_DIR)/hj_slice_slow.lib $(SLICE_DIR)/hj_slice_fast.lib
+slice-typical: $(SLICE_DIR)/hj_slice_typical.lib
 
 $(SLICE_DIR)/synth/netlist.v: $(call content,$(SLICE_STAMP)-synth,$(SLICE_RTL) flow/synth.tcl flow/common/platform.tcl)
 	$(call slice_run,synth,env TMPDIR=/tmp SYNTH_TOP=hj_slice SYNTH_FILES="rtl/hj_pkg.sv $(SLICE_FILES)" \
@@ -55,10 +64,47 @@ $(SLICE_DIR)/place.odb: $(SLICE_DIR)/gpl.odb \
   $(call content,$(SLICE_STAMP)-place,flow/slice/place.tcl flow/slice/picture.tcl $(SLICE_SDC) $(SLICE_COMMON))
 	$(call slice_run,place,$(SLICE_OPENROAD) flow/slice/place.tcl)
 
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/place.odb \
+  $(call content,$(SLICE_STAMP)-cts,flow/slice/cts.tcl flow/slice/scan_stitch.tcl $(SLICE_SDC) $(SLICE_COMMON))
+	$(call slice_run,cts,$(SLICE_OPENROAD) flow/slice/cts.tcl)
+
+$(SLICE_DIR)/grt.odb: $(SLICE_DIR)/cts.odb \
+  $(call content,$(SLICE_STAMP)-grt,flow/slice/grt.tcl $(SLICE_SDC) $(SLICE_COMMON))
+	$(call slice_run,grt,$(SLICE_OPENROAD) flow/slice/grt.tcl)
+
+$(SLICE_DIR)/route.odb: $(SLICE_DIR)/grt.odb $(call content,$(SLICE_STAMP)-route,flow/slice/route.tcl $(SLICE_COMMON))
+	$(call slice_run,route,$(SLICE_OPENROAD) flow/slice/route.tcl)
+
+# Extraction, routed timing, SPEF for each corner and the netlist
+$(SLICE_DIR)/hj_slice.v: $(SLICE_DIR)/route.odb \
+  $(call content,$(SLICE_STAMP)-finish,flow/slice/finish.tcl $(SLICE_SDC) $(SLICE_COMMON))
+	$(call slice_run,finish,$(SLICE_OPENROAD) flow/slice/finish.tcl)
+	@grep -E "^(routed|clock tree|hold buffers|vt )" $(call slice_log,finish)
+
+$(SLICE_DIR)/hj_slice.gds: $(SLICE_DIR)/route.odb flow/slice/gds.py
+	$(call slice_run,gds,klayout -zz -r flow/slice/gds.py -rd design=hj_slice \
+	  -rd def_file=$(SLICE_DIR)/route.def -rd out_file=$@)
+
 $(SLICE_DIR)/hj_slice.lef: $(SLICE_DIR)/$(SLICE_ABSTRACT_STAGE).odb \
   $(call content,$(SLICE_STAMP)-abstract-$(SLICE_ABSTRACT_STAGE),flow/slice/abstract.tcl $(SLICE_COMMON))
 	$(call slice_run,abstract,env ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) $(SLICE_OPENROAD) flow/slice/abstract.tcl)
 
-$(SLICE_DIR)/hj_slice_%.lib: $(SLICE_DIR)/place.odb \
-  $(call content,$(SLICE_STAMP)-views,flow/slice/views.tcl $(SLICE_SDC) $(SLICE_COMMON))
-	$(call slice_run,views_$*,env CORNER=$* VIEW_STAGE=place $(SLICE_OPENROAD) flow/slice/views.tcl)
+# Routed views read the extracted parasitics, which the netlist's stage writes
+SLICE_VIEW_INPUTS := $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(if $(filter route,$(SLICE_VIEW_STAGE)),$(SLICE_DIR)/hj_slice.v)
+$(SLICE_DIR)/hj_slice_%.lib: $(SLICE_VIEW_INPUTS) \
+  $(call content,$(SLICE_STAMP)-views-$(SLICE_VIEW_STAGE),flow/slice/views.tcl $(SLICE_SDC) $(SLICE_COMMON))
+	$(call slice_run,views_$*,env CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) $(SLICE_OPENROAD) flow/slice/views.tcl)
+
+# Scan shift through every chain of the routed netlist, with the kit's cell
+# models. The second target cuts the first scan input of a copy, and the
+# simulation of that copy against the good chains must fail.
+SLICE_SCAN_DIR := build/slice_scan
+.PHONY: scan-sim-slice scan-sim-slice-cut
+scan-sim-slice: $(SLICE_DIR)/hj_slice.v
+	tclsh scripts/scan_shift_sim.tcl hj_slice $< $(SLICE_SCAN_DIR)
+
+scan-sim-slice-cut: scan-sim-slice
+	mkdir -p $(SLICE_SCAN_DIR)/cut
+	sed '0,/\.SI(/s/\.SI([^)]*)/.SI(1'\''b0)/' $(SLICE_DIR)/hj_slice.v > $(SLICE_SCAN_DIR)/cut/hj_slice.v
+	! tclsh scripts/scan_shift_sim.tcl hj_slice $(SLICE_SCAN_DIR)/cut/hj_slice.v $(SLICE_SCAN_DIR)/cut \
+	  $(SLICE_SCAN_DIR)/chains.txt

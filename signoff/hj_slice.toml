@@ -3,7 +3,8 @@ design = "designs/hj_slice.json"
 
 [files]
 synth = "build/slice/synth/netlist.v"
-odb = "build/slice/place.odb"
+odb = "build/slice/route.odb"
+gds = "build/slice/hj_slice.gds"
 
 [[mode]]
 name = "func"

@@ -4,18 +4,65 @@
 # one chain a band. Each chain starts and ends near the east edge, where
 # its ports are: it runs west through the lower half of its band and back
 # east through the upper half, snaking north and south in columns of 5 um.
+# Run again after the clock tree, it stitches each flop at the centre of its
+# leaf clock net, so that a chain passes through a leaf's flops in one piece,
+# south to north. Neighbours on one leaf share their clock, which keeps hold
+# repair off most shift paths.
 set block [ord::get_db_block]
 set chains 4
 set column [ord::microns_to_dbu 5.0]
+set leaf_limit 64
 
-set flops {}
+set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend scan_flops $inst
   }
 }
-set flops [lsort -integer -index 2 $flops]
+
+# Leaf nets: driven by a clock buffer, with few enough flops to be one
+# cluster. Each holds the sums of its flops' centres and their count.
+proc is_leaf {net limit} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] \
+        && [llength [$net getITerms]] <= $limit + 1}]
+    }
+  }
+  return 0
+}
+set leaf_sums {}
+foreach inst $scan_flops {
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $leaf_sums $net]} {
+    dict set leaf_sums $net [expr {[is_leaf $net $leaf_limit] ? {0 0 0} : {}}]
+  }
+  set sums [dict get $leaf_sums $net]
+  if {![llength $sums]} continue
+  lassign $sums x y count
+  set box [$inst getBBox]
+  dict set leaf_sums $net [list [expr {$x + ([$box xMin] + [$box xMax]) / 2}] \
+    [expr {$y + ([$box yMin] + [$box yMax]) / 2}] [expr {$count + 1}]]
+}
+
+# {inst x y}, x and y being where the flop is stitched. The flops are sorted
+# by their own height first, which orders each leaf south to north, since
+# every later sort keeps the order of equal keys.
+set flops {}
+foreach inst $scan_flops {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set own_y $y
+  set leaf [dict get $leaf_sums [[$inst findITerm CLK] getNet]]
+  if {[llength $leaf]} {
+    lassign $leaf sum_x sum_y count
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+  }
+  lappend flops [list $inst $x $y $own_y]
+}
+set flops [lsort -integer -index 2 [lsort -integer -index 3 $flops]]
 set count [llength $flops]
 if {$count < $chains} {
   error "scan stitch: only $count scan flops"
@@ -98,4 +145,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   puts "scan chain $chain: [llength $order] flops"
+}
+
+# Buffers whose only load was a scan input before a second stitch now drive
+# nothing, and go
+set removed 1
+set removed_count 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    incr removed_count
+  }
+}
+if {$removed_count} {
+  puts "scan stitch: $removed_count buffers left without a load removed"
 }

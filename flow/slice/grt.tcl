@@ -1,0 +1,107 @@
+# Slice global route on M2 to M5, with repair on the routed estimate
+
+source [file dirname [info script]]/../common/openroad.tcl
+
+read_views {slow fast}
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $setrc_file
+set_dont_use $dont_use_cells
+
+# M6 and above belong to the top, which runs its buses and the H-tree over
+# the slice. M1 holds the cell pins and rails only. Keeping the clock to M4
+# and M5 gave one gated leaf 295 ps of latency at the fast corner, against
+# about 150 ps for the rest.
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+# The platform derates every layer by 25% for its full-chip runs. Here the
+# router still had overflow after ten rounds at that value, at 28% average
+# use, and none after three at 10%.
+set_global_routing_layer_adjustment M2-M5 0.10
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Port buffers on the scan inputs and the enable. The RTL leaves scan_in
+# without a load and holds scan_en constant, so buffer_ports passed both by.
+set block [ord::get_db_block]
+set scan_ports {}
+foreach port [$block getBTerms] {
+  if {[string match scan_in* [$port getName]] || [$port getName] eq "scan_en"} {
+    lappend scan_ports $port
+  }
+}
+set index 0
+foreach port $scan_ports {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  insert_buffer -net [[$port getNet] getName] -buffer_cell $port_driver_cell \
+    -location [list [ord::dbu_to_microns [expr {[$box xMin] - 1500}]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name scan_port_buffer_$index -net_name scan_port_net_$index
+  incr index
+}
+detailed_placement
+global_connect
+puts "global route: [llength $scan_ports] scan port buffers"
+
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+}
+report_corners "global route, before repair"
+
+# Repair on the routed estimate, and the nets that changed are routed again
+# after legalization. Hold is repaired after the tree only: on the routed
+# estimate repair_timing -hold ran for over 13 minutes on 500 to 600
+# endpoints without finishing, inside an incremental session or not.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 0
+unset_case_analysis [get_ports scan_en]
+
+# Scan inputs that fail hold get a delay cell in front, since the shift
+# path has nanoseconds of setup to spare. This also mends the chain heads
+# that the repair after the tree left (RSZ-0064).
+set delay_index 0
+for {set round 0} {$round < 3} {incr round} {
+  set late_pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend late_pins [get_full_name $pin]
+    }
+  }
+  if {![llength $late_pins]} break
+  foreach pin [lsort -unique $late_pins] {
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell HB4xp67_ASAP7_75t_R \
+      -buffer_name hold_delay_$delay_index -net_name hold_delay_net_$delay_index
+    incr delay_index
+  }
+  estimate_parasitics -global_routing
+}
+puts "global route: $delay_index delay cells on scan inputs"
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_final.rpt
+estimate_parasitics -global_routing
+report_corners "global route"
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+  > $report_dir/grt_setup.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+  > $report_dir/grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_electrical.txt
+report_design_area
+report_vt_share
+
+write_stage grt
+write_guides $build_dir/grt.guide
