@@ -14,6 +14,11 @@ include flow/common.mk
 -include tests/reset.mk
 -include flow/clock.mk
 
+# File lists of the design JSONs, from rtl/slice/files.f and rtl/spine/files.f
+.PHONY: design-files
+design-files:
+	python3 scripts/design_files.py
+
 # Landing checks, run by .ci/run on every landing. The two function runs and
 # the flow go side by side (make -j3 ci), four cores each.
 CI_OUT := build/ci
@@ -38,4 +43,9 @@ ci-flow:
 	$(MAKE) top-floorplan SLICE_ABSTRACT_STAGE=pdn
 	CHECK_LEVEL=slice CHECK_ODB=build/slice/gpl.odb $(CI_OPENROAD) scripts/check_floorplan.tcl
 	CHECK_LEVEL=top CHECK_STAGE=floorplan CHECK_ODB=build/top/pdn.odb $(CI_OPENROAD) scripts/check_floorplan.tcl
+	mkdir -p $(CI_OUT)/turned
+	IN_ODB=build/top/pdn.odb OUT_ODB=$(CI_OUT)/turned/turned.odb $(CI_OPENROAD) tests/cases/turn_slice.tcl
+	! CHECK_LEVEL=top CHECK_STAGE=floorplan CHECK_ODB=$(CI_OUT)/turned/turned.odb $(CI_OPENROAD) \
+	  scripts/check_floorplan.tcl > $(CI_OUT)/turned/check.log 2>&1
+	grep "^FAIL orientation" $(CI_OUT)/turned/check.log
 	$(MAKE) reset-sim reset-sim-test

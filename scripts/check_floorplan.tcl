@@ -1,4 +1,4 @@
-# Floorplan and scan targets of one placed level (openroad -exit; CHECK_LEVEL=top|slice, CHECK_ODB=database)
+# Floorplan and scan targets of one level (openroad -exit; CHECK_LEVEL=top|slice, CHECK_ODB=database, CHECK_STAGE=floorplan before the chains exist)
 
 set level $::env(CHECK_LEVEL)
 read_db $::env(CHECK_ODB)
@@ -345,7 +345,12 @@ set loose 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} { incr loose }
 }
-report scan [expr {$chain_ok && !$loose}] "$chain_count chains ([join $chain_texts {; }]), $loose scan flops off every chain"
+# The top's chains are stitched at placement, so a floorplan has none yet
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan"} {
+  puts [format "%s %-12s %s" INFO scan "not stitched before placement"]
+} else {
+  report scan [expr {$chain_ok && !$loose}] "$chain_count chains ([join $chain_texts {; }]), $loose scan flops off every chain"
+}
 
 # Routing layers: signals up to the level's top layer, M8 and M9 for supplies
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]

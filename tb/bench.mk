@@ -23,7 +23,7 @@ bench-files:
 	  stale = []; \
 	  stale += [] if set(top["files"]) == listed[0] | listed[1] else ["designs/hj_gather.json"]; \
 	  stale += [] if set(block["files"]) == listed[0] and set(block["files"]) | set(block["bench"]["files"]) >= listed[1] else ["designs/hj_slice.json"]; \
-	  [print(f"{design}: \"files\" differs from $(BENCH_LISTS)") for design in stale]; \
+	  [print(f"{design}: \"files\" differs from $(BENCH_LISTS); run make design-files") for design in stale]; \
 	  sys.exit(1 if stale else 0)' $(BENCH_LISTS)
 
 # The kit's clock gate model is built on primitives with timing checks, which

@@ -43,4 +43,7 @@ add_pdn_connect -grid slice_joins -layers {M5 M6}
 pdngen
 source [file dirname [info script]]/joins.tcl
 
+# Signals and clock stay below the supply-only layers M8 and M9
+set_routing_layers -signal M2-M7 -clock M2-M7
+
 write_db $::env(OUT_ODB)
