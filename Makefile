@@ -1,6 +1,7 @@
 # Sungazer-HJ build: make <target>; build/ holds every result
 SHELL := /bin/bash
 export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 
 .PHONY: all

@@ -6,10 +6,12 @@ part in it and were given only the requirements and the architecture. Each
 hunted one kind of failure (ordinary operation, limits with errors and mode
 changes, and budgets), worked concrete cases through it and reported only
 faults shown by a failing case. A second reading of the architecture later
-found DR-16 to DR-20. The fixes of all twenty are part of the specification.
+found DR-16 to DR-20, and the trial implementation DR-21 to DR-23. The fixes of
+DR-1 to DR-20 are part of the specification.
 
-Covers marked *planned* have not run yet. Bench runs are named by their
-plusargs, and the protocol models are described in *Protocol check*.
+Covers marked *planned* have not run yet. Every bench run named here passes.
+Bench runs are named by their plusargs, and the protocol models are described
+in *Protocol check*.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +30,8 @@ plusargs, and the protocol models are described in *Protocol check*.
        30 pairs are lost, their slots never complete and the order queue stops.
      - Pair credits per slice in the spine, four per probe, with a pair queue
        that takes four pairs a cycle (sized again in DR-16).
-     - planned: ``+test=clustered`` at the chosen batch size. The bench
-       builds one batch size, so the smallest (4) is covered only by the
-       protocol model, at a batch of two.
+     - ``+test=clustered`` at the chosen batch size, which is also the
+       smallest (4), and the protocol model
    * - DR-2
      - serious
      - A slice has 30 completed rows at its head while the memory controller
@@ -39,7 +40,7 @@ plusargs, and the protocol models are described in *Protocol check*.
        places. One lost beat stops the order queue.
      - Pulls have priority, a write buffer of four beats, and a row is granted
        only while buffered beats plus open grants are fewer than four.
-     - planned: ``+test=interleave`` (all first beats, then all second beats,
+     - ``+test=interleave`` (all first beats, then all second beats,
        while a full slice drains), asserting that no beat is dropped
    * - DR-3
      - serious
@@ -47,7 +48,7 @@ plusargs, and the protocol models are described in *Protocol check*.
        whose four rows sit in one slice takes five or six cycles, 0.67 to 0.8
        row a cycle.
      - Up to four grants ahead, bounded by the write buffer of DR-2.
-     - planned: ``+test=interleave``, which reports rows a cycle on
+     - ``+test=interleave``, which reports rows a cycle on
        four-match probes over every slice
    * - DR-4
      - serious
@@ -56,7 +57,7 @@ plusargs, and the protocol models are described in *Protocol check*.
        Rows then leave in bursts at about 0.77 row a cycle.
      - The merger takes the two oldest closed runs and merges them to the end
        before starting the next two.
-     - planned: ``+test=descending``, with the throughput figure
+     - ``+test=descending``, with the throughput figure
    * - DR-5
      - serious
      - With ``gat_valid`` and a ready both registered, a lone requester issues
@@ -64,7 +65,7 @@ plusargs, and the protocol models are described in *Protocol check*.
        is never issued, so its slot never completes.
      - ``gat_`` uses credits, with two entries per slice in the spine and a
        ``gat_credit`` pulse for each entry freed.
-     - planned: ``+test=backpressure`` (``arready`` low for 200 cycles, then
+     - ``+test=backpressure`` (``arready`` low for 200 cycles, then
        random) and ``+test=random``, each checking that every slot is
        gathered once
    * - DR-6
@@ -77,7 +78,7 @@ plusargs, and the protocol models are described in *Protocol check*.
        ``hclk`` side catches each core reset in an asynchronously set flag,
        answers ERROR, and raises no request until the acknowledge has read low
        for eight ``hclk`` cycles.
-     - planned: ``+test=core_reset`` and ``+test=fabric_reset`` (reset during a
+     - ``+test=core_reset`` and ``+test=fabric_reset`` (reset during a
        write and during a read, and an access in the first cycle after the
        reset), protocol model
    * - DR-7
@@ -88,7 +89,7 @@ plusargs, and the protocol models are described in *Protocol check*.
      - Our own models of both macros overwrite the word and drive X after a
        cycle without a read. The logic uses SRAM output only in the cycle after
        a read.
-     - planned: ``+test=clear`` (build, clear, build other keys into the same
+     - ``+test=clear`` (build, clear, build other keys into the same
        sets, probe old and new keys)
    * - DR-8
      - minor
@@ -97,7 +98,7 @@ plusargs, and the protocol models are described in *Protocol check*.
        ``tlast`` on a dropped record did not close batches.
      - Batches close by age (``BATCH_AGE``, 48 after reset, a write of 0
        ignored), and ``tlast`` on a dropped record closes them too.
-     - planned: ``+test=stall`` (stream stops mid-batch without ``tlast``, and
+     - ``+test=stall`` (stream stops mid-batch without ``tlast``, and
        ``tlast`` on a record of unknown kind)
    * - DR-9
      - minor
@@ -105,7 +106,7 @@ plusargs, and the protocol models are described in *Protocol check*.
        gather, which leaves about 50 cycles of the slot budget for the read.
      - The age bound limits the wait at every batch size, and the
        specification gives the slot budget for 4, 8 and 16.
-     - planned: ``+test=workload`` at the chosen batch size
+     - ``+test=workload`` at the chosen batch size
    * - DR-10
      - serious
      - Taps at 300 ps, slice trees at 200 ps and a spine tree of 250 ps that
@@ -117,8 +118,8 @@ plusargs, and the protocol models are described in *Protocol check*.
        every tap in 300 ps, and the slice tree is kept within 30 ps of the
        spine tree. A spine tap beside each pair was not taken, because the
        spine has one tap.
-     - planned: tap report of the H-tree script, insertion and skew at the
-       top's clock tree stage, flat timing
+     - tap report of the H-tree script (run ``top_htree``); planned:
+       insertion and skew at the top's clock tree stage, flat timing
    * - DR-11
      - serious
      - Boundary registers share the clock only to the root, so a slice flop
@@ -152,14 +153,14 @@ plusargs, and the protocol models are described in *Protocol check*.
      - 115 + 12 + 40 + 12 + 115 = 294 um does not fit a 280 um die.
      - The die is near 295 x 860 um, and the east and west pins are on M6
        over the slices.
-     - planned: the floorplan check script
+     - the floorplan check script, in CI
    * - DR-15
      - minor
      - The SRAMs' 50 ps hold needs about five buffers on each of 852 SRAM
        inputs per slice, about 454 um² with scan against a 10% limit of about
        496 um².
      - The SRAM clock pins are hung on the tree about 30 ps early.
-     - planned: hold-buffer share at the slice
+     - hold-buffer share at the slice's clock tree (run ``slice_route``)
    * - DR-16
      - serious
      - With pair credits pooled over the pair queue, open batch, sorter and
@@ -169,8 +170,8 @@ plusargs, and the protocol models are described in *Protocol check*.
      - Pair credits count only the 16 pair-queue places, ``crd_pair`` pulses
        when a pair leaves the queue, and the queue output stalls while the
        open batch, sorter or run writer cannot take a pair.
-     - planned: ``+test=clustered`` (runs of back-to-back four-match probes),
-       protocol model
+     - ``+test=clustered`` (runs of back-to-back four-match probes, with
+       ``arready`` low), protocol model
    * - DR-17
      - serious
      - The table clear had no scope and no order against accepted records, so
@@ -179,9 +180,8 @@ plusargs, and the protocol models are described in *Protocol check*.
      - The spine places the clear in the record stream (``tready`` low for one
        cycle), and it reaches every slice as ``cfg_clear`` in record order. It
        clears only the valid bits, and earlier matches complete.
-     - planned: ``+test=clear`` (clear written with records in flight). Build
-       records held behind a credit-stalled probe when the clear is written
-       are not in that run yet.
+     - ``+test=clear`` (clear written with records in flight, and with build
+       records held behind a probe stalled on credits)
    * - DR-18
      - serious
      - A fabric reset alone during a write request cleared the crossing's
@@ -189,8 +189,8 @@ plusargs, and the protocol models are described in *Protocol check*.
        a corrupted configuration.
      - The crossing's address, write data and write flag registers have no
        reset and hold until the next request is raised.
-     - planned: ``+test=fabric_reset`` (a write of ``BATCH_AGE`` cut by a
-       fabric reset under full traffic), protocol model
+     - ``+test=fabric_reset`` (writes of ``BATCH_AGE`` and of both halves
+       of ``GATHER_BASE`` cut by a fabric reset under traffic)
    * - DR-19
      - serious
      - Half the pin edge of each of the four middle slices faces the spine's
@@ -210,8 +210,35 @@ plusargs, and the protocol models are described in *Protocol check*.
      - ``ahb_hreadyout`` is high while no access is pending. A selected
        transfer is always captured in its address phase, and only its data
        phase is extended while the crossing waits.
-     - planned: ``+test=core_reset``, ``+test=fabric_reset`` (transfers
-       during each reset and in the first cycle after it)
+     - ``+test=core_reset``, ``+test=fabric_reset`` and ``+test=registers``
+       (transfers during each reset and in the first cycle after it, IDLE
+       after ERROR, wait states of another slave)
+   * - DR-21
+     - serious
+     - The spine synthesizes to about 39,400 cells, 2.7 times its estimate of
+       14,000, which a register band of 200 um cannot hold. With the band at
+       400 um the ports of pairs 1 and 2 lie about 12 um of channel from it,
+       and the spine tree spans twice the height that its 150 ps budget
+       assumed.
+     - The band is 400 um tall. Hold at pairs 1 and 2 rests on the slice
+       ports' minimum-delay budget of DR-19. The spine tree's budget is open.
+     - top placement runs (``top_place`` to ``top_place_budget_view``);
+       planned: flat hold timing, the top's clock tree
+   * - DR-22
+     - serious
+     - The H-tree reaches its taps in 314 ps at SS against 300 ps, and the
+       slice tree's mean is 203 ps against 150 ps, spread 172 to 234 ps. The
+       latest slice flop is then about 602 ps from the pin, over the 590 ps
+       limit before the 5% derate.
+     - None yet. The slice tree needs fewer levels above and below its clock
+       gates.
+     - runs ``top_htree`` and ``slice_route``; planned: the insertion script
+   * - DR-23
+     - minor
+     - The kit allows M6 and M7 wires only at 32 nm or at 160 nm and wider,
+       so the double-width H-tree wires of the plan are not legal.
+     - The tree uses minimum width with doubled spacing.
+     - run ``top_htree``
 
 The reviewers also checked and found sound: a build and then a probe on one
 set, the four-way compare one cycle after the registered bank read, the

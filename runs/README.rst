@@ -1,0 +1,111 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Slack is at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup
+uncertainty, hold at the fast corner. An empty cell means that the stage did not give
+that figure. The record of each run is the ``.rst`` of the same name. Cell
+area counts standard cells and taps, without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - ``slice_synthesis``
+     - slice
+     - synthesis at SORT_BATCH 4, 8 and 16
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``slice_place``
+     - slice
+     - detailed placement
+     - +36.5
+     - 0
+     -
+     -
+     -
+     - 4,669
+   * - ``slice_route``
+     - slice
+     - global route (detailed route stopped)
+     - +0.6
+     - 0
+     - -65.8
+     - 0
+     -
+     -
+   * - ``slice_route_diagnosis``
+     - slice
+     - detailed route, first iterations
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_floorplan``
+     - top
+     - floorplan, four band trials
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_place``
+     - top
+     - detailed placement
+     - -1312.5
+     - -433,215
+     -
+     -
+     -
+     -
+   * - ``top_place_floorplan_fixes``
+     - top
+     - detailed placement
+     - -23.3
+     - -308
+     -
+     -
+     -
+     -
+   * - ``top_place_release_pairs``
+     - top
+     - detailed placement
+     - +0.6
+     - 0
+     -
+     -
+     -
+     -
+   * - ``top_place_budget_view``
+     - top
+     - detailed placement (slice view / budget view)
+     - +3.2 / -0.6
+     - 0 / -2
+     -
+     -
+     -
+     -
+   * - ``top_htree``
+     - top
+     - H-tree on the placed top
+     -
+     -
+     -
+     -
+     -
+     -
