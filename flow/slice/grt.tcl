@@ -15,10 +15,13 @@ set_dont_use $dont_use_cells
 # about 150 ps for the rest.
 set_routing_layers -signal M2-M5 -clock M2-M5
 
-# The platform derates every layer by 25% for its full-chip runs. Here the
-# router still had overflow after ten rounds at that value, at 28% average
-# use, and none after three at 10%.
-set_global_routing_layer_adjustment M2-M5 0.10
+# A flat 10% let global route fill M2 and M3 to a net per track in the dense
+# logic, which the detailed router could not finish. M2 and M3 are derated
+# harder to push demand up to M5, and M4 stays at 10% because the ROB macro
+# pins take every M4 track in front of the macros.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M5 0.10
 set report_dir $build_dir/reports
 file mkdir $report_dir
 

@@ -9,7 +9,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 set_routing_layers -signal M2-M5 -clock M2-M5
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 set markers 0
 if {[file exists $report_dir/route_drc.rpt]} {
   set channel [open $report_dir/route_drc.rpt]
