@@ -21,6 +21,8 @@
     "rtl/spine/hj_order_queue.sv",
     "rtl/spine/hj_dispatch.sv",
     "rtl/spine/hj_read_port.sv",
+    "rtl/spine/hj_pair_ports.sv",
+    "rtl/spine/hj_release_pair.sv",
     "rtl/spine/hj_join_out.sv",
     "rtl/spine/hj_ahb_regs.sv",
     "rtl/spine/hj_event_counter.sv",
@@ -30,11 +32,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9375, "target_ns": 0.9375},
-    {"port": "hclk", "period_ns": 1.875, "target_ns": 1.875}
+    {
+      "port": "clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "hclk",
+      "period_ns": 1.875,
+      "target_ns": 1.875
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hj_gather_tb",
     "files": [
@@ -63,9 +83,24 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/hj_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_64x256", "hj_slice"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "hj_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top.mk", "sdc": ["constraints/hj_gather_func.sdc"]},
-  "goal": {"figure": "bench_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "constraints/hj_gather_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

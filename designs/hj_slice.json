@@ -38,6 +38,8 @@
       "rtl/spine/hj_order_queue.sv",
       "rtl/spine/hj_dispatch.sv",
       "rtl/spine/hj_read_port.sv",
+      "rtl/spine/hj_pair_ports.sv",
+      "rtl/spine/hj_release_pair.sv",
       "rtl/spine/hj_join_out.sv",
       "rtl/spine/hj_ahb_regs.sv",
       "rtl/spine/hj_event_counter.sv",

@@ -115,6 +115,26 @@ opt_clean -purge
 hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
 insbuf -buf BUFx2_ASAP7_75t_$primary_suffix A Y
 
+# The elaborator copies the local parameters of a black box onto its
+# instances, and no netlist reader accepts those for a LEF macro, so they
+# are removed by name.
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    set dump_file $out_dir/blackbox_$module.il
+    tee -q -o $dump_file dump t:$module
+    set channel [open $dump_file]
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s*parameter\s+\\(\S+)} [read $channel]] {
+      lappend names $name
+    }
+    close $channel
+    foreach name [lsort -unique $names] {
+      setparam -unset $name t:$module
+    }
+    file delete $dump_file
+  }
+}
+
 # Reports and netlist
 tee -o $out_dir/check.txt check
 tee -o $out_dir/stat.txt stat {*}$liberty_args {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]

@@ -26,18 +26,27 @@ TOP_ENV = THREADS=$(TOP_THREADS) BUILD_DIR=$(TOP_DIR) DESIGN=hj_gather SLICE_LEF
   SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) TOP_SDC=$(TOP_SDC)
 OPENROAD_BATCH := openroad -no_init -no_splash -exit
 
-.PHONY: top-synth top-floorplan top-place top-signoff-early check-floorplan check-floorplan-test
+.PHONY: top-synth top-floorplan top-place top-timing-slice-view top-signoff-early check-floorplan check-floorplan-test
 
-# Synthesis. Yosys writes the slice's local parameters onto the black-box
-# instances, which no netlist reader accepts for a LEF macro, so they are
-# dropped from the netlist.
+# Synthesis. The release OR of pairs 1 and 2 and the port registers of each
+# pair are synthesized on their own and stay modules of the netlist. No gate
+# then mixes the rows of two pairs, the four copies of the port registers
+# are not merged into one, and the floorplan can find both by name.
+TOP_LEAVES := hj_release_pair hj_pair_ports
+TOP_SYNTH_ENV := SYNTH_LIB_DIR=build/lib SYNTH_PERIOD_PS=937.5 TMPDIR=/tmp
+
 top-synth: $(TOP_DIR)/synth/netlist.v
 $(TOP_DIR)/synth/netlist.v: $(call content,top_synth,$(TOP_RTL) $(TOP_RTL_FILES) flow/synth.tcl flow/common/platform.tcl)
-	mkdir -p $(TOP_DIR)/synth
-	SYNTH_TOP=hj_gather SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=hj_slice \
-	  SYNTH_DIR=$(TOP_DIR)/synth SYNTH_LIB_DIR=build/lib SYNTH_PERIOD_PS=937.5 \
-	  TMPDIR=/tmp yosys -q -l $(TOP_DIR)/synth/yosys.log -c flow/synth.tcl
-	perl -0pi -e 's/\bhj_slice\s+#\((?:[^()]|\([^()]*\))*\)/hj_slice/g' $(TOP_DIR)/synth/netlist.v
+	mkdir -p $(TOP_DIR)/synth/spine
+	$(TOP_SYNTH_ENV) SYNTH_TOP=hj_gather SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES="hj_slice $(TOP_LEAVES)" \
+	  SYNTH_DIR=$(TOP_DIR)/synth/spine yosys -q -l $(TOP_DIR)/synth/spine/yosys.log -c flow/synth.tcl
+	for leaf in $(TOP_LEAVES); do \
+	  mkdir -p $(TOP_DIR)/synth/$$leaf; \
+	  $(TOP_SYNTH_ENV) SYNTH_TOP=$$leaf SYNTH_FILES="rtl/hj_pkg.sv rtl/spine/hj_spine_pkg.sv rtl/spine/$$leaf.sv" \
+	    SYNTH_DIR=$(TOP_DIR)/synth/$$leaf yosys -q -l $(TOP_DIR)/synth/$$leaf/yosys.log -c flow/synth.tcl || exit 1; \
+	done
+	cat $(TOP_DIR)/synth/spine/netlist.v $(foreach leaf,$(TOP_LEAVES),$(TOP_DIR)/synth/$(leaf)/netlist.v) > $@.part
+	mv $@.part $@
 
 # Floorplan and power grid
 top-floorplan: $(TOP_DIR)/pdn.odb
@@ -50,12 +59,25 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/netlist.v $(SLICE_LEF) \
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb $(call content,top_pdn,flow/top/pdn.tcl flow/top/joins.tcl flow/top/grid.tcl $(TOP_FLOW))
 	$(TOP_ENV) IN_ODB=$< OUT_ODB=$@ $(OPENROAD_BATCH) -log $(TOP_DIR)/pdn.log flow/top/pdn.tcl
 
+# Budget view of the slice. The top is placed and repaired against the
+# slice port budgets (500 ps each way), so that it holds its side of them
+# whatever the slice view says about its own side.
+TOP_SLICE_BUDGET := $(TOP_DIR)/hj_slice_budget.lib
+$(TOP_SLICE_BUDGET): $(SLICE_LIB_SLOW) flow/top/budget_view.py
+	mkdir -p $(TOP_DIR)
+	python3 flow/top/budget_view.py $< $@ 937.5 500
+
 # Placement, repair and reports
 top-place: $(TOP_DIR)/place.odb
-$(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb \
-    $(call content,top_place,flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/picture.tcl $(TOP_FLOW) $(TOP_SDC) $(wildcard $(SLICE_LIB_SLOW)))
-	$(TOP_ENV) IN_ODB=$< OUT_ODB=$@ PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+$(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb $(TOP_SLICE_BUDGET) \
+    $(call content,top_place,flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/picture.tcl $(TOP_FLOW) $(TOP_SDC))
+	$(TOP_ENV) SLICE_LIB_SLOW=$(TOP_SLICE_BUDGET) IN_ODB=$< OUT_ODB=$@ PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 	  $(OPENROAD_BATCH) -log $(TOP_DIR)/place.log flow/top/place.tcl
+
+# The placed top timed with the slice's own slow view
+top-timing-slice-view: $(TOP_DIR)/place.odb
+	$(TOP_ENV) IN_ODB=$< REPORT=$(TOP_DIR)/reports/slice_view.txt \
+	  $(OPENROAD_BATCH) -log $(TOP_DIR)/slice_view.log flow/top/timing.tcl
 
 # Early sign-off on the placed database. Until the slice build writes a
 # typical view, pass one in TOP_SIGNOFF_ARGS (-D slice_typical=FILE).

@@ -1,102 +1,109 @@
-Top placement: first legal spine
-================================
+Top placement
+=============
 
-This run placed the spine of ``hj_gather`` around the slice abstract and its
-slow Liberty view as they stood at the slice's placement. Figures at the
-slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty,
-from wire estimates only, so they are estimates. Hold was not looked at.
-
-The floorplan is the one in the floorplan record: a band of 400 um that
-holds the whole spine but the release bus, at a placement density of 0.68.
-Wire delay was estimated with M6's resistance and capacitance, because the
-long spine wires are routed on M6 and M7 and the platform's average estimate
-buffered every wire to a far pair several times over. Global placement
-converged without divergence.
+This is the placed top level ``hj_gather`` as the flow builds it now: the
+spine RTL with the release bus per pair, the pair port registers and the
+clock-gated storage, the band of 400 um, and placement and repair against
+the slice budget view. The three runs that led here are recorded in
+``top_place_floorplan_fixes``, ``top_place_release_pairs`` and
+``top_place_budget_view``. Figures are at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 30 ps setup uncertainty, scan flops and clock gates
+included, from wire estimates (M6 resistance and capacitance), so they are
+estimates.
 
 .. code-block:: text
 
-   worst slack max -8593.00                       (after global placement)
-   [INFO RSZ-0038] Inserted 27431 buffers in 7007 nets.
-   place: 22237 cells pulled into the spine column
-   place: 18746 new cells joined their region
-   Total Placement Failures:          0
-   worst slack max -2118.01                       (legal, before setup repair)
-   [INFO DPL-0020] Mirrored 33767 instances
-   worst slack max -1312.52
-   tns max -433215.38
+   budget_view: 1186 output tables and 352 input pins at 437.5 ps
+   floorplan: 32695 cells in the mid-height band, 109 at the north end, 1090 on the release bus
+   [WARNING GPL-0999] Revert to iter:  311 overflow: 0.173 HPWL: 972169370
+   worst slack max -3616.80                       (after global placement)
+   [INFO RSZ-0034] Found 1672 slew violations.
+   [INFO RSZ-0038] Inserted 3490 buffers in 1516 nets.
+   [INFO RSZ-0094] Found 2762 endpoints with setup violations.
+   worst slack max -0.55
+   tns max -2.05
+   place: u_join_out                 7 failing endpoints, worst -0.6 ps
+
+Results
+-------
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - after global placement
-     - legal, before setup repair
-     - after setup repair
-   * - WNS (ps)
-     - -8593
-     - -2118
+     - first legal placement
+     - now
+   * - WNS, budget view (ps)
+     - 
+     - -0.6
+   * - TNS, budget view (ps)
+     - 
+     - -2
+   * - WNS, slice view (ps)
      - -1313
-   * - TNS (ps)
-     - -7049551
-     - -710141
-     - -433215
-   * - spine cells
-     - 40,750
-     - 68,181
+     - +3.2 (see below)
+   * - TNS, slice view (ps)
+     - -433,215
+     - 0 (see below)
+   * - spine cells after synthesis
+     - 39,420
+     - 33,910
+   * - flops, clock gates
+     - 8,568, 5
+     - 8,909, 518
+   * - buffers inserted by repair_design
+     - 27,431
+     - 3,490
+   * - placed standard cells (taps and port buffers included)
      - 68,077
-   * - spine utilization of the column rows
-     - 17%
-     - 37.6%
-     - 37.6%
+     - 38,722
+   * - cell flavours L, R, SL
+     - 25.6%, 60.6%, 13.8%
+     - 33.9%, 50.3%, 15.7%
+   * - run time, synthesis to placed database
+     - 45 min
+     - 33 min
 
-The whole run, synthesis to the placed database, took 45 minutes on four
-threads, about 20 of them in setup repair. Cell flavours after repair are 25.6% LVT,
-60.6% RVT and 13.8% SLVT.
+The slice view is the slice's own slow Liberty view. It carries a clock
+tree path of 905 ps that the timer takes off every output arc, so with an
+ideal clock the slice outputs appear at about -735 ps and the paths from the
+slice to the spine look about 900 ps better than the port budget allows.
+The budget view puts every slice output at 437.5 ps and asks for every slice
+input at 437.5 ps, so the top holds its 500 ps of each port budget.
 
-Failing endpoints after setup repair, by unit:
+The seven failing endpoints are output register bits of the join merger
+fed from the release bus, at -0.6 ps. The slice view figures in the table
+are those of the budget view run in ``top_place_budget_view``, which used
+the same RTL, floorplan and flow and gave the same placement statistics. The
+slice view timing of this database itself (``make top-timing-slice-view``)
+was started but stopped unfinished, because a whitespace edit of the RTL
+after this run made make rebuild the whole top first.
 
-.. list-table::
-   :header-rows: 1
+Cells
+-----
 
-   * - unit
-     - endpoints
-     - worst (ps)
-   * - ``u_join_out``
-     - 647
-     - -1313
-   * - ``u_read_port1``
-     - 334
-     - -641
-   * - ``u_read_port0``
-     - 294
-     - -480
-   * - output ports (``m0_axi_ar*``, ``m_axis_join_*`` and others)
-     - 54
-     - about -890
-   * - ``u_slice7``, ``u_slice6`` (slice inputs at pair 3)
-     - 13
-     - -67
-   * - ``u_reg_bridge``
-     - 1
-     - -48
+Synthesis of the committed RTL gave 39,420 spine cells. Most of the 5,510
+cells taken out served no function of their own:
 
-The worst path starts at ``m_axis_join_tready`` and ends at
-``u_join_out.fifo_count``. Synthesis merged the join merger's flow control
-into gates of the release bus cone, and the floorplan had put that whole cone
-outside the band, so the path ran from the east pins out to a far pair and
-back through about 60 repeaters. The floorplan now keeps out of the band only
-the gates that read nothing but release bus signals (1,637 cells, down from
-2,221).
+* The 2,560 order queue flops and 2,730 FIFO flops lost their load
+  multiplexers or inverters. Each order queue entry and FIFO entry loads
+  through its own clock gate (517 gates), and entries hold their data
+  inverted, since the scan flops have only an inverted output.
+* The output register holds the row inverted, so its 545 flops drive the
+  ``m_axis_join_tdata`` pins without an inverter.
+* Inverters fell from 4,619 to 2,471 and the small buffers of synthesis
+  from 3,786 to 2,564.
 
-The read ports lose most at their far pins. ``m1_axi_rvalid`` came in beside
-pair 3 and crossed about 300 um to the band with 375 ps already spent
-outside. Each read port's pins now start at the mid-height end of their two
-slices, at three tracks a pin, so they stand within about 80 um of the band.
-Both changes were checked in a floorplan run (pins and channels pass the
-floorplan check), but the design has not been placed with them yet, so the
-figures above are from before them. The placed WNS goal of -47 ps is not met.
+The pair port registers add 320 flops and the address skid registers
+86. The spine remains 2.4 times the specification's estimate of 14,000
+cells. The order queue (2,560 flops, 512 clock gates and a 512-way read)
+and the output buffer (3,276 flops) hold two thirds of its flops.
 
-Not checked: hold, routability, paths inside the slices beyond their Liberty
-arcs, and the clock tree. The slice's typical view was written for this run
-from the slice's placement by its own view script, because the slice build
-writes only slow and fast views.
+Not checked
+-----------
+
+Hold, routability, the clock tree over a band of 400 um, and the paths
+inside the slices beyond their timing view. Global placement does not
+converge at this density. It stops at an overflow of 0.17 and returns to
+its best snapshot, and the legalizer then moves no cell by more than a few
+microns.

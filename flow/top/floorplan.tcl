@@ -191,15 +191,16 @@ proc make_region {name x0 y0 x1 y1} {
 set band_group [make_region spine_band $spine_left $band_bottom $spine_right $band_top]
 set north_group [make_region spine_north $spine_left $north_bottom $spine_right $die_height]
 
-# Release bus: the gates between the slices' rel_ outputs and the first
-# register behind them that read nothing else. Synthesis merges the flow
-# control (m_axis_join_tready, the pull counts) into some of the gates of
-# this cone, and those stay in the band, or every such path would run out to
-# a far pair and back.
+# Release bus of the outer pairs: the gates behind the rel_ outputs of
+# pairs 0 and 3 that read nothing else. They OR the two slices of the pair
+# at its latitude, outside the band. Pairs 1 and 2 stand beside the band,
+# and their OR, a module of its own that also takes the bus from the outer
+# pair, belongs to the band like the rest of the spine.
 set release_cells {}
 set release_nets {}
 set todo {}
 foreach entry $slices {
+  if {[lindex $entry 0] / 2 ni {0 3}} continue
   foreach iterm [[lindex $entry 1] getITerms] {
     if {[string match rel_* [[$iterm getMTerm] getName]] && [$iterm isOutputSignal]} {
       lappend todo [$iterm getNet]

@@ -14,6 +14,7 @@ module hj_dispatch
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          running,
+  input  logic                          scan_en,
 
   // Head of the hash pipeline
   input  logic                          in_valid,
@@ -27,12 +28,12 @@ module hj_dispatch
 
   // Slice record and result ports
   output logic [SLICES-1:0]             rec_valid,
-  output logic                          rec_kind,
-  output logic [KEY_BITS-1:0]           rec_key,
-  output logic [ROW_BITS-1:0]           rec_row,
-  output logic [7:0]                    rec_set,
-  output logic                          rec_flush,
-  output logic                          cfg_clear,
+  output logic                          next_kind,
+  output logic [KEY_BITS-1:0]           next_key,
+  output logic [ROW_BITS-1:0]           next_row,
+  output logic [7:0]                    next_set,
+  output logic                          next_flush,
+  output logic                          next_clear,
   input  logic [SLICES-1:0]             res_valid,
   input  logic [SLICES-1:0][2:0]        res_count,
   input  logic [SLICES-1:0]             crd_pair,
@@ -74,12 +75,22 @@ module hj_dispatch
   assign dispatch = in_valid && in_ready;
   assign dispatch_probe = dispatch && head_is_probe;
 
-  // Record registers toward the slices
+  // Record toward the slices. rec_valid is registered here, and the rest in
+  // each pair's port registers in the same cycle. The record is zero when
+  // nothing is dispatched, so that the slice inputs are low in reset.
+  logic send;
+
+  assign send = dispatch && rst_n;
+  assign next_kind = send && in_item == ITEM_BUILD;
+  assign next_key = send ? in_key : '0;
+  assign next_row = send ? in_row : '0;
+  assign next_set = send ? in_set : '0;
+  assign next_flush = send && in_last;
+  assign next_clear = send && in_item == ITEM_CLEAR;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= '0;
-      rec_flush <= 1'b0;
-      cfg_clear <= 1'b0;
       evt_probe <= 1'b0;
       evt_build <= 1'b0;
       evt_kind_drop <= 1'b0;
@@ -87,20 +98,9 @@ module hj_dispatch
       for (int s = 0; s < SLICES; s++) begin
         rec_valid[s] <= dispatch && (in_item == ITEM_PROBE || in_item == ITEM_BUILD) && in_slice == SLICE_BITS'(s);
       end
-      rec_flush <= dispatch && in_last;
-      cfg_clear <= dispatch && in_item == ITEM_CLEAR;
       evt_probe <= dispatch_probe;
       evt_build <= dispatch && in_item == ITEM_BUILD;
       evt_kind_drop <= dispatch && in_item == ITEM_DROP;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (dispatch) begin
-      rec_kind <= in_item == ITEM_BUILD;
-      rec_key <= in_key;
-      rec_row <= in_row;
-      rec_set <= in_set;
     end
   end
 
@@ -200,6 +200,7 @@ module hj_dispatch
   hj_order_queue u_order_queue (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .push     (queue_push),
     .push_data({result_slice_q, 2'(result_count_q - 3'd1)}),
     .head_valid(queue_valid),

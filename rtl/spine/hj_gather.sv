@@ -75,7 +75,7 @@ module hj_gather
   // Resets
   logic              core_rst_n;
   logic              fabric_rst_n;
-  logic [SLICES-1:0] slice_rst_n;
+  logic              pair_rst_n;
   logic              running;
 
   hj_reset_sync u_core_reset_sync (
@@ -93,7 +93,7 @@ module hj_gather
   hj_reset_pipe u_reset_pipe (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .slice_rst_n(slice_rst_n),
+    .pair_rst_n (pair_rst_n),
     .running    (running)
   );
 
@@ -112,13 +112,14 @@ module hj_gather
   assign m_axis_join_tvalid = join_tvalid && core_rst_n;
 
   // Slice ports
-  logic                              rec_kind;
-  logic [KEY_BITS-1:0]               rec_key;
-  logic [ROW_BITS-1:0]               rec_row;
-  logic [7:0]                        rec_set;
-  logic                              rec_flush;
-  logic                              cfg_clear;
-  logic [7:0]                        cfg_batch_age;
+  logic [3:0]                        slice_rst_n;
+  logic [3:0]                        rec_kind;
+  logic [3:0][KEY_BITS-1:0]          rec_key;
+  logic [3:0][ROW_BITS-1:0]          rec_row;
+  logic [3:0][7:0]                   rec_set;
+  logic [3:0]                        rec_flush;
+  logic [3:0]                        cfg_clear;
+  logic [3:0][7:0]                   cfg_batch_age;
   logic [SLICES-1:0]                 rec_valid;
   logic [SLICES-1:0]                 res_valid;
   logic [SLICES-1:0][2:0]            res_count;
@@ -133,7 +134,10 @@ module hj_gather
   logic [1:0][1:0]                   rd_resp;
   logic [SLICES-1:0]                 rel_avail;
   logic [SLICES-1:0]                 rel_pull;
+  // The join merger knows when a pulled row arrives, so rel_valid is not read.
+  // verilator lint_off UNUSEDSIGNAL
   logic [SLICES-1:0]                 rel_valid;
+  // verilator lint_on UNUSEDSIGNAL
   logic [SLICES-1:0][ROW_DATA_BITS-1:0] rel_data;
   logic [SLICES-1:0][ROW_BITS-1:0]   rel_probe;
   logic [SLICES-1:0][1:0]            rel_index;
@@ -201,6 +205,12 @@ module hj_gather
     .busy     (hash_busy)
   );
 
+  logic                  next_kind;
+  logic [KEY_BITS-1:0]   next_key;
+  logic [ROW_BITS-1:0]   next_row;
+  logic [7:0]            next_set;
+  logic                  next_flush;
+  logic                  next_clear;
   logic                  queue_valid;
   logic [SLICE_BITS-1:0] queue_slice;
   logic [1:0]            queue_count;
@@ -214,6 +224,7 @@ module hj_gather
     .clk          (clk),
     .rst_n        (core_rst_n),
     .running      (running),
+    .scan_en      (scan_en),
     .in_valid     (head_valid),
     .in_ready     (head_ready),
     .in_item      (item_e'(head_side[SIDE_BITS-1 -: 2])),
@@ -223,12 +234,12 @@ module hj_gather
     .in_slice     (head_slice),
     .in_set       (head_set),
     .rec_valid    (rec_valid),
-    .rec_kind     (rec_kind),
-    .rec_key      (rec_key),
-    .rec_row      (rec_row),
-    .rec_set      (rec_set),
-    .rec_flush    (rec_flush),
-    .cfg_clear    (cfg_clear),
+    .next_kind    (next_kind),
+    .next_key     (next_key),
+    .next_row     (next_row),
+    .next_set     (next_set),
+    .next_flush   (next_flush),
+    .next_clear   (next_clear),
     .res_valid    (res_valid),
     .res_count    (res_count),
     .crd_pair     (crd_pair),
@@ -335,7 +346,6 @@ module hj_gather
     .queue_pop  (queue_pop),
     .rel_avail  (rel_avail),
     .rel_pull   (rel_pull),
-    .rel_valid  (rel_valid),
     .rel_data   (rel_data),
     .rel_probe  (rel_probe),
     .rel_index  (rel_index),
@@ -350,6 +360,7 @@ module hj_gather
   );
 
   // Registers
+  logic [7:0]        batch_age;
   logic              bridge_req;
   logic [9:0]        bridge_address;
   logic              bridge_write;
@@ -389,7 +400,7 @@ module hj_gather
     .read_data         (bridge_read_data),
     .clear_request     (clear_request),
     .gather_base       (gather_base),
-    .batch_age         (cfg_batch_age),
+    .batch_age         (batch_age),
     .base_written      (base_written),
     .evt_probe         (evt_probe),
     .evt_build         (evt_build),
@@ -402,6 +413,20 @@ module hj_gather
     .running           (running),
     .busy              (stream_busy || hash_busy || dispatch_busy || (read_busy != 2'd0) || join_busy)
   );
+
+  // Pair port registers
+  logic [PAIR_PORT_BITS-1:0] pair_next;
+
+  assign pair_next = {pair_rst_n, next_kind, next_key, next_row, next_set, next_flush, next_clear, batch_age};
+
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    hj_pair_ports u_pair_ports (
+      .clk          (clk),
+      .next_inverted(~pair_next),
+      .value        ({slice_rst_n[p], rec_kind[p], rec_key[p], rec_row[p], rec_set[p], rec_flush[p], cfg_clear[p],
+                      cfg_batch_age[p]})
+    );
+  end
 
   // Scan: slice chain g = 4 * s + k joins top chain (7 * g) / 32, in order
   // of g. Chain 7 holds the hclk flops, which are stitched after synthesis.
@@ -437,13 +462,13 @@ module hj_gather
     .clk          (clk),
     .rst_n        (slice_rst_n[0]),
     .rec_valid    (rec_valid[0]),
-    .rec_kind     (rec_kind),
-    .rec_key      (rec_key),
-    .rec_row      (rec_row),
-    .rec_set      (rec_set),
-    .rec_flush    (rec_flush),
-    .cfg_clear    (cfg_clear),
-    .cfg_batch_age(cfg_batch_age),
+    .rec_kind     (rec_kind[0]),
+    .rec_key      (rec_key[0]),
+    .rec_row      (rec_row[0]),
+    .rec_set      (rec_set[0]),
+    .rec_flush    (rec_flush[0]),
+    .cfg_clear    (cfg_clear[0]),
+    .cfg_batch_age(cfg_batch_age[0]),
     .res_valid    (res_valid[0]),
     .res_count    (res_count[0]),
     .gat_valid    (gat_valid[0]),
@@ -473,15 +498,15 @@ module hj_gather
 
   hj_slice u_slice1 (
     .clk          (clk),
-    .rst_n        (slice_rst_n[1]),
+    .rst_n        (slice_rst_n[0]),
     .rec_valid    (rec_valid[1]),
-    .rec_kind     (rec_kind),
-    .rec_key      (rec_key),
-    .rec_row      (rec_row),
-    .rec_set      (rec_set),
-    .rec_flush    (rec_flush),
-    .cfg_clear    (cfg_clear),
-    .cfg_batch_age(cfg_batch_age),
+    .rec_kind     (rec_kind[0]),
+    .rec_key      (rec_key[0]),
+    .rec_row      (rec_row[0]),
+    .rec_set      (rec_set[0]),
+    .rec_flush    (rec_flush[0]),
+    .cfg_clear    (cfg_clear[0]),
+    .cfg_batch_age(cfg_batch_age[0]),
     .res_valid    (res_valid[1]),
     .res_count    (res_count[1]),
     .gat_valid    (gat_valid[1]),
@@ -511,15 +536,15 @@ module hj_gather
 
   hj_slice u_slice2 (
     .clk          (clk),
-    .rst_n        (slice_rst_n[2]),
+    .rst_n        (slice_rst_n[1]),
     .rec_valid    (rec_valid[2]),
-    .rec_kind     (rec_kind),
-    .rec_key      (rec_key),
-    .rec_row      (rec_row),
-    .rec_set      (rec_set),
-    .rec_flush    (rec_flush),
-    .cfg_clear    (cfg_clear),
-    .cfg_batch_age(cfg_batch_age),
+    .rec_kind     (rec_kind[1]),
+    .rec_key      (rec_key[1]),
+    .rec_row      (rec_row[1]),
+    .rec_set      (rec_set[1]),
+    .rec_flush    (rec_flush[1]),
+    .cfg_clear    (cfg_clear[1]),
+    .cfg_batch_age(cfg_batch_age[1]),
     .res_valid    (res_valid[2]),
     .res_count    (res_count[2]),
     .gat_valid    (gat_valid[2]),
@@ -549,15 +574,15 @@ module hj_gather
 
   hj_slice u_slice3 (
     .clk          (clk),
-    .rst_n        (slice_rst_n[3]),
+    .rst_n        (slice_rst_n[1]),
     .rec_valid    (rec_valid[3]),
-    .rec_kind     (rec_kind),
-    .rec_key      (rec_key),
-    .rec_row      (rec_row),
-    .rec_set      (rec_set),
-    .rec_flush    (rec_flush),
-    .cfg_clear    (cfg_clear),
-    .cfg_batch_age(cfg_batch_age),
+    .rec_kind     (rec_kind[1]),
+    .rec_key      (rec_key[1]),
+    .rec_row      (rec_row[1]),
+    .rec_set      (rec_set[1]),
+    .rec_flush    (rec_flush[1]),
+    .cfg_clear    (cfg_clear[1]),
+    .cfg_batch_age(cfg_batch_age[1]),
     .res_valid    (res_valid[3]),
     .res_count    (res_count[3]),
     .gat_valid    (gat_valid[3]),
@@ -587,15 +612,15 @@ module hj_gather
 
   hj_slice u_slice4 (
     .clk          (clk),
-    .rst_n        (slice_rst_n[4]),
+    .rst_n        (slice_rst_n[2]),
     .rec_valid    (rec_valid[4]),
-    .rec_kind     (rec_kind),
-    .rec_key      (rec_key),
-    .rec_row      (rec_row),
-    .rec_set      (rec_set),
-    .rec_flush    (rec_flush),
-    .cfg_clear    (cfg_clear),
-    .cfg_batch_age(cfg_batch_age),
+    .rec_kind     (rec_kind[2]),
+    .rec_key      (rec_key[2]),
+    .rec_row      (rec_row[2]),
+    .rec_set      (rec_set[2]),
+    .rec_flush    (rec_flush[2]),
+    .cfg_clear    (cfg_clear[2]),
+    .cfg_batch_age(cfg_batch_age[2]),
     .res_valid    (res_valid[4]),
     .res_count    (res_count[4]),
     .gat_valid    (gat_valid[4]),
@@ -625,15 +650,15 @@ module hj_gather
 
   hj_slice u_slice5 (
     .clk          (clk),
-    .rst_n        (slice_rst_n[5]),
+    .rst_n        (slice_rst_n[2]),
     .rec_valid    (rec_valid[5]),
-    .rec_kind     (rec_kind),
-    .rec_key      (rec_key),
-    .rec_row      (rec_row),
-    .rec_set      (rec_set),
-    .rec_flush    (rec_flush),
-    .cfg_clear    (cfg_clear),
-    .cfg_batch_age(cfg_batch_age),
+    .rec_kind     (rec_kind[2]),
+    .rec_key      (rec_key[2]),
+    .rec_row      (rec_row[2]),
+    .rec_set      (rec_set[2]),
+    .rec_flush    (rec_flush[2]),
+    .cfg_clear    (cfg_clear[2]),
+    .cfg_batch_age(cfg_batch_age[2]),
     .res_valid    (res_valid[5]),
     .res_count    (res_count[5]),
     .gat_valid    (gat_valid[5]),
@@ -663,15 +688,15 @@ module hj_gather
 
   hj_slice u_slice6 (
     .clk          (clk),
-    .rst_n        (slice_rst_n[6]),
+    .rst_n        (slice_rst_n[3]),
     .rec_valid    (rec_valid[6]),
-    .rec_kind     (rec_kind),
-    .rec_key      (rec_key),
-    .rec_row      (rec_row),
-    .rec_set      (rec_set),
-    .rec_flush    (rec_flush),
-    .cfg_clear    (cfg_clear),
-    .cfg_batch_age(cfg_batch_age),
+    .rec_kind     (rec_kind[3]),
+    .rec_key      (rec_key[3]),
+    .rec_row      (rec_row[3]),
+    .rec_set      (rec_set[3]),
+    .rec_flush    (rec_flush[3]),
+    .cfg_clear    (cfg_clear[3]),
+    .cfg_batch_age(cfg_batch_age[3]),
     .res_valid    (res_valid[6]),
     .res_count    (res_count[6]),
     .gat_valid    (gat_valid[6]),
@@ -701,15 +726,15 @@ module hj_gather
 
   hj_slice u_slice7 (
     .clk          (clk),
-    .rst_n        (slice_rst_n[7]),
+    .rst_n        (slice_rst_n[3]),
     .rec_valid    (rec_valid[7]),
-    .rec_kind     (rec_kind),
-    .rec_key      (rec_key),
-    .rec_row      (rec_row),
-    .rec_set      (rec_set),
-    .rec_flush    (rec_flush),
-    .cfg_clear    (cfg_clear),
-    .cfg_batch_age(cfg_batch_age),
+    .rec_kind     (rec_kind[3]),
+    .rec_key      (rec_key[3]),
+    .rec_row      (rec_row[3]),
+    .rec_set      (rec_set[3]),
+    .rec_flush    (rec_flush[3]),
+    .cfg_clear    (cfg_clear[3]),
+    .cfg_batch_age(cfg_batch_age[3]),
     .res_valid    (res_valid[7]),
     .res_count    (res_count[7]),
     .gat_valid    (gat_valid[7]),

@@ -10,6 +10,7 @@
 // output is held back.
 module hj_join_out
   import hj_pkg::*;
+  import hj_spine_pkg::*;
 (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -25,7 +26,6 @@ module hj_join_out
   // Slice release ports
   input  logic [SLICES-1:0]               rel_avail,
   output logic [SLICES-1:0]               rel_pull,
-  input  logic [SLICES-1:0]               rel_valid,
   input  logic [SLICES-1:0][ROW_DATA_BITS-1:0] rel_data,
   input  logic [SLICES-1:0][ROW_BITS-1:0] rel_probe,
   input  logic [SLICES-1:0][1:0]          rel_index,
@@ -115,24 +115,55 @@ module hj_join_out
     end
   end
 
-  // Release bus, ORed pair by pair toward the output register
-  row_t [SLICES-1:0] slice_row;
-  row_t [3:0]        pair_row;
-  row_t              bus_row;
-  logic [3:0]        pair_valid;
-  logic              bus_valid;
+  // Release bus
+  //
+  // One bus runs from pair 0 through pair 1 and one from pair 3 through
+  // pair 2, and the two meet at the output buffer. Pairs 1 and 2 OR their
+  // slices into the passing bus in a module of their own, which keeps each
+  // pair's gates apart and lets the floorplan place them at its latitude.
+  logic [SLICES-1:0][RELEASE_BITS-1:0] slice_bus;
+  logic [3:0][RELEASE_BITS-1:0]        pair_bus;
+  row_t                                bus_row;
 
-  for (genvar s = 0; s < SLICES; s++) begin : g_slice_row
-    assign slice_row[s] = {rel_last[s], rel_resp[s], rel_index[s], rel_probe[s], rel_data[s]};
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_bus
+    assign slice_bus[s] = {rel_last[s], rel_resp[s], rel_index[s], rel_probe[s], rel_data[s]};
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_pair
-    assign pair_row[p] = slice_row[2 * p] | slice_row[2 * p + 1];
-    assign pair_valid[p] = rel_valid[2 * p] || rel_valid[2 * p + 1];
+  assign pair_bus[0] = slice_bus[0] | slice_bus[1];
+  assign pair_bus[3] = slice_bus[6] | slice_bus[7];
+
+  hj_release_pair u_release_pair1 (
+    .west    (slice_bus[2]),
+    .east    (slice_bus[3]),
+    .upstream(pair_bus[0]),
+    .bus     (pair_bus[1])
+  );
+
+  hj_release_pair u_release_pair2 (
+    .west    (slice_bus[4]),
+    .east    (slice_bus[5]),
+    .upstream(pair_bus[3]),
+    .bus     (pair_bus[2])
+  );
+
+  assign bus_row = pair_bus[1] | pair_bus[2];
+
+  // Row arrival. A pulled row is on the bus exactly RELEASE_LATENCY cycles
+  // after rel_pull, so the output buffer takes its arrival from a local copy
+  // of the pulls. The slices' rel_valid would come over the same long wires
+  // as the row and is not read.
+  logic [RELEASE_LATENCY-1:0] arriving;
+  logic                       bus_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arriving <= '0;
+    end else begin
+      arriving <= {arriving[RELEASE_LATENCY-2:0], rel_pull != '0};
+    end
   end
 
-  assign bus_row = (pair_row[0] | pair_row[1]) | (pair_row[3] | pair_row[2]);
-  assign bus_valid = ((pair_valid[0] || pair_valid[1]) || (pair_valid[3] || pair_valid[2])) && running;
+  assign bus_valid = arriving[RELEASE_LATENCY-1];
 
   // Output buffer: output register and a FIFO behind it
   row_t                    out_row;
@@ -155,7 +186,10 @@ module hj_join_out
 
   // The row is written at write_index whether or not it goes straight to the
   // output register, which keeps m_tready off the FIFO's write enables. Each
-  // entry is 546 bits wide, so it loads through a clock gate.
+  // entry is 546 bits wide, so it loads through a clock gate. The entries and
+  // the output register hold the row inverted, because the scan flops have
+  // only an inverted output, and the multiplexers and ports then take it
+  // without an inverter on every bit.
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
     logic entry_clk;
 
@@ -166,13 +200,13 @@ module hj_join_out
       .gated_clk(entry_clk)
     );
 
-    row_t stored;
+    row_t stored_inverted;
 
     always_ff @(posedge entry_clk) begin
-      stored <= bus_row;
+      stored_inverted <= ~bus_row;
     end
 
-    assign fifo_row[i] = stored;
+    assign fifo_row[i] = ~stored_inverted;
   end
 
   // m_tready arrives late, so every count below is formed for both of its
@@ -213,11 +247,24 @@ module hj_join_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_row <= fifo_empty ? bus_row : fifo_row[read_index];
-    end
+  // The output register loads through a clock gate, so that m_tready, which
+  // comes late from the east pins, drives one gate instead of 546 enables.
+  logic out_clk;
+
+  hj_clock_gate u_out_gate (
+    .clk      (clk),
+    .enable   (out_load),
+    .scan_en  (scan_en),
+    .gated_clk(out_clk)
+  );
+
+  row_t out_row_inverted;
+
+  always_ff @(posedge out_clk) begin
+    out_row_inverted <= ~(fifo_empty ? bus_row : fifo_row[read_index]);
   end
+
+  assign out_row = ~out_row_inverted;
 
   assign m_tdata = {out_row.resp, out_row.index, out_row.probe, out_row.data};
   assign m_tlast = out_row.last;

@@ -11,6 +11,7 @@ module hj_order_queue
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -34,10 +35,26 @@ module hj_order_queue
 
   assign stored_any = write_pointer != read_pointer;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer[POINTER_BITS-1:0]] <= push_data;
+  // Each entry loads through a clock gate of its own, which costs less than
+  // a load multiplexer on each of its flops. Entries hold the data inverted,
+  // because the scan flops have only an inverted output, so the read
+  // multiplexer needs no inverter on each flop.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored_inverted;
+
+    hj_clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (push && write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(i)),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_inverted <= ~push_data;
     end
+
+    assign entries[i] = ~stored_inverted;
   end
 
   // Read register

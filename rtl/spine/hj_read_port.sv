@@ -150,9 +150,10 @@ module hj_read_port
   logic [LOW_BITS:0]     low_sum;
   logic [LOW_BITS:0]     low_sum_q;
   logic                  present;
+  logic                  skid_valid;
 
   assign address_free = !arvalid || arready;
-  assign present = address_free && issue_valid && !base_written;
+  assign present = issue_valid && !skid_valid && !base_written;
   assign issue_free = !issue_valid || present;
   assign issue = issue_free && (request != 4'd0) && running;
 
@@ -201,23 +202,43 @@ module hj_read_port
 
   // Address channel. In the cycle after a write of GATHER_BASE the low half
   // still comes from the old base, so no burst is presented then.
-  logic [HIGH_BITS-1:0] high_sum;
+  logic [HIGH_BITS-1:0]            high_sum;
+  logic [39:6]                     present_address;
+  logic [SLICE_BITS+SLOT_BITS-1:0] present_id;
 
   assign high_sum = HIGH_BITS'(prefix_sum(SUM_BITS'(gather_base[39:LOW_BITS+6]),
                                           SUM_BITS'(issue_request.row[ROW_BITS-1:LOW_BITS]), low_sum_q[LOW_BITS]));
+  assign present_address = {high_sum, low_sum_q[LOW_BITS-1:0]};
+  assign present_id = {PORT, issue_slice, issue_request.slot};
+
+  // A burst that meets a held address register waits in a skid register, so
+  // that arready reaches only the address register and not the arbiter.
+  logic [39:6]                     skid_address;
+  logic [SLICE_BITS+SLOT_BITS-1:0] skid_id;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arvalid <= 1'b0;
-    end else if (address_free) begin
-      arvalid <= present;
+      skid_valid <= 1'b0;
+    end else begin
+      if (address_free) begin
+        arvalid <= skid_valid || present;
+      end
+      skid_valid <= !address_free && (skid_valid || present);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (present) begin
-      araddr <= {high_sum, low_sum_q[LOW_BITS-1:0], 6'd0};
-      arid <= {PORT, issue_slice, issue_request.slot};
+    if (!skid_valid) begin
+      skid_address <= present_address;
+      skid_id <= present_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_free) begin
+      araddr <= {skid_valid ? skid_address : present_address, 6'd0};
+      arid <= skid_valid ? skid_id : present_id;
     end
   end
 
@@ -256,6 +277,6 @@ module hj_read_port
     rd_resp <= rresp;
   end
 
-  assign busy = arvalid || issue_valid || (request != 4'd0);
+  assign busy = arvalid || skid_valid || issue_valid || (request != 4'd0);
 
 endmodule

@@ -4,7 +4,7 @@ module hj_reset_pipe
 (
   input  logic              clk,
   input  logic              rst_n,
-  output logic [SLICES-1:0] slice_rst_n,
+  output logic              pair_rst_n,
   output logic              running
 );
 
@@ -13,12 +13,10 @@ module hj_reset_pipe
   // leaves the slice room to register rst_n more than once before use.
   localparam int START_DELAY = 8;
 
-  // Equal depth for all eight slices
-  logic common_rst_n;
-
+  // Equal depth for all eight slices. The second stage is in each pair's
+  // port registers.
   always_ff @(posedge clk) begin
-    common_rst_n <= rst_n;
-    slice_rst_n <= {SLICES{common_rst_n}};
+    pair_rst_n <= rst_n;
   end
 
   logic [2:0] start_count;

@@ -10,6 +10,13 @@ package hj_spine_pkg;
     ITEM_CLEAR = 2'd3
   } item_e;
 
+  // Release bus of one slice: last, resp, index, probe row ID, payload
+  localparam int RELEASE_BITS = 1 + 2 + 2 + hj_pkg::ROW_BITS + hj_pkg::ROW_DATA_BITS;
+
+  // Pair port registers: slice reset, record kind, key, row ID, set, flush,
+  // table clear and BATCH_AGE
+  localparam int PAIR_PORT_BITS = 1 + 1 + hj_pkg::KEY_BITS + hj_pkg::ROW_BITS + 8 + 1 + 1 + 8;
+
   // Parallel-prefix (Kogge-Stone) sum, so that wide adders do not depend on
   // how synthesis maps a carry chain. Narrower operands are zero-extended and
   // the unused logic is removed by synthesis.
