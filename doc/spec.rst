@@ -183,6 +183,11 @@ cycles later. Pulling frees the slot, and the spine returns its slot credit.
 Only one slice is pulled in a cycle, and an idle slice drives zeros, so the
 release buses are OR-combined. The two slices of a pair are combined at the
 pair's latitude and one bus runs from pair to pair toward the output register.
+The OR of pairs 1 and 2 is a module of its own (``hj_release_pair``), which
+synthesis keeps, so that no gate mixes pairs. Each pair also has its own copy
+of the record, configuration and slice reset registers (``hj_pair_ports``),
+because one register driving all four pairs would not reach pairs 0 and 3 in
+a cycle.
 
 ROB port conflict
 ~~~~~~~~~~~~~~~~~
@@ -254,11 +259,17 @@ the first synthesis figures.
      - ``hj_ahb_regs``, ``hj_reg_bridge``
      - AHB-Lite slave, register crossing, counters
      - 2,000
+   * - spine
+     - ``hj_release_pair`` (two), ``hj_pair_ports`` (four)
+     - release OR of a pair, record and configuration registers of a pair
+     - (added after the first placement)
 
 The slice rows add up to 23,000 against the specification's 22,000 a slice,
-and the spine rows to 16,500 against its 14,000. The spine figure is the less
-certain one, mainly because of the order queue and the output buffer. Eight
-slices and the spine come to about 190,000 placed cells.
+and the spine rows to 16,500 against its 14,000. Synthesis gave more: the
+slice has 25,710 cells at a sort batch of 4 (run ``slice_synthesis``) and the
+spine 33,910 (run ``top_place``), mostly in the order queue and the output
+buffer, which hold two thirds of the spine's flops. Placed, the eight slices
+and the spine come to about 257,000 cells.
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``hj_sram_256x64``
 (on ``fakeram_256x64``), ``hj_sram_64x256`` (on ``fakeram7_64x256``),
@@ -267,8 +278,9 @@ banks, one merge buffer and two ROB macros, which makes 56 macros in all and
 none in the spine.
 
 ``SORT_BATCH`` is the sizing parameter (8 planned, 4 to 16 accepted). It is
-set after the first synthesis to bring the slice nearest 22,000 cells. The
-sorter grows quickly with it:
+set after the first synthesis to bring the slice nearest 22,000 cells, which
+gave 25,719 cells at 4, 33,198 at 8 and 50,827 at 16 (run
+``slice_synthesis``), so it is 4. The sorter grows quickly with it:
 
 .. list-table::
    :header-rows: 1
@@ -490,9 +502,10 @@ A scripted H-tree on M6 and M7 carries ``clk`` from the south pin up the spine
 to a root at mid-height. It splits to the quarter heights, then to each pair's
 latitude, and ends in stubs to the two slice clock pins. The spine's one tap
 comes off a branch at the root whose delay is matched to the slice branches,
-in the middle of the spine's register band. The script places large SLVT or
-LVT buffers in the spine column on double-width wires, and writes a report of
-the nine tap arrivals. The farthest tap is about 750 um of wire from the pin.
+in the middle of the spine's register band. The script places large SLVT
+buffers in the spine column and writes a report of the nine tap arrivals. The
+wires have double spacing at minimum width, because the kit allows M6 and M7
+only at 32 nm or at 160 nm and wider (DR-23). The farthest tap is about 750 um of wire from the pin.
 Below each tap the tree is built by the tool.
 
 .. list-table::
@@ -515,6 +528,13 @@ Below each tap the tree is built by the tool.
      - 473 ps, against 590 ps
    * - skew across the hierarchy, 20 + 30 + skew within a tree
      - 100 ps, which leaves 50 ps within each tree
+
+The first trial misses two of these budgets. The H-tree reaches its taps in
+314 ps at SS with a spread of 0.7 ps (run ``top_htree``). The slice tree's
+flops arrive 172 to 234 ps after the slice pin, 203 ps on average (run
+``slice_route``), and the slice's timing view of that tree gives clock paths
+of up to 288 ps with the port driver, so the latest slice flop is about
+602 ps from the pin (DR-22). Both figures are estimates from wire models.
 
 Boundary registers of spine and slice share the clock only up to the root, so
 about 300 ps of each clock path is not common. With 5% early and late derates
@@ -621,8 +641,11 @@ Every channel, between slices and between a slice and the spine, is at most
 the ``hclk`` tree next to their pins. The south end band holds the clock entry,
 the reset synchronizers and the scan pins.
 
-The spine's ``clk`` registers stand in a band about 200 um tall around
-mid-height, at the H-tree root. Along the rest of the spine there are only
+The spine's ``clk`` registers stand in a band around mid-height, at the
+H-tree root. The plan was 200 um, but the spine at its synthesized size fills
+the column only in a band of 400 um (DR-21), so the ports of pairs 1 and 2
+face the band across the channel and rely on the slice's minimum-delay budget
+for hold. Along the rest of the spine there are only
 repeaters, the per-pair OR gates of the release bus and clock buffers. Every
 spine-to-slice path fits in one cycle, the longest (to pair 0 or 3) being near
 330 um.

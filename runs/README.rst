@@ -64,9 +64,9 @@ area counts standard cells and taps, without the macros.
      -
      -
      -
-   * - ``top_place``
+   * - first top placement
      - top
-     - detailed placement
+     - detailed placement (its figures are in ``top_place_floorplan_fixes``)
      - -1312.5
      - -433,215
      -
@@ -105,6 +105,15 @@ area counts standard cells and taps, without the macros.
      - H-tree on the placed top
      -
      -
+     -
+     -
+     -
+     -
+   * - ``top_place``
+     - top
+     - detailed placement against the slice budget view (final)
+     - -0.6
+     - -2
      -
      -
      -

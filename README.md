@@ -1,0 +1,78 @@
+# Sungazer-HJ
+
+Sungazer-HJ is the row-ID gather stage of the hash join in a query accelerator.
+It takes a 64-bit AXI4-Stream of build and probe records, keeps the build keys
+in a four-way hash table spread over eight slices, and for every probe that
+matches it reads the build row's 64-byte payload over two 256-bit AXI4 read
+ports, sorted by DRAM page, and sends it out with the probe's row ID on one
+544-bit stream in probe order. It runs at 1.067 GHz (the DDR5-8533 channel
+rate divided by eight) in ASAP7: eight copies of one hardened slice
+(`hj_slice`, seven SRAM macros each) around a spine (`hj_gather`), 56 macros
+in all.
+
+<img src="runs/top_place.png" alt="placed top level" height="320">
+
+The picture shows the placed top level: the eight slice abstracts (grey),
+placed plain on the west and mirrored on the east, and the spine column with
+its register band at mid-height.
+
+## Status
+
+This is a trial implementation. It is not signed off: that takes SIGNOFF
+PASS from the machine's `signoff` command at both levels, which has not been
+run in full yet. Both levels are placed on their designed floorplans, and
+the slice has its clock tree and global route. The table gives the
+specification's targets against what has been measured, with the run that
+gave each figure (records in `runs/`).
+
+| target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured | run |
+|---|---|---|---|
+| throughput, one probe or joined row a cycle | at least 95% | 97.16% (86.89% with the beats of different bursts interleaved) | bench `+test=workload` |
+| setup at 0.9375 ns, placed (trial goal: WNS no worse than -47 ps) | slack at least 0 at sign-off | slice +36.5 ps placed, +0.6 ps at global route; top -0.6 ps placed (TNS -2 ps) against the slice budgets | `slice_place`, `slice_route`, `top_place` |
+| hold at the fast corner | slack at least 0 | slice -65.8 ps at global route (estimate) | `slice_route` |
+| H-tree tap arrival spread | at most 20 ps | 0.7 ps (SS), 0.8 ps (FF), estimate | `top_htree` |
+| insertion delay, clock pin to any flop | at most 590 ps | about 602 ps (314 ps to the taps plus up to 288 ps in the slice), estimate | `top_htree`, `slice_route` |
+| skew across the hierarchy | at most 100 ps | not measured; slice alone 61 ps | `slice_route` |
+| hold buffers | at most 10% of cell area | slice 2.2% after its clock tree | `slice_route` |
+| SLVT cells | at most 25% of cells | slice 20.4%, spine 15.7% | `slice_route`, `top_place` |
+| static IR drop per rail | at most 3% (0.75% slice, 2.25% top) | not measured | |
+| gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the slice | bench |
+| compare and select | the cycle after the registered bank read | asserted in the key table | bench |
+| slice utilization at RTL freeze | 53% | 53.1% at the floorplan (RTL not frozen yet) | `slice_place` |
+| plain channels | at most 12 um | 11.47 to 11.52 um | `top_floorplan` |
+| cells | about 190,000; slice 22,000, spine 14,000 | slice 25,710 at synthesis (SORT_BATCH 4) and 27,291 placed; spine 33,910 at synthesis and 38,722 placed; about 257,000 placed in all | `slice_synthesis`, `slice_place`, `top_place` |
+
+What is open, besides the sign-off itself: the slice's detailed route did
+not finish (the derates that the diagnosis found are in but untried), so
+there is no routed database, GDS or hand-off view of either level yet; the
+spine has no clock tree of its own and the hclk tree is not built; flat
+timing, IR drop and the insertion, skew and tap scripts of the targets are not
+written yet; and the spine is 2.4 times its estimate (review finding DR-21).
+`signoff/pending` lists each sign-off check of the slice that waits on the
+routed database.
+
+## Building and testing
+
+Everything builds from this checkout and the machine's installed tools:
+Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog,
+KLayout, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Rumur for
+the protocol models, and the machine's `signoff` command, which is the
+project's sign-off. `build/` holds every result.
+
+| command | what it does |
+|---|---|
+| `make ci` | the landing checks (run by `.ci/run`): sign-off's lock, design, bench and mutants at both levels, the slice through global placement, early sign-off of both levels, the floorplan check and the reset simulation |
+| `make bench` | the top-level testbench on Verilator, all twelve runs |
+| `make model` | the Murphi protocol models (outside CI, about 16 minutes) |
+| `make slice-place`, `make top-place` | each level through placement |
+| `make slice-route slice-gds` | the slice to a routed database and GDS |
+| `make reset-sim` | the four-state reset simulation of both levels |
+
+## Documents
+
+- `doc/spec.rst`: the specification, with floorplan, clocking and the derived sizes
+- `doc/interface.rst`: ports, registers and the outcome wherever requests meet
+- `doc/design_review.rst`: the review of the plan, with the test or run covering each finding
+- `doc/protocol_check.rst`: the protocol models and what they found
+- `doc/integration.rst`: notes for chip integration
+- `runs/README.rst`: the table of runs
