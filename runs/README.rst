@@ -118,3 +118,12 @@ area counts standard cells and taps, without the macros.
      -
      -
      -
+   * - ``bench_mutants``
+     - both
+     - mutants and coverage of the bench
+     -
+     -
+     -
+     -
+     -
+     -

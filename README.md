@@ -65,7 +65,8 @@ project's sign-off. `build/` holds every result.
 | `make bench` | the top-level testbench on Verilator, all twelve runs |
 | `make model` | the Murphi protocol models (outside CI, about 16 minutes) |
 | `make slice-place`, `make top-place` | each level through placement |
-| `make slice-route slice-gds` | the slice to a routed database and GDS |
+| `make slice-cts slice-grt` | the slice's clock tree and global route (its detailed route, `make slice-route`, does not finish yet) |
+| `make top-htree` | the scripted H-tree on the placed top, with its tap report |
 | `make reset-sim` | the four-state reset simulation of both levels |
 
 ## Documents
