@@ -4,8 +4,10 @@ export TMPDIR := /tmp
 export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 
+# Both levels as far as the flow reaches today: the slice to its global route
+# and views, the top placed, and the H-tree with its tap report
 .PHONY: all
-all: place
+all: slice-views slice-grt top-place top-htree
 
 include flow/common.mk
 -include flow/slice.mk
