@@ -236,7 +236,7 @@ in *Protocol check*.
    * - DR-23
      - minor
      - The kit allows M6 and M7 wires only at 32 nm or at 160 nm and wider,
-       so the double-width H-tree wires of the plan are not legal.
+       so the double-width H-tree wires of the architecture are not legal.
      - The tree uses minimum width with doubled spacing.
      - run ``top_htree``
 

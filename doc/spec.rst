@@ -642,7 +642,7 @@ the ``hclk`` tree next to their pins. The south end band holds the clock entry,
 the reset synchronizers and the scan pins.
 
 The spine's ``clk`` registers stand in a band around mid-height, at the
-H-tree root. The plan was 200 um, but the spine at its synthesized size fills
+H-tree root. The band was first sized at 200 um, but the spine at its synthesized size fills
 the column only in a band of 400 um (DR-21), so the ports of pairs 1 and 2
 face the band across the channel and rely on the slice's minimum-delay budget
 for hold. Along the rest of the spine there are only

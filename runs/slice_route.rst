@@ -262,7 +262,7 @@ clock pin and midway between early and late:
      - 49.0
      - 108.7 to 122.7
 
-The mean of 203 ps at SS is 53 ps over the 150 ps that the plan gives each
+The mean of 203 ps at SS is 53 ps over the 150 ps that the specification gives each
 tree, so the spine's tree must be built to about 200 ps to land within
 30 ps of it. The insertion delay from the top's clock pin is then about
 300 ps to the tap plus 234 ps to the latest flop, before the top's derate.

@@ -73,7 +73,7 @@ project's sign-off. `build/` holds every result.
 
 - `doc/spec.rst`: the specification, with floorplan, clocking and the derived sizes
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
-- `doc/design_review.rst`: the review of the plan, with the test or run covering each finding
+- `doc/design_review.rst`: the review of the architecture, with the test or run covering each finding
 - `doc/protocol_check.rst`: the protocol models and what they found
 - `doc/integration.rst`: notes for chip integration
 - `runs/README.rst`: the table of runs
