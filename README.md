@@ -51,6 +51,16 @@ written yet; and the spine is 2.4 times its estimate (review finding DR-21).
 `signoff/pending` lists each sign-off check of the slice that waits on the
 routed database.
 
+Known weaknesses, besides the misses above:
+- Throughput falls to 86.89% when the memory interleaves the beats of
+  different bursts (bench `+test=workload`, figure `interleaved_throughput_pct`),
+  because beats for one ROB macro arriving back to back hold grants back.
+- The slice's clock tree contains dummy loads that the tree builder adds to
+  balance its branches (run `slice_route`).
+- The gather-return latency of three cycles is asserted inside the slice only.
+  The spine's return register holds by construction, with no assertion.
+- One read-port request-entry write is never read (run `bench_mutants`).
+
 ## Building and testing
 
 Everything builds from this checkout and the machine's installed tools:
