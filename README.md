@@ -54,7 +54,8 @@ routed database.
 Known weaknesses, besides the misses above:
 - Throughput falls to 86.89% when the memory interleaves the beats of
   different bursts (bench `+test=workload`, figure `interleaved_throughput_pct`),
-  because beats for one ROB macro arriving back to back hold grants back.
+  most likely because beats for one ROB macro that arrive back to back keep
+  the write buffer full and so hold grants back (the cause is not measured).
 - The slice's clock tree contains dummy loads that the tree builder adds to
   balance its branches (run `slice_route`).
 - The gather-return latency of three cycles is asserted inside the slice only.
