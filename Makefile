@@ -16,6 +16,8 @@ include flow/common.mk
 -include tb/bench.mk
 -include tests/reset.mk
 -include flow/clock.mk
+-include flow/targets.mk
+-include tests/scan.mk
 
 # File lists of the design JSONs, from rtl/slice/files.f and rtl/spine/files.f
 .PHONY: design-files
@@ -31,10 +33,10 @@ ci: ci-function-slice ci-function-top ci-flow
 	@echo "ci: every landing check passed"
 
 ci-function-slice:
-	signoff run signoff/hj_slice.toml -j 4 --only lock,design,bench,mutants --out $(CI_OUT)/slice_function
+	signoff run signoff/hj_slice.toml -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/slice_function
 
 ci-function-top:
-	signoff run signoff/hj_gather.toml -j 4 --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/hj_gather.toml -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_function
 
 # The slice is placed through global placement and the top through its
 # floorplan, since the top's placement takes most of an hour

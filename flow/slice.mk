@@ -1,8 +1,9 @@
 # Slice (hj_slice): synthesis to GDS, abstract and views
 
-# Every tool runs on four threads, and make should start at most two tools
-# at once (make -j2), since the machine is shared.
+# Every tool runs on four threads, detailed routing on eight. Results repeat
+# only at the same thread count.
 THREADS := 4
+ROUTE_THREADS := 8
 
 SLICE_DIR ?= build/slice
 SLICE_STAMP := $(notdir $(SLICE_DIR))
@@ -18,6 +19,8 @@ SLICE_VIEW_STAGE ?= cts
 
 SLICE_OPENROAD = env BUILD_DIR=$(SLICE_DIR) DESIGN=hj_slice THREADS=$(THREADS) SDC=$(SLICE_SDC) \
   openroad -no_init -no_splash -exit -threads $(THREADS)
+SLICE_ROUTE_OPENROAD = env BUILD_DIR=$(SLICE_DIR) DESIGN=hj_slice THREADS=$(ROUTE_THREADS) SDC=$(SLICE_SDC) \
+  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 # Runs a tool with its log under build/slice/logs, and shows the log's end
 # if the tool fails.
@@ -26,7 +29,7 @@ slice_run = mkdir -p $(SLICE_DIR)/logs && \
   { /usr/bin/time -f "$(1): %e s" $(2) > $(call slice_log,$(1)) 2>&1 \
     || { tail -30 $(call slice_log,$(1)); false; } } && tail -1 $(call slice_log,$(1))
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-cts slice-grt slice-route \
+.PHONY: slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-cts slice-grt slice-route slice-eco \
   slice-finish slice-gds slice-abstract slice-views slice-typical
 slice-synth: $(SLICE_DIR)/synth/netlist.v
 slice-floorplan: $(SLICE_DIR)/floorplan.odb
@@ -36,6 +39,7 @@ slice-place: $(SLICE_DIR)/place.odb
 slice-cts: $(SLICE_DIR)/cts.odb
 slice-grt: $(SLICE_DIR)/grt.odb
 slice-route: $(SLICE_DIR)/route.odb
+slice-eco: $(SLICE_DIR)/eco.odb
 slice-finish: $(SLICE_DIR)/hj_slice.v
 slice-gds: $(SLICE_DIR)/hj_slice.gds
 slice-abstract: $(SLICE_DIR)/hj_slice.lef
@@ -73,24 +77,30 @@ $(SLICE_DIR)/grt.odb: $(SLICE_DIR)/cts.odb \
 	$(call slice_run,grt,$(SLICE_OPENROAD) flow/slice/grt.tcl)
 
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/grt.odb $(call content,$(SLICE_STAMP)-route,flow/slice/route.tcl $(SLICE_COMMON))
-	$(call slice_run,route,$(SLICE_OPENROAD) flow/slice/route.tcl)
+	$(call slice_run,route,$(SLICE_ROUTE_OPENROAD) flow/slice/route.tcl)
+
+# Hold and setup repair on the routed database, with the router run again
+# on the changed nets
+$(SLICE_DIR)/eco.odb: $(SLICE_DIR)/route.odb $(call content,$(SLICE_STAMP)-eco,flow/slice/eco.tcl $(SLICE_SDC) $(SLICE_COMMON))
+	$(call slice_run,eco,$(SLICE_ROUTE_OPENROAD) flow/slice/eco.tcl)
+	@grep -E "^eco" $(call slice_log,eco)
 
 # Extraction, routed timing, SPEF for each corner and the netlist
-$(SLICE_DIR)/hj_slice.v: $(SLICE_DIR)/route.odb \
+$(SLICE_DIR)/hj_slice.v: $(SLICE_DIR)/eco.odb \
   $(call content,$(SLICE_STAMP)-finish,flow/slice/finish.tcl $(SLICE_SDC) $(SLICE_COMMON))
 	$(call slice_run,finish,$(SLICE_OPENROAD) flow/slice/finish.tcl)
 	@grep -E "^(routed|clock tree|hold buffers|vt )" $(call slice_log,finish)
 
-$(SLICE_DIR)/hj_slice.gds: $(SLICE_DIR)/route.odb flow/slice/gds.py
+$(SLICE_DIR)/hj_slice.gds: $(SLICE_DIR)/eco.odb flow/slice/gds.py
 	$(call slice_run,gds,klayout -zz -r flow/slice/gds.py -rd design=hj_slice \
-	  -rd def_file=$(SLICE_DIR)/route.def -rd out_file=$@)
+	  -rd def_file=$(SLICE_DIR)/eco.def -rd out_file=$@)
 
 $(SLICE_DIR)/hj_slice.lef: $(SLICE_DIR)/$(SLICE_ABSTRACT_STAGE).odb \
   $(call content,$(SLICE_STAMP)-abstract-$(SLICE_ABSTRACT_STAGE),flow/slice/abstract.tcl $(SLICE_COMMON))
 	$(call slice_run,abstract,env ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) $(SLICE_OPENROAD) flow/slice/abstract.tcl)
 
 # Routed views read the extracted parasitics, which the netlist's stage writes
-SLICE_VIEW_INPUTS := $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(if $(filter route,$(SLICE_VIEW_STAGE)),$(SLICE_DIR)/hj_slice.v)
+SLICE_VIEW_INPUTS := $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(if $(filter eco,$(SLICE_VIEW_STAGE)),$(SLICE_DIR)/hj_slice.v)
 $(SLICE_DIR)/hj_slice_%.lib: $(SLICE_VIEW_INPUTS) \
   $(call content,$(SLICE_STAMP)-views-$(SLICE_VIEW_STAGE),flow/slice/views.tcl $(SLICE_SDC) $(SLICE_COMMON))
 	$(call slice_run,views_$*,env CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) $(SLICE_OPENROAD) flow/slice/views.tcl)

@@ -12,10 +12,13 @@ set_dont_use $dont_use_cells
 buffer_ports -inputs -outputs -buffer_cell $port_driver_cell
 global_connect
 
-# The macros and their halos already cut the rows, and the density target
-# leaves room for repair and the clock tree.
+# The standard cells fill about 35% of the area outside the macros. At a
+# target density of 0.65 the placer packed them into about half of it, and
+# the ROB slot logic in the middle band was too dense for the detailed
+# router. At 0.45 they spread over most of the free rows, and the rest is
+# room for repair and the clock tree.
 set_routing_layers -signal M2-M5 -clock M2-M5
-global_placement -timing_driven -routability_driven -skip_io -density 0.65 \
+global_placement -timing_driven -routability_driven -skip_io -density 0.45 \
   -pad_left 1 -pad_right 1
 
 source [file dirname [info script]]/scan_stitch.tcl

@@ -42,6 +42,10 @@ gave each figure (records in `runs/`).
 | plain channels | at most 12 um | 11.47 to 11.52 um | `top_floorplan` |
 | cells | about 190,000; slice 22,000, spine 14,000 | slice 25,710 at synthesis (SORT_BATCH 4) and 27,291 placed; spine 33,910 at synthesis and 38,722 placed; about 257,000 placed in all | `slice_synthesis`, `slice_place`, `top_place` |
 
+The RTL is frozen at commit 4fc0a89 (the last change to `rtl/`). A later
+RTL change needs a reason from a report, a review finding or a failing
+test, and the bench's coverage is part of the landing checks from then on.
+
 What is open, besides the sign-off itself: the slice's detailed route did
 not finish (the derates that the diagnosis found are in but untried), so
 there is no routed database, GDS or hand-off view of either level yet; the
@@ -72,7 +76,7 @@ project's sign-off. `build/` holds every result.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (run by `.ci/run`): sign-off's lock, design, bench and mutants at both levels, the slice through global placement, early sign-off of both levels, the floorplan check and the reset simulation |
+| `make ci` | the landing checks (run by `.ci/run`): sign-off's lock, design, bench, mutants and coverage at both levels, the slice through global placement, early sign-off of both levels, the floorplan check and the reset simulation |
 | `make bench` | the top-level testbench on Verilator, all twelve runs |
 | `make model` | the Murphi protocol models (outside CI, about 16 minutes) |
 | `make slice-place`, `make top-place` | each level through placement |
