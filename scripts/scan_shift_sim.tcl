@@ -1,19 +1,11 @@
 #!/usr/bin/env tclsh
-# Scan shift simulation of a routed netlist: tclsh scan_shift_sim.tcl LEVEL NETLIST WORK_DIR ?CHAINS?
-#
-# Every chain is traced in the netlist from scan_in[k] to scan_out[k]. With
-# scan_en high, Icarus then shifts a pseudo-random pattern through all chains
-# at once with the kit's cell models, and each scan_out[k] must give the
-# pattern back after exactly the traced number of flops. Every SDFH has only
-# QN, so a chain inverts at each flop. A CHAINS file from an earlier run of a
-# good netlist replaces the tracing, so that a damaged copy is simulated
-# against the good chain lengths. The last line is SCAN PASS or SCAN FAIL.
+# Scan shift simulation of a routed netlist and of the blocks it instantiates
 
 if {[llength $argv] < 3 || [llength $argv] > 4} {
-  puts stderr "usage: scan_shift_sim.tcl LEVEL NETLIST WORK_DIR ?CHAINS?"
+  puts stderr "usage: scan_shift_sim.tcl LEVEL NETLISTS WORK_DIR ?CHAINS?"
   exit 2
 }
-lassign $argv level netlist work_dir chains_file
+lassign $argv level netlists work_dir chains_file
 file mkdir $work_dir
 
 proc fail {message} {
@@ -22,59 +14,169 @@ proc fail {message} {
   exit 1
 }
 
-# Netlist
-set channel [open $netlist]
-set text [read $channel]
-close $channel
-regsub -all {//[^\n]*} $text {} text
-if {![regexp "module\\s+$level\\s*\\(" $text]} {
-  fail "$netlist has no module $level"
-}
-set body [string range $text [string first "module $level" $text] end]
-set body [string range $body 0 [string first endmodule $body]]
-
-# Ports with direction and width
-set ports {}
-foreach statement [split $body ";"] {
-  set statement [string trim $statement]
-  if {[regexp {^(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)$} $statement -> direction high low name]} {
-    set width [expr {$high eq "" ? 1 : $high - $low + 1}]
-    dict set ports $name [list $direction $width]
+# Modules of every netlist. A top level is given together with the
+# netlists of its blocks, and an instance of any module found here is
+# simulated and traced as that module.
+set bodies {}
+foreach netlist $netlists {
+  if {[catch {open $netlist} channel]} {
+    fail "cannot read $netlist"
+  }
+  set text [read $channel]
+  close $channel
+  regsub -all {//[^\n]*} $text {} text
+  set start 0
+  while {[regexp -start $start -indices {\mmodule\s+(\w+)\s*\(} $text match name_range]} {
+    set name [string range $text {*}$name_range]
+    set end [string first endmodule $text [lindex $match 1]]
+    if {$end < 0} {
+      fail "$netlist: module $name has no endmodule"
+    }
+    dict set bodies $name [string range $text [lindex $match 0] [expr {$end - 1}]]
+    set start [expr {$end + 9}]
   }
 }
-if {![dict exists $ports scan_in] || ![dict exists $ports scan_out] || ![dict exists $ports scan_en]} {
-  fail "$level has no scan_en, scan_in and scan_out ports"
+if {![dict exists $bodies $level]} {
+  fail "[join $netlists {, }] has no module $level"
 }
-set chains [lindex [dict get $ports scan_in] 1]
+
+# Ports with direction, width and lowest index
+set ports {}
+dict for {module body} $bodies {
+  dict set ports $module {}
+  foreach statement [split $body ";"] {
+    set statement [string trim $statement]
+    if {[regexp {^(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)$} $statement -> direction high low name]} {
+      if {$high eq ""} {
+        dict set ports $module $name [list $direction 1 0]
+      } else {
+        dict set ports $module $name [list $direction [expr {$high - $low + 1}] $low]
+      }
+    }
+  }
+}
+
+# The nets of a block pin, one for each bit from the lowest
+proc block_pin_nets {module pin net} {
+  global ports
+  if {![dict exists $ports $module $pin]} {
+    return -code error "$module has no port $pin"
+  }
+  lassign [dict get $ports $module $pin] direction width low
+  if {[string index $net 0] eq "\{"} {
+    set bits [lreverse [regexp -all -inline {\\\S+|[^\s,\{\}]+} $net]]
+  } elseif {$width == 1} {
+    set bits [list $net]
+  } elseif {[regexp {^\w+$} $net]} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend bits "$net\[$bit\]"
+    }
+  } else {
+    return -code error "cannot split $net over $pin"
+  }
+  if {[llength $bits] != $width} {
+    return -code error "[llength $bits] nets on the $width bits of $pin"
+  }
+  if {$width == 1} {
+    return [list $pin $bits]
+  }
+  set result {}
+  foreach net $bits {
+    lappend result "$pin\[$low\]" $net
+    incr low
+  }
+  return $result
+}
 
 # Instances: master, name and the net on each pin. Escaped names end at a
 # space, so the pin list is read up to the closing parenthesis of each pin.
+# Each net keeps its loads, and the pins of a block stand for one bit each.
 set loads {}
-set instance_count 0
-set flop_count 0
-foreach statement [split $body ";"] {
-  if {![regexp {^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$} $statement -> master name pins]} continue
-  if {$master in {module input output wire assign}} continue
-  incr instance_count
-  if {[string match SDFH* $master]} {
-    incr flop_count
+set flops {}
+set cells {}
+set blocks {}
+dict for {module body} $bodies {
+  set module_loads {}
+  set module_flops 0
+  set module_cells 0
+  set module_blocks {}
+  foreach statement [split $body ";"] {
+    set statement [string trim $statement]
+    if {$statement eq "" || [regexp {^(module|input|output|inout|wire)\M} $statement]} continue
+    if {[regexp {^assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|\S+)$} $statement -> target source]} {
+      dict lappend module_loads $source [list $target assign A [dict create Y $target]]
+      continue
+    }
+    if {![regexp {^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$} $statement -> master name pins]} {
+      fail "$module: cannot read [string range $statement 0 80]"
+    }
+    set connections {}
+    set pin_list [regexp -all -inline {\.(\w+)\(\s*(\{[^\{\}]*\}|\\\S+\s|[^()\s]*)\s*\)} $pins]
+    if {[llength $pin_list] / 3 != [regexp -all {\.\w+\s*\(} $pins]} {
+      fail "$module: cannot read the pins of $name"
+    }
+    foreach {match pin net} $pin_list {
+      set net [string trim $net]
+      if {$net eq ""} continue
+      if {[dict exists $bodies $master]} {
+        if {[catch {block_pin_nets $master $pin $net} bits]} {
+          fail "$module: $name: $bits"
+        }
+        set connections [dict merge $connections $bits]
+      } else {
+        dict set connections $pin $net
+      }
+    }
+    if {[dict exists $bodies $master]} {
+      lappend module_blocks $master
+      dict for {pin net} $connections {
+        set port [regsub {\[\d+\]$} $pin {}]
+        if {[lindex [dict get $ports $master $port] 0] eq "input"} {
+          dict lappend module_loads $net [list $name $master $pin $connections]
+        }
+      }
+      continue
+    }
+    incr module_cells
+    if {[string match SDFH* $master]} {
+      incr module_flops
+    }
+    dict for {pin net} $connections {
+      if {$pin in {Y QN GCLK H L rd_out}} continue
+      dict lappend module_loads $net [list $name $master $pin $connections]
+    }
   }
-  set connections {}
-  foreach {match pin net} [regexp -all -inline {\.(\w+)\(\s*((?:\\\S+\s)|[^()\s]+)\s*\)} $pins] {
-    dict set connections $pin [string trim $net]
-  }
-  dict for {pin net} $connections {
-    if {$pin in {Y QN GCLK H L rd_out}} continue
-    dict lappend loads $net [list $name $master $pin $connections]
-  }
+  dict set loads $module $module_loads
+  dict set flops $module $module_flops
+  dict set cells $module $module_cells
+  dict set blocks $module $module_blocks
 }
-puts "scan: $level, $instance_count instances, $flop_count scan flops, $chains chains"
 
-# From a net to the next scan input or the chain's output port, through
-# buffers and inverters. Returns {kind net inversions}, kind being flop or
-# port, and fails if the net reaches none or more than one.
-proc next_stage {net out_port} {
-  global loads
+# Cells or scan flops of a module, its blocks included
+proc total {counts module} {
+  global blocks
+  set sum [dict get $counts $module]
+  foreach block [dict get $blocks $module] {
+    incr sum [total $counts $block]
+  }
+  return $sum
+}
+
+set flop_count [total $flops $level]
+if {![dict exists $ports $level scan_in] || ![dict exists $ports $level scan_out] \
+    || ![dict exists $ports $level scan_en]} {
+  fail "$level has no scan_en, scan_in and scan_out ports"
+}
+set chains [lindex [dict get $ports $level scan_in] 1]
+puts "scan: $level, [total $cells $level] cells, $flop_count scan flops, $chains chains"
+
+# From a net to the next scan input, block chain or the chain's output port,
+# through buffers and inverters. Returns {kind net inversions ...}, kind
+# being flop, block or port, or an error if the net reaches none or more
+# than one.
+proc next_stage {module net out_port} {
+  global loads bodies
   set found {}
   set visits [list [list $net 0]]
   set seen {}
@@ -87,12 +189,22 @@ proc next_stage {net out_port} {
       lappend found [list port $current $inversions]
       continue
     }
-    if {![dict exists $loads $current]} continue
-    foreach load [dict get $loads $current] {
+    if {![dict exists $loads $module $current]} continue
+    foreach load [dict get $loads $module $current] {
       lassign $load name master pin connections
-      if {[string match SDFH* $master] && $pin eq "SI"} {
+      if {[dict exists $bodies $master]} {
+        if {![regexp {^scan_in\[(\d+)\]$} $pin -> bit]} continue
+        lassign [trace_chain $master $bit] length parity
+        if {![dict exists $connections "scan_out\[$bit\]"]} {
+          return [list error "$name has scan_out\[$bit\] open"]
+        }
+        lappend found [list block [dict get $connections "scan_out\[$bit\]"] $inversions "$name\[$bit\]" \
+          $length $parity]
+      } elseif {[string match SDFH* $master] && $pin eq "SI"} {
         lappend found [list flop [dict get $connections QN] $inversions $name]
       } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+        lappend visits [list [dict get $connections Y] $inversions]
+      } elseif {$master eq "assign"} {
         lappend visits [list [dict get $connections Y] $inversions]
       } elseif {[string match INV* $master] && $pin eq "A"} {
         lappend visits [list [dict get $connections Y] [expr {$inversions + 1}]]
@@ -100,12 +212,54 @@ proc next_stage {net out_port} {
     }
   }
   if {[llength $found] != 1} {
-    return [list error [llength $found]]
+    return [list error "reaches [llength $found] scan inputs or outputs"]
   }
   return [lindex $found 0]
 }
 
-# Chains: length and inversion parity of each
+# Length and inversion parity of one chain of a module. Every SDFH has
+# only QN, so a chain inverts at each flop. A block's chain is traced once
+# and reused for every instance.
+set traced_chains {}
+set chain_blocks {}
+proc trace_chain {module chain} {
+  global traced_chains chain_blocks flops
+  if {[dict exists $traced_chains $module $chain]} {
+    return [dict get $traced_chains $module $chain]
+  }
+  set net "scan_in\[$chain\]"
+  set out_port "scan_out\[$chain\]"
+  set limit [total $flops $module]
+  set length 0
+  set inversions 0
+  set passed {}
+  while 1 {
+    set stage [next_stage $module $net $out_port]
+    if {[lindex $stage 0] eq "error"} {
+      fail "$module chain $chain: after $length flops, net $net [lindex $stage 1]"
+    }
+    lassign $stage kind net stage_inversions name block_length block_parity
+    incr inversions $stage_inversions
+    if {$kind eq "port"} break
+    if {$kind eq "block"} {
+      incr length $block_length
+      incr inversions $block_parity
+      lappend passed $name
+    } else {
+      incr length
+      incr inversions
+    }
+    if {$length > $limit} {
+      fail "$module chain $chain loops"
+    }
+  }
+  dict set traced_chains $module $chain [list $length [expr {$inversions % 2}]]
+  dict set chain_blocks $module $chain $passed
+  return [list $length [expr {$inversions % 2}]]
+}
+
+# Chains. A CHAINS file from an earlier run of a good netlist replaces the
+# tracing, so that a damaged copy is simulated against the good lengths.
 set lengths {}
 set parities {}
 if {$chains_file ne ""} {
@@ -121,51 +275,54 @@ if {$chains_file ne ""} {
     fail "$chains_file lists [llength $lengths] chains, the netlist has $chains"
   }
   puts "scan: chain lengths from $chains_file"
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    puts "scan: chain $chain, [lindex $lengths $chain] flops, inverting [lindex $parities $chain]"
+  }
 } else {
   set chains_file $work_dir/chains.txt
   set channel [open $chains_file w]
   set traced 0
+  set block_chains {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set net "scan_in\[$chain\]"
-    set out_port "scan_out\[$chain\]"
-    set length 0
-    set inversions 0
-    while 1 {
-      set stage [next_stage $net $out_port]
-      if {[lindex $stage 0] eq "error"} {
-        fail "chain $chain: after $length flops, net $net reaches [lindex $stage 1] scan inputs or outputs"
-      }
-      lassign $stage kind net stage_inversions
-      incr inversions $stage_inversions
-      if {$kind eq "port"} break
-      incr length
-      incr inversions
-      if {$length > $flop_count} {
-        fail "chain $chain loops"
-      }
-    }
+    lassign [trace_chain $level $chain] length parity
+    set passed [dict get $chain_blocks $level $chain]
     lappend lengths $length
-    lappend parities [expr {$inversions % 2}]
+    lappend parities $parity
     incr traced $length
-    puts $channel "chain $chain flops $length parity [expr {$inversions % 2}]"
+    lappend block_chains {*}$passed
+    if {[llength $passed]} {
+      puts $channel "chain $chain flops $length parity $parity blocks [join $passed { }]"
+      puts "scan: chain $chain, $length flops, inverting $parity, through [llength $passed] block chains"
+    } else {
+      puts $channel "chain $chain flops $length parity $parity"
+      puts "scan: chain $chain, $length flops, inverting $parity"
+    }
   }
   close $channel
   if {$traced != $flop_count} {
     fail "the chains hold $traced flops, the netlist has $flop_count scan flops"
   }
-}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  puts "scan: chain $chain, [lindex $lengths $chain] flops, inverting [lindex $parities $chain]"
+  set block_chains_expected 0
+  foreach block [dict get $blocks $level] {
+    incr block_chains_expected [lindex [dict get $ports $block scan_in] 1]
+  }
+  if {[llength [lsort -unique $block_chains]] != $block_chains_expected} {
+    fail "the chains pass [llength [lsort -unique $block_chains]] block chains, the blocks have $block_chains_expected"
+  }
 }
 
-# Cell models. The platform ships the RVT ones only, so run-time copies give
-# the LVT and SLVT names.
+# Cell models, with empty ones for taps, fill and decaps. The platform ships
+# the RVT ones only, so run-time copies give the LVT and SLVT names. The
+# flops get 10 ps from clock to output, because at zero delay a flop behind
+# more clock buffers than its neighbour in the chain would take the new
+# value in the same edge.
 set cell_dir $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
 set models {}
-foreach source [glob $cell_dir/asap7sc7p5t_*_RVT_*.v] {
+foreach source [concat [glob $cell_dir/asap7sc7p5t_*_RVT_*.v] [list $cell_dir/empty.v]] {
   set channel [open $source]
   set model [read $channel]
   close $channel
+  regsub -all {\n(\s+)(altos_dff|altos_dff_sr_0)\s+\(} $model "\n\\1\\2 #0.01 (" model
   foreach suffix {R L SL} {
     set copy $work_dir/[file rootname [file tail $source]]_$suffix.v
     set channel [open $copy w]
@@ -175,12 +332,12 @@ foreach source [glob $cell_dir/asap7sc7p5t_*_RVT_*.v] {
   }
 }
 
-# Testbench. Clocks toggle at 10 ns, resets are held inactive and every
-# other input is 0. The pattern goes in at the falling edge, and scan_out is
-# sampled just before it.
+# Testbench. Both clocks toggle at 10 ns, resets are held inactive and
+# every other input is 0. The pattern goes in at the falling edge, and
+# scan_out is sampled just before it.
 set clock_ports {}
 set connections {}
-dict for {name info} $ports {
+dict for {name info} [dict get $ports $level] {
   lassign $info direction width
   if {$name in {clk hclk}} {
     lappend clock_ports $name
@@ -202,18 +359,25 @@ dict for {name info} $ports {
 if {![llength $clock_ports]} {
   fail "$level has no clock port"
 }
+
+# Each chain checks at least the first 257 bits of the pattern. Only those
+# are random, and the zeros behind them keep most flops still while the
+# random head travels, which halves the run time of the slice. A broken
+# chain ends the run at its eighth wrong bit.
+set window 256
 set longest [tcl::mathfunc::max {*}$lengths]
 set chain_settings {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   lappend chain_settings "    length\[$chain\] = [lindex $lengths $chain];" \
     "    parity\[$chain\] = [lindex $parities $chain];"
 }
-set cycles [expr {$longest + 256}]
+set cycles [expr {$longest + $window}]
 set channel [open $work_dir/scan_shift_tb.v w]
 puts $channel "`timescale 1ns/1ps
 module scan_shift_tb;
   localparam int CHAINS = $chains;
   localparam int CYCLES = $cycles;
+  localparam int RANDOM = $window + 1;
   integer length \[0:CHAINS-1\];
   reg parity \[0:CHAINS-1\];
 
@@ -237,11 +401,11 @@ module scan_shift_tb;
     for (cycle = 0; cycle <= CYCLES; cycle = cycle + 1) begin
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
         lfsr = {lfsr\[30:0\], lfsr\[31\] ^ lfsr\[21\] ^ lfsr\[1\] ^ lfsr\[0\]};
-        pattern\[cycle\]\[chain\] = lfsr\[0\];
+        pattern\[cycle\]\[chain\] = (cycle <= RANDOM) ? lfsr\[0\] : 1'b0;
       end
     end
     @(negedge clock);
-    for (cycle = 1; cycle <= CYCLES; cycle = cycle + 1) begin
+    for (cycle = 1; cycle <= CYCLES && errors + unknown < 8; cycle = cycle + 1) begin
       scan_in = pattern\[cycle\];
       @(posedge clock);
       #4;
@@ -271,7 +435,8 @@ close $channel
 # SRAMs by the project's own models
 set macro_models [glob -nocomplain tb/models/*.sv]
 set compile [list iverilog -g2012 -o $work_dir/scan_shift.vvp -s scan_shift_tb \
-  $work_dir/scan_shift_tb.v $netlist {*}$macro_models {*}$models]
+  $work_dir/scan_shift_tb.v {*}$netlists {*}$macro_models {*}$models]
+file delete $work_dir/scan_shift.vvp
 if {[catch {exec {*}$compile 2>@1} message]} {
   set errors [lsearch -all -inline -regexp [split $message "\n"] {error|Error}]
   if {[llength $errors]} {
