@@ -4,10 +4,10 @@ export TMPDIR := /tmp
 export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 
-# Both levels as far as the flow reaches today: the slice to its global route
-# and views, the top placed, and the H-tree with its tap report
+# Both levels to GDS: the slice with its abstract and timing views, then the
+# top and the flat GDS with the slice merged in
 .PHONY: all
-all: slice-views slice-grt top-place top-htree
+all: slice-gds slice-views slice-abstract top-gds-flat
 
 include flow/common.mk
 -include flow/slice.mk
@@ -54,3 +54,21 @@ ci-flow:
 	  scripts/check_floorplan.tcl > $(CI_OUT)/turned/check.log 2>&1
 	grep "^FAIL orientation" $(CI_OUT)/turned/check.log
 	$(MAKE) reset-sim reset-sim-test
+
+# Sign-off of every level from this checkout: both levels to GDS, the
+# machine's signoff command on each (the slice first, since the top's level
+# check reads its run), then the project's own checks. It takes hours and
+# runs outside CI. With make -k every part runs, and make fails if any did.
+.PHONY: signoff signoff-slice signoff-top own-checks
+signoff: signoff-slice signoff-top own-checks
+
+signoff-slice: slice-gds slice-finish slice-views slice-abstract
+	signoff run signoff/hj_slice.toml -j 4
+
+signoff-top: signoff-slice top-gds-flat
+	signoff run signoff/hj_gather.toml -j 4
+
+own-checks: slice-finish top-finish
+	$(MAKE) scan-sim-slice scan-sim-slice-cut scan-sim-top scan-sim-top-cut
+	$(MAKE) reset-sim reset-sim-test
+	$(MAKE) -j2 targets targets-test

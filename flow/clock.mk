@@ -12,6 +12,10 @@ HTREE_FLOW := flow/clock/htree.tcl flow/clock/wires.tcl flow/clock/picture.tcl f
 HTREE_ENV = THREADS=4 DESIGN=hj_gather SLICE_LEF=$(HTREE_SLICE_LEF) TOP_SDC=$(HTREE_SDC)
 HTREE_OPENROAD := openroad -no_init -no_splash -exit
 
+# The tree's stamp is kept apart for each set of slice views, so that a make
+# run with other views does not clobber it
+HTREE_VIEWS_TAG := $(shell printf '%s' '$(HTREE_SLICE_LIB_SLOW) $(HTREE_SLICE_LIB_FAST)' | sha256sum | cut -c1-8)
+
 # $(call htree_build,IN,OUT_ODB,DIR,EXTRA_ENV) builds the tree
 htree_build = mkdir -p $(3) && $(HTREE_ENV) BUILD_DIR=$(3) SLICE_LIB_SLOW=$(HTREE_SLICE_LIB_SLOW) \
   IN_ODB=$(1) OUT_ODB=$(2) OUT_SPEF=$(basename $(2)).spef $(4) \
@@ -27,7 +31,7 @@ htree_taps = $(HTREE_ENV) BUILD_DIR=$(2) REPORT_DIR=$(2) IN_ODB=$(1) IN_SPEF=$(b
 .PHONY: top-htree htree-test
 
 top-htree: $(HTREE_ODB)
-$(HTREE_ODB): $(HTREE_IN) $(call content,top_htree,$(HTREE_FLOW) $(HTREE_SDC) $(HTREE_SLICE_LIB_SLOW) $(HTREE_SLICE_LIB_FAST))
+$(HTREE_ODB): $(HTREE_IN) $(call content,top_htree-$(HTREE_VIEWS_TAG),$(HTREE_FLOW) $(HTREE_SDC) $(HTREE_SLICE_LIB_SLOW) $(HTREE_SLICE_LIB_FAST))
 	rm -f $(HTREE_DIR)/tap_report.txt $(HTREE_DIR)/taps_*.txt
 	$(call htree_build,$(HTREE_IN),$(basename $@).tmp.odb,$(HTREE_DIR))
 	mv $(basename $@).tmp.spef $(basename $@).spef

@@ -12,10 +12,11 @@ SLICE_SDC ?= constraints/hj_slice_func.sdc
 SLICE_RTL := rtl/hj_pkg.sv $(SLICE_FILES) $(shell sed -e 's@//.*@@' -e 's/#.*//' $(SLICE_FILES) 2>/dev/null)
 SLICE_COMMON := flow/common/platform.tcl flow/common/openroad.tcl
 
-# The abstract and the timing views come from the clock-tree database until
-# the slice routes; any stage (pdn, place, cts, route) can be named.
-SLICE_ABSTRACT_STAGE ?= cts
-SLICE_VIEW_STAGE ?= cts
+# The abstract and the timing views come from the routed database after its
+# ECO. Any earlier stage (pdn, place, cts) can be named to let the top start
+# before the slice is routed.
+SLICE_ABSTRACT_STAGE ?= eco
+SLICE_VIEW_STAGE ?= eco
 
 SLICE_OPENROAD = env BUILD_DIR=$(SLICE_DIR) DESIGN=hj_slice THREADS=$(THREADS) SDC=$(SLICE_SDC) \
   openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -43,7 +44,7 @@ slice-eco: $(SLICE_DIR)/eco.odb
 slice-finish: $(SLICE_DIR)/hj_slice.v
 slice-gds: $(SLICE_DIR)/hj_slice.gds
 slice-abstract: $(SLICE_DIR)/hj_slice.lef
-slice-views: $(SLICE_DIR)/hj_slice_slow.lib $(SLICE_DIR)/hj_slice_fast.lib
+slice-views: $(SLICE_DIR)/hj_slice_slow.lib $(SLICE_DIR)/hj_slice_fast.lib $(SLICE_DIR)/hj_slice_typical.lib
 slice-typical: $(SLICE_DIR)/hj_slice_typical.lib
 
 $(SLICE_DIR)/synth/netlist.v: $(call content,$(SLICE_STAMP)-synth,$(SLICE_RTL) flow/synth.tcl flow/common/platform.tcl)

@@ -26,6 +26,14 @@ TOP_ENV = THREADS=$(TOP_THREADS) BUILD_DIR=$(TOP_DIR) DESIGN=hj_gather SLICE_LEF
   SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) TOP_SDC=$(TOP_SDC)
 OPENROAD_BATCH := openroad -no_init -no_splash -exit
 
+# Like content, but over a list of make settings, so that a stage reruns when
+# one of its settings changes and not on every edit of this file
+top_settings = $(shell mkdir -p build/stamps; \
+  stamp=build/stamps/$(1).sha; \
+  hash=$$(printf '%s' '$(2)' | sha256sum | cut -c1-64); \
+  [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ] || echo $$hash > $$stamp; \
+  echo $$stamp)
+
 .PHONY: top-synth top-floorplan top-place top-timing-slice-view top-signoff-early check-floorplan check-floorplan-test
 
 # Synthesis. The release OR of pairs 1 and 2 and the port registers of each
@@ -51,7 +59,8 @@ $(TOP_DIR)/synth/netlist.v: $(call content,top_synth,$(TOP_RTL) $(TOP_RTL_FILES)
 # Floorplan and power grid
 top-floorplan: $(TOP_DIR)/pdn.odb
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/netlist.v $(SLICE_LEF) \
-    $(call content,top_floorplan,flow/top/floorplan.tcl flow/top/grid.tcl flow/top/scan_swap.tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE_LEF) flow/top.mk)
+    $(call content,top_floorplan,flow/top/floorplan.tcl flow/top/grid.tcl flow/top/scan_swap.tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE_LEF)) \
+    $(call top_settings,top_floorplan_settings,$(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT) $(TOP_CHANNEL) $(TOP_FLOP_BAND) $(TOP_HCLK_BAND) $(TOP_HCLK_GROUPS))
 	$(TOP_ENV) TOP_NETLIST=$(TOP_DIR)/synth/netlist.v OUT_ODB=$@ \
 	  DIE_WIDTH=$(TOP_DIE_WIDTH) DIE_HEIGHT=$(TOP_DIE_HEIGHT) CHANNEL=$(TOP_CHANNEL) \
 	  FLOP_BAND=$(TOP_FLOP_BAND) HCLK_BAND=$(TOP_HCLK_BAND) HCLK_GROUPS="$(TOP_HCLK_GROUPS)" \
@@ -70,7 +79,8 @@ $(TOP_SLICE_BUDGET): $(SLICE_LIB_SLOW) flow/top/budget_view.py
 # Placement, repair and reports
 top-place: $(TOP_DIR)/place.odb
 $(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb $(TOP_SLICE_BUDGET) \
-    $(call content,top_place,flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/picture.tcl $(TOP_FLOW) $(TOP_SDC))
+    $(call content,top_place,flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/picture.tcl $(TOP_FLOW) $(TOP_SDC)) \
+    $(call top_settings,top_place_settings,$(TOP_PLACE_DENSITY))
 	$(TOP_ENV) SLICE_LIB_SLOW=$(TOP_SLICE_BUDGET) IN_ODB=$< OUT_ODB=$@ PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 	  $(OPENROAD_BATCH) -log $(TOP_DIR)/place.log flow/top/place.tcl
 
@@ -101,3 +111,101 @@ check-floorplan-test: $(TOP_DIR)/place.odb
 	fi
 	grep -q "^FAIL orientation" $(TOP_DIR)/check_test/check.log
 	echo "check-floorplan-test: the check failed the turned slice"
+
+# Back end: spine clock tree, repair, global and detailed route, finish, GDS.
+# The slice's views, abstract and GDS are variables, so that the routed
+# slice can replace a snapshot under the same names.
+SLICE_LIB_FAST ?= build/slice/hj_slice_fast.lib
+SLICE_GDS ?= build/slice/hj_slice.gds
+HTREE_ODB ?= build/top/htree.odb
+TOP_BACK_FLOW := $(TOP_FLOW) flow/top/corners.tcl
+
+# Stamps of the stages that read the slice views are kept apart for each set
+# of view files, so that a make run with other views does not clobber them
+TOP_VIEWS_TAG := $(shell printf '%s' '$(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)' | sha256sum | cut -c1-8)
+TOP_BACK_ENV = $(TOP_ENV) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
+
+# Hold margin over the SDC's uncertainty, for the small gap between the
+# slice views and flat timing at sign-off (ps)
+TOP_HOLD_MARGIN := 5
+
+# Detailed routing runs on eight threads, and stops after its first repair
+# pass, as the slice does
+TOP_ROUTE_THREADS := 8
+TOP_ROUTE_ITERATIONS := 1
+
+.PHONY: top-cts top-grt top-route top-finish top-gds top-gds-flat top-gds-flat-test top-route-picture
+
+# Spine and hclk trees below the H-tree taps, then repair at both corners
+top-cts: $(TOP_DIR)/cts.odb
+$(TOP_DIR)/cts_tree.odb: $(HTREE_ODB) \
+    $(call content,top_cts_tree-$(TOP_VIEWS_TAG),flow/top/cts.tcl flow/top/scan_leaf.tcl $(TOP_BACK_FLOW) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST))
+	$(TOP_BACK_ENV) IN_ODB=$< OUT_ODB=$@ $(OPENROAD_BATCH) -log $(TOP_DIR)/cts_tree.log flow/top/cts.tcl
+	@grep -E "^cts:" $(TOP_DIR)/cts_tree.log
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_tree.odb \
+    $(call content,top_cts_repair-$(TOP_VIEWS_TAG),flow/top/cts_repair.tcl flow/top/column.tcl $(TOP_BACK_FLOW) $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)) \
+    $(call top_settings,top_cts_settings,$(TOP_HOLD_MARGIN))
+	$(TOP_BACK_ENV) IN_ODB=$< OUT_ODB=$@ HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  $(OPENROAD_BATCH) -log $(TOP_DIR)/cts_repair.log flow/top/cts_repair.tcl
+	@grep -E "^(clock tree|hold buffers|insertion|vt )" $(TOP_DIR)/cts_repair.log
+
+# Global route, which also writes the guides
+top-grt: $(TOP_DIR)/grt.odb
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb \
+    $(call content,top_grt-$(TOP_VIEWS_TAG),flow/top/grt.tcl flow/top/held_nets.tcl flow/top/column.tcl $(TOP_BACK_FLOW) $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)) \
+    $(call top_settings,top_grt_settings,$(TOP_HOLD_MARGIN))
+	$(TOP_BACK_ENV) IN_ODB=$< OUT_ODB=$@ HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  $(OPENROAD_BATCH) -log $(TOP_DIR)/grt.log flow/top/grt.tcl
+	@grep -E "^(global route|held nets)" $(TOP_DIR)/grt.log
+
+# Detailed route, fill, database and DEF
+top-route: $(TOP_DIR)/route.odb
+$(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb \
+    $(call content,top_route,flow/top/route.tcl flow/top/held_nets.tcl $(TOP_FLOW)) \
+    $(call top_settings,top_route_settings,$(TOP_ROUTE_ITERATIONS))
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) IN_ODB=$< IN_GUIDES=$(TOP_DIR)/grt.guide OUT_ODB=$@ \
+	  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(OPENROAD_BATCH) -log $(TOP_DIR)/route.log flow/top/route.tcl
+	@grep -E "^(route|held nets):" $(TOP_DIR)/route.log
+
+# Extraction, SPEF of both corners and the netlist, then routed timing one
+# corner a session
+top-finish: $(TOP_DIR)/hj_gather.v
+$(TOP_DIR)/hj_gather.v: $(TOP_DIR)/route.odb \
+    $(call content,top_finish-$(TOP_VIEWS_TAG),flow/top/finish.tcl flow/top/routed_timing.tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST))
+	$(TOP_ENV) IN_ODB=$< $(OPENROAD_BATCH) -log $(TOP_DIR)/finish.log flow/top/finish.tcl
+	$(TOP_ENV) IN_ODB=$< CORNER=slow SLICE_LIB=$(SLICE_LIB_SLOW) \
+	  $(OPENROAD_BATCH) -log $(TOP_DIR)/routed_slow.log flow/top/routed_timing.tcl || { rm -f $@; exit 1; }
+	$(TOP_ENV) IN_ODB=$< CORNER=fast SLICE_LIB=$(SLICE_LIB_FAST) \
+	  $(OPENROAD_BATCH) -log $(TOP_DIR)/routed_fast.log flow/top/routed_timing.tcl || { rm -f $@; exit 1; }
+	@grep -h -E "^routed" $(TOP_DIR)/routed_slow.log $(TOP_DIR)/routed_fast.log
+
+# GDS with the slices as references to hj_slice, and the flat GDS with the
+# slice's own GDS merged in. The slice's GDS is built by its own stream, so
+# the flat rule only checks that it exists.
+top-gds: $(TOP_DIR)/hj_gather.gds
+$(TOP_DIR)/hj_gather.gds: $(TOP_DIR)/route.odb $(SLICE_LEF) flow/top/gds.py
+	klayout -zz -r flow/top/gds.py -rd design=hj_gather -rd def_file=$(TOP_DIR)/route.def \
+	  -rd slice_lef=$(SLICE_LEF) -rd out_file=$@
+
+top-gds-flat: $(TOP_DIR)/hj_gather_flat.gds
+$(TOP_DIR)/hj_gather_flat.gds: $(TOP_DIR)/hj_gather.gds $(wildcard $(SLICE_GDS)) flow/top/gds.py
+	@test -f $(SLICE_GDS) || { echo "top-gds-flat: no slice GDS at $(SLICE_GDS)"; exit 1; }
+	klayout -zz -r flow/top/gds.py -rd design=hj_gather -rd top_file=$< -rd slice_gds=$(SLICE_GDS) -rd out_file=$@
+
+# The merge must fail on a slice GDS whose hj_slice cell is empty
+top-gds-flat-test: $(TOP_DIR)/hj_gather.gds
+	mkdir -p $(TOP_DIR)/gds_test
+	klayout -zz -r flow/top/gds_test.py -rd out_file=$(TOP_DIR)/gds_test/empty_slice.gds
+	if klayout -zz -r flow/top/gds.py -rd design=hj_gather -rd top_file=$< \
+	    -rd slice_gds=$(TOP_DIR)/gds_test/empty_slice.gds -rd out_file=$(TOP_DIR)/gds_test/flat.gds \
+	    > $(TOP_DIR)/gds_test/merge.log 2>&1; then \
+	  echo "top-gds-flat-test: the merge passed an empty slice"; exit 1; \
+	fi
+	grep -q "ERROR hj_slice is still empty" $(TOP_DIR)/gds_test/merge.log
+	echo "top-gds-flat-test: the merge failed the empty slice"
+
+# Picture of the routed top
+top-route-picture: $(TOP_DIR)/hj_gather_route.png
+$(TOP_DIR)/hj_gather_route.png: $(TOP_DIR)/hj_gather.gds flow/top/route_picture.py
+	klayout -zz -r flow/top/route_picture.py -rd design=hj_gather -rd gds_file=$< \
+	  -rd slice_lef=$(SLICE_LEF) -rd image_width=300 -rd out_file=$@

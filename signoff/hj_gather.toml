@@ -4,15 +4,15 @@ design = "designs/hj_gather.json"
 # Top-level runs are long at about 200,000 cells
 patience = 4
 
-# The slice build writes slow and fast views. Until it writes a typical one,
-# give a view written at the typical corner with -D slice_typical=FILE.
+# The slice build writes its views at the slow, typical and fast corners
 [vars]
 slice_build = "build/slice"
 slice_typical = "build/slice/hj_slice_typical.lib"
 
 [files]
 synth = "build/top/synth/netlist.v"
-odb = "build/top/place.odb"
+odb = "build/top/route.odb"
+gds = "build/top/hj_gather.gds"
 
 # Modes
 [[mode]]
@@ -35,6 +35,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "hj_slice"
 lef = "$slice_build/hj_slice.lef"
+gds = "$slice_build/hj_slice.gds"
 lib = { slow = "$slice_build/hj_slice_slow.lib", typical = "$slice_typical", fast = "$slice_build/hj_slice_fast.lib" }
 
 # Crossings

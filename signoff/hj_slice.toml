@@ -3,7 +3,7 @@ design = "designs/hj_slice.json"
 
 [files]
 synth = "build/slice/synth/netlist.v"
-odb = "build/slice/route.odb"
+odb = "build/slice/eco.odb"
 gds = "build/slice/hj_slice.gds"
 
 [[mode]]

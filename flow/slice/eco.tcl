@@ -80,7 +80,7 @@ dict for {name net} $changed_nets {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 1 -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.txt
 
 set fill_cells {}

@@ -1,0 +1,55 @@
+# hj_gather global route on M2 to M7, around the H-tree's own wires
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/held_nets.tcl
+source [file dirname [info script]]/column.tcl
+read_top_corners
+read_db $::env(IN_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $setrc_file
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# M1 holds the cell pins and rails, M8 and M9 the mesh. The slices are
+# blocked up to M5 by their own obstructions.
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# H-tree
+# The tree's nets keep the wires that the H-tree script drew and tuned. They
+# are held as special wiring while the rest is routed, because both routers
+# would otherwise route them again from scratch.
+hold_tree_nets
+
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners "global route, before repair"
+
+# Repair on the routed estimate, and the nets that changed are routed again
+# after legalization
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 0
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+pull_into_column
+adopt_new_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_final.rpt
+estimate_parasitics -global_routing
+report_corners "global route"
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 1 > $report_dir/grt_setup.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 1 > $report_dir/grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_electrical.txt
+report_design_area
+report_vt_share
+
+write_db $::env(OUT_ODB)
+write_guides [file rootname $::env(OUT_ODB)].guide

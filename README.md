@@ -77,12 +77,41 @@ project's sign-off. `build/` holds every result.
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks (run by `.ci/run`): sign-off's lock, design, bench, mutants and coverage at both levels, the slice through global placement, early sign-off of both levels, the floorplan check and the reset simulation |
+| `make all` | both levels to GDS: the slice with its abstract and timing views, the top, and the flat GDS with the slice merged in |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run` on the slice and the top, and the project's own checks (hours; `make -k signoff` runs every part) |
 | `make bench` | the top-level testbench on Verilator, all twelve runs |
 | `make model` | the Murphi protocol models (outside CI, about 16 minutes) |
-| `make slice-place`, `make top-place` | each level through placement |
-| `make slice-cts slice-grt` | the slice's clock tree and global route (its detailed route, `make slice-route`, does not finish yet) |
-| `make top-htree` | the scripted H-tree on the placed top, with its tap report |
+| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-finish`, `slice-gds` | the slice stage by stage, each from the database of the one before |
+| `make slice-abstract slice-views` | the slice's LEF abstract and its Liberty views at the slow, typical and fast corners, each written in a session of its own |
+| `make top-place`, `top-htree` | the top through placement, and the scripted H-tree with its tap report |
 | `make reset-sim` | the four-state reset simulation of both levels |
+
+## Own checks
+
+`signoff` does not measure every target of the specification, so scripts
+of our own cover the rest. `make targets` runs them on the current build
+and prints a table against `signoff/pending`. It fails when a missed target
+has no row there, or when a row stands for a target that now passes. `make
+targets-test` runs each one on a damaged copy of its input (cases in
+`tests/cases/`) and requires the failure.
+
+| script | measures | on |
+|---|---|---|
+| `scripts/scan_shift_sim.tcl` | a pattern shifted through every scan chain, in Icarus with the kit's cell models (`make scan-sim-slice`, `scan-sim-top`, and the `-cut` targets that must fail) | the routed netlist of each level, the top with the slice netlist in every slice instance |
+| `scripts/reset_sim.sh` | that no control output is unknown after reset, in a four-state Icarus simulation | the RTL of both levels |
+| `scripts/check_floorplan.tcl` | utilization, keep-outs, pins, orientation, channels, scan chains and routing layers | a database of either level |
+| `scripts/flat_timing.tcl` | setup and hold WNS, TNS and worst paths, the paths that cross a slice pin, and the clock arrival at every register, in one sta session per mode and corner (`make flat`) | the routed netlists of both levels, with the top's SPEF and the slice's SPEF read into each of the eight instances |
+| `scripts/targets/flat.tcl` | insertion delay and skew (late arrival at SS in the functional mode, SRAM clock pins apart) and the flat setup and hold slack | the summaries of `make flat` |
+| `scripts/targets/taps.tcl` | spread of the nine H-tree tap arrivals at SS and FF | the tap report of `make top-htree` |
+| `scripts/targets/cells.tcl` | hold-buffer share of the standard-cell area, and SLVT share of the standard cells (taps and fill not counted) | each level's routed netlist, or its newest database |
+| `scripts/targets/floorplan.tcl` | slice utilization and the widest channel of the top | the floorplan check on the slice floorplan and on the newest top database |
+| `scripts/targets/summary.tcl` | each missed target against its row in `signoff/pending` | the results in `build/targets` |
+
+Before routing, `make flat-development-inputs` writes netlists and
+placement-estimate SPEF from the newest databases, and `make flat
+FLAT_INPUTS=development` times them (`FLAT_NO_SPEF=1` times without
+parasitics). A target that misses its limit there fails, but one within it
+counts as not measured.
 
 ## Documents
 
