@@ -86,22 +86,24 @@ $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/route.odb $(call content,$(SLICE_STAMP)-eco,f
 	$(call slice_run,eco,$(SLICE_ROUTE_OPENROAD) flow/slice/eco.tcl)
 	@grep -E "^eco" $(call slice_log,eco)
 
-# Extraction, routed timing, SPEF for each corner and the netlist
-$(SLICE_DIR)/hj_slice.v: $(SLICE_DIR)/eco.odb \
-  $(call content,$(SLICE_STAMP)-finish,flow/slice/finish.tcl $(SLICE_SDC) $(SLICE_COMMON))
-	$(call slice_run,finish,$(SLICE_OPENROAD) flow/slice/finish.tcl)
+# Extraction, routed timing, SPEF for each corner and the netlist, from the
+# database after the ECO. SLICE_FINAL_STAGE=route takes the one before it.
+SLICE_FINAL_STAGE ?= eco
+$(SLICE_DIR)/hj_slice.v: $(SLICE_DIR)/$(SLICE_FINAL_STAGE).odb \
+  $(call content,$(SLICE_STAMP)-finish-$(SLICE_FINAL_STAGE),flow/slice/finish.tcl $(SLICE_SDC) $(SLICE_COMMON))
+	$(call slice_run,finish,env FINAL_STAGE=$(SLICE_FINAL_STAGE) $(SLICE_OPENROAD) flow/slice/finish.tcl)
 	@grep -E "^(routed|clock tree|hold buffers|vt )" $(call slice_log,finish)
 
-$(SLICE_DIR)/hj_slice.gds: $(SLICE_DIR)/eco.odb flow/slice/gds.py
+$(SLICE_DIR)/hj_slice.gds: $(SLICE_DIR)/$(SLICE_FINAL_STAGE).odb flow/slice/gds.py
 	$(call slice_run,gds,klayout -zz -r flow/slice/gds.py -rd design=hj_slice \
-	  -rd def_file=$(SLICE_DIR)/eco.def -rd out_file=$@)
+	  -rd def_file=$(SLICE_DIR)/$(SLICE_FINAL_STAGE).def -rd out_file=$@)
 
 $(SLICE_DIR)/hj_slice.lef: $(SLICE_DIR)/$(SLICE_ABSTRACT_STAGE).odb \
   $(call content,$(SLICE_STAMP)-abstract-$(SLICE_ABSTRACT_STAGE),flow/slice/abstract.tcl $(SLICE_COMMON))
 	$(call slice_run,abstract,env ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) $(SLICE_OPENROAD) flow/slice/abstract.tcl)
 
 # Routed views read the extracted parasitics, which the netlist's stage writes
-SLICE_VIEW_INPUTS := $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(if $(filter eco,$(SLICE_VIEW_STAGE)),$(SLICE_DIR)/hj_slice.v)
+SLICE_VIEW_INPUTS := $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(if $(filter route eco,$(SLICE_VIEW_STAGE)),$(SLICE_DIR)/hj_slice.v)
 $(SLICE_DIR)/hj_slice_%.lib: $(SLICE_VIEW_INPUTS) \
   $(call content,$(SLICE_STAMP)-views-$(SLICE_VIEW_STAGE),flow/slice/views.tcl $(SLICE_SDC) $(SLICE_COMMON))
 	$(call slice_run,views_$*,env CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) $(SLICE_OPENROAD) flow/slice/views.tcl)

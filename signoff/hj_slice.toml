@@ -1,9 +1,13 @@
 include = "signoff/hj_slice.limits.toml"
 design = "designs/hj_slice.json"
 
+# The database after the ECO; -D final_stage=route judges the one before it
+[vars]
+final_stage = "eco"
+
 [files]
 synth = "build/slice/synth/netlist.v"
-odb = "build/slice/eco.odb"
+odb = "build/slice/$final_stage.odb"
 gds = "build/slice/hj_slice.gds"
 
 [[mode]]

@@ -7,6 +7,7 @@ read_db $build_dir/route.odb
 read_guides $build_dir/grt.guide
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source $setrc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M5 -clock M2-M5
 set block [ord::get_db_block]

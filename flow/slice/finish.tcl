@@ -3,7 +3,7 @@
 source [file dirname [info script]]/../common/openroad.tcl
 
 read_views {slow fast}
-read_db $build_dir/eco.odb
+read_db $build_dir/$::env(FINAL_STAGE).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set report_dir $build_dir/reports

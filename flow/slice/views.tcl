@@ -21,7 +21,7 @@ unset_timing_derate
 
 # The routed slice takes its extracted parasitics. The kit has one set of
 # extraction rules, so the typical view reads the slow corner's file.
-if {$stage eq "eco"} {
+if {$stage in {route eco}} {
   set spef_corner [expr {$corner eq "typical" ? "slow" : $corner}]
   read_spef $build_dir/${design}_$spef_corner.spef
 } else {
