@@ -127,3 +127,30 @@ area counts standard cells and taps, without the macros.
      -
      -
      -
+   * - ``slice_route_spread`` (full route)
+     - slice
+     - global route at density 0.45; detailed route stopped in its fourth pass
+     - +22.5
+     - 0
+     - -25.9
+     - 0
+     - 2,551
+     -
+   * - ``slice_route_spread`` (capped route)
+     - slice
+     - detailed route, first repair pass; GDS and sign-off
+     - +59.6
+     - 0
+     - -8.6
+     - 0
+     - 3,285
+     - 4,983
+   * - ``top_route``
+     - top
+     - global route after the spine's clock tree (detailed route stopped before routing)
+     - -60.0
+     - -1,757
+     - -28.1
+     - 0
+     -
+     - about 7,990

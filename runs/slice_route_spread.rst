@@ -101,8 +101,48 @@ What followed
 the sign-off runs exist, with the remaining markers listed as misses. The
 ECO stage stops its router the same way.
 
+The capped route repeated the first two passes exactly (12,681 and then
+3,285 markers) in 1 h 49 min, slower than before because the top's route
+ran beside it. Extraction and timing of the routed database
+(``flow/slice/finish.tcl``, before the ECO):
+
+.. code-block:: text
+
+   routed slow: setup WNS 59.6 ps, TNS 0.0 ps, hold WNS 9.5 ps, TNS 0.0 ps
+   routed fast: setup WNS 229.7 ps, TNS 0.0 ps, hold WNS -17.5 ps, TNS -454.2 ps
+   clock tree slow: 7054 flops, latency from the pin min 176.3, max 246.2, mean 215.6 ps, skew 69.9 ps, pin 27.7 ps
+   clock tree fast: 7054 flops, latency from the pin min 122.8, max 171.6, mean 149.5 ps, skew 48.8 ps, pin 13.2 ps
+   hold buffers: 1787, 130.3 of 4983.3 um2 (2.61%)
+   vt SL   6064 cells  20.2%
+
+The SRAM clock pins arrive 172.0 to 192.0 ps from the pin at SS, 24 to
+44 ps ahead of the flops' mean, as planned. The ECO stage stopped at once
+(RSZ-0089, no wire resistance for repair), because it did not load the
+platform's wire RC. The script is fixed but was not run again, so the GDS
+(13 s), the views, the scan-shift simulation and the sign-off run below
+read the routed database before the ECO (``SLICE_FINAL_STAGE=route``).
+
+The scan-shift simulation passes on the routed netlist (four chains of
+1,763 and 1,764 flops, 1,030 bits checked, none wrong), and its copy with
+a cut chain fails.
+
+.. image:: slice_route_spread_routed.png
+   :width: 240
+
+The routed slice from its GDS (M2 blue, M3 green, M4 orange, M5 purple;
+the SRAMs have no layout in the platform and show as their names). M5 is
+nearly solid over the ROB slot logic between the two ROB macros.
+
+Sign-off's own router check (``routing``) reads 2,231 marker places on the
+capped route. 1,910 of them (86%) lie in the ROB slot logic, x = 55 to
+95 um and y = 50 to 140 um, the same window that the diagnosis found full
+on all four layers, and 54 lie east of x = 95 um, in front of the ROB pins
+and the ports. 205 involve a supply wire. The end-of-line keep-out on M2,
+M4 and M3 leads (477, 324 and 212), then M3 spacing (180) and shorts on M2
+to M4 (about 130 each). So the next step is the cell density of the ROB
+slot logic itself, not the ROB pin walls.
+
 Not checked
 -----------
 
-- Where the markers lie, and whether they gather at the ROB pin walls.
-- Timing on the routed database of this run, which was never written.
+- The ECO on the routed database.

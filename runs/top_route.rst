@@ -198,6 +198,23 @@ top-gds-flat-test`` expects. That target needs the routed top GDS and has
 not been run. Until the slice's own GDS exists, ``top-gds-flat`` stops at
 its check for the file.
 
+Detailed route, started anyway
+------------------------------
+
+With the global route at -60 ps, the detailed route was started once
+(``make top-route``, eight threads, capped at its first repair pass), so
+that the top would have a routed database however dirty. Pin access took
+10 minutes. The router then printed its guide counts per layer and ran for
+another 35 minutes at six threads and 16 GB without starting track
+assignment, and it was stopped to leave the machine to the slice. Why it
+stalled there was not looked into.
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 00:47:54, elapsed time = 00:10:11, memory = 1681.06 (MB), peak = 1795.45 (MB)
+   [INFO DRT-0036] M3 guide region query size = 87053.
+   [INFO DRT-0036] M7 guide region query size = 1065.
+
 Next steps
 ----------
 

@@ -18,42 +18,58 @@ its register band at mid-height.
 
 ## Status
 
-This is a trial implementation. It is not signed off: that takes SIGNOFF
-PASS from the machine's `signoff` command at both levels, which has not been
-run in full yet. Both levels are placed on their designed floorplans, and
-the slice has its clock tree and global route. The table gives the
+This is the first full pass. It is not signed off: that takes SIGNOFF PASS
+from the machine's `signoff` command at both levels. The slice is routed to
+GDS and has had its first full sign-off run. That run failed on its
+routing markers, the shorts and DRC markers they make, IR drop, 19 slew
+pins, a hold miss of 8.6 ps, a gate-level simulation that fails from a
+random start state, and on the pending rows that it showed to be stale; the
+misses now stand in `signoff/pending` with their figures. The top is through its clock trees and global route;
+its detailed route did not start routing within the session, so the top has
+no routed database, GDS or sign-off run yet. The table gives the
 specification's targets against what has been measured, with the run that
 gave each figure (records in `runs/`).
 
 | target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured | run |
 |---|---|---|---|
 | throughput, one probe or joined row a cycle | at least 95% | 97.16% (86.89% with the beats of different bursts interleaved) | bench `+test=workload` |
-| setup at 0.9375 ns, placed (trial goal: WNS no worse than -47 ps) | slack at least 0 at sign-off | slice +36.5 ps placed, +0.6 ps at global route; top -0.6 ps placed (TNS -2 ps) against the slice budgets | `slice_place`, `slice_route`, `top_place` |
-| hold at the fast corner | slack at least 0 | slice -65.8 ps at global route (estimate) | `slice_route` |
-| H-tree tap arrival spread | at most 20 ps | 0.7 ps (SS), 0.8 ps (FF), estimate | `top_htree` |
-| insertion delay, clock pin to any flop | at most 590 ps | about 602 ps (314 ps to the taps plus up to 288 ps in the slice), estimate | `top_htree`, `slice_route` |
-| skew across the hierarchy | at most 100 ps | not measured; slice alone 61 ps | `slice_route` |
-| hold buffers | at most 10% of cell area | slice 2.2% after its clock tree | `slice_route` |
-| SLVT cells | at most 25% of cells | slice 20.4%, spine 15.7% | `slice_route`, `top_place` |
-| static IR drop per rail | at most 3% (0.75% slice, 2.25% top) | not measured | |
+| setup at 0.9375 ns | slack at least 0 | slice +59.6 ps routed, before its ECO; top -60.0 ps at global route (TNS -1,757 ps); flat -3.9 ps with the top on its placement estimate | `slice_route_spread`, `top_route` |
+| hold at the fast corner | slack at least 0 | slice -8.6 ps at sign-off (19 of 15,054 endpoints); top -28.1 ps at global route; flat -11.0 ps with the top on its placement estimate | `slice_route_spread`, `top_route` |
+| H-tree tap arrival spread | at most 20 ps | 0.7 ps (SS), 0.8 ps (FF), on the tree's own extracted wires | `top_htree` |
+| insertion delay, clock pin to any flop | at most 590 ps | spine flops 467 to 580 ps after the spine's tree; slice flops about 560 ps (314 ps to the taps, routed slice tree up to 246 ps); not measured flat on extracted parasitics | `top_route`, `top_htree`, `slice_route_spread` |
+| skew across the hierarchy | at most 100 ps | 112.9 ps flat with the top on its placement estimate (estimate); slice alone 69.9 ps routed | `slice_route_spread` |
+| hold buffers | at most 10% of cell area | slice 2.61%, top 1.89% | `slice_route_spread`, `top_route` |
+| SLVT cells | at most 25% of cells | slice 20.2%, top 19.2% | `slice_route_spread`, `top_route` |
+| static IR drop per rail | at most 3% (0.75% slice, 2.25% top) | slice 2.77% (VDD) and 2.68% (VSS), worst at the merge buffer macro; top not measured | `slice_route_spread` |
 | gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the slice | bench |
 | compare and select | the cycle after the registered bank read | asserted in the key table | bench |
-| slice utilization at RTL freeze | 53% | 53.1% at the floorplan (RTL not frozen yet) | `slice_place` |
+| slice utilization at RTL freeze | 53% | 53.1% (cells, taps and macros over the core, at the floorplan) | `slice_place` |
 | plain channels | at most 12 um | 11.47 to 11.52 um | `top_floorplan` |
-| cells | about 190,000; slice 22,000, spine 14,000 | slice 25,710 at synthesis (SORT_BATCH 4) and 27,291 placed; spine 33,910 at synthesis and 38,722 placed; about 257,000 placed in all | `slice_synthesis`, `slice_place`, `top_place` |
+| cells | about 190,000; slice 22,000, spine 14,000 | slice 25,710 at synthesis (SORT_BATCH 4), about 30,000 routed; spine 33,910 at synthesis; about 283,000 placed in all | `slice_synthesis`, `slice_route_spread`, `top_route` |
 
 The RTL is frozen at commit 4fc0a89 (the last change to `rtl/`). A later
 RTL change needs a reason from a report, a review finding or a failing
 test, and the bench's coverage is part of the landing checks from then on.
+The outline that 53% slice utilization gave is the slice's 115.128 x
+190.080 um die (21,883.5 um2) with a 110.808 x 185.760 um core (20,583.7
+um2), and the top's 295.002 x 859.950 um die, whose core is the die
+(253,687.0 um2).
 
-What is open, besides the sign-off itself: the slice's detailed route did
-not finish (the derates that the diagnosis found are in but untried), so
-there is no routed database, GDS or hand-off view of either level yet; the
-spine has no clock tree of its own and the hclk tree is not built; flat
-timing, IR drop and the insertion, skew and tap scripts of the targets are not
-written yet; and the spine is 2.4 times its estimate (review finding DR-21).
-`signoff/pending` lists each sign-off check of the slice that waits on the
-routed database.
+What is open, besides the sign-off itself:
+- The slice's detailed route leaves 3,285 router markers. Left to run, the
+  router fell to 2,551 after three passes of about 50 minutes each, so it
+  now stops after its first repair pass (`slice_route_spread`). The markers
+  give the 140 shorts that LVS finds.
+- The slice's ECO stage (hold and setup repair on the routed database) has
+  not run to its end, so the views, GDS and sign-off figures above come from
+  the routed database before it (`SLICE_FINAL_STAGE=route`).
+- The top's detailed route spent 45 minutes in its set-up without starting
+  to route and was stopped; the top has no routed database, GDS, flat GDS,
+  SPEF or sign-off run, and flat timing runs on the top's placement
+  estimate only.
+- IR drop of the top, and the top's scan-shift simulation on its routed
+  netlist (it passes on the placed netlist).
+- The spine is 2.4 times its estimate (review finding DR-21).
 
 Known weaknesses, besides the misses above:
 - Throughput falls to 86.89% when the memory interleaves the beats of
@@ -63,7 +79,9 @@ Known weaknesses, besides the misses above:
 - The slice's clock tree contains dummy loads that the tree builder adds to
   balance its branches (run `slice_route`).
 - The gather-return latency of three cycles is asserted inside the slice only.
-  The spine's return register holds by construction, with no assertion.
+  The spine's return register holds by construction, with no assertion. A
+  bench check that reached into the slices was tried and refused by
+  sign-off's design check, which allows no bench to reach inside the design.
 - One read-port request-entry write is never read (run `bench_mutants`).
 
 ## Building and testing
