@@ -154,3 +154,12 @@ area counts standard cells and taps, without the macros.
      - 0
      -
      - about 7,990
+   * - ``gatesim_power_up``
+     - both
+     - gate-level bench runs of the slice from random start states
+     -
+     -
+     -
+     -
+     -
+     -

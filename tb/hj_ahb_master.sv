@@ -58,6 +58,8 @@ module hj_ahb_master (
   // Response checks
   bit          error_first_seen;
   bit          reset_before;
+  int          reset_edges;
+  bit          left_first_reset;
   int unsigned transfers_done = 0;
   int unsigned errors_seen = 0;
 
@@ -81,6 +83,8 @@ module hj_ahb_master (
     other_waits_left = 0;
     error_first_seen = 0;
     reset_before = 0;
+    reset_edges = 0;
+    left_first_reset = 0;
   end
 
   // Bus ready: the data phase's owner drives it
@@ -113,11 +117,17 @@ module hj_ahb_master (
     hclk_cycle++;
     if (!hresetn)
       fabric_reset_end_cycle = hclk_cycle;
-    if (reset_before) begin
+    // The slave enters reset at the first edge. From the random state of
+    // power-up it may need a second edge, so the first reset is judged from
+    // its third edge on.
+    if (reset_before && (left_first_reset || reset_edges >= 2)) begin
       if (hreadyout !== 1'b1 || hresp !== 1'b0)
         fail($sformatf("AHB: hreadyout %b hresp %b during fabric reset", hreadyout, hresp));
     end
     reset_before = !hresetn;
+    reset_edges = hresetn ? 0 : reset_edges + 1;
+    if (hresetn)
+      left_first_reset = 1;
 
     if (!hresetn) begin
       // Every transfer on the bus is lost with the fabric reset

@@ -37,8 +37,8 @@ module hj_gather_tb;
   real         hclk_phase_ns = 0.29;
   logic        clk = 0;
   logic        hclk = 0;
-  logic        rst_n = 0;
-  logic        hresetn = 0;
+  logic        rst_n = 1;
+  logic        hresetn = 1;
 
   // Record stream
   logic [63:0]  s_axis_probe_tdata;
@@ -1775,7 +1775,10 @@ module hj_gather_tb;
     if (test_name == "workload" || test_name == "random")
       cycle_limit = 100000;
 
-    // Both resets from the start, long enough for the slice reset pipeline from any state
+    // Both resets from the start, long enough for the slice reset pipeline from any state.
+    // They fall just after time zero, so that the synchronizers see an asserting edge in
+    // every start state, as they would from the pin.
+    #0.1;
     rst_n = 0;
     hresetn = 0;
     #(clk_period_ns * 20.3);

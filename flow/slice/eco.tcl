@@ -46,7 +46,11 @@ global_route -start_incremental
 
 # Repair
 # The shift paths and the enable are repaired too, so scan_en is free here
-# as in the clock-tree stage.
+# as in the clock-tree stage. Slew comes first, because sign-off found a few
+# nets just over the limit once extracted (346.7 ps against 320).
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin 0
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10

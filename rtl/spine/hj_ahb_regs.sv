@@ -112,6 +112,10 @@ module hj_ahb_regs (
   // synchronizer is still releasing, because the master may start one in
   // the first cycle after hresetn rises. A master in reset never selects,
   // and a transfer taken before the reset is dropped with the master.
+  // The taken transfer is held for one more edge in reset, which covers a
+  // synchronizer that resolves an edge late. The flag must not hold itself,
+  // or a flop that powers up set would keep hreadyout low through the whole
+  // reset and leave a pending transfer with no address behind it.
   logic early_transfer;
 
   always_ff @(posedge hclk) begin
@@ -122,7 +126,7 @@ module hj_ahb_regs (
       if (selected || early_transfer) begin
         state <= STATE_PENDING;
         hreadyout <= 1'b0;
-        early_transfer <= 1'b1;
+        early_transfer <= selected;
       end else begin
         state <= STATE_IDLE;
         hreadyout <= 1'b1;

@@ -47,9 +47,14 @@ gave each figure (records in `runs/`).
 | plain channels | at most 12 um | 11.47 to 11.52 um | `top_floorplan` |
 | cells | about 190,000; slice 22,000, spine 14,000 | slice 25,710 at synthesis (SORT_BATCH 4), about 30,000 routed; spine 33,910 at synthesis; about 283,000 placed in all | `slice_synthesis`, `slice_route_spread`, `top_route` |
 
-The RTL is frozen at commit 4fc0a89 (the last change to `rtl/`). A later
-RTL change needs a reason from a report, a review finding or a failing
-test, and the bench's coverage is part of the landing checks from then on.
+The RTL is frozen at commit 4fc0a89. A later RTL change needs a reason
+from a report, a review finding or a failing test, and the bench's coverage
+is part of the landing checks from then on. One change has followed: the
+AHB-Lite slave's flag for a transfer taken while its reset synchronizer
+releases no longer holds itself in reset, because the gate-level runs from a
+random start state showed that a flag that powered up set kept
+`ahb_hreadyout` low through the reset and left a pending transfer behind it
+(run `gatesim_power_up`).
 The outline that 53% slice utilization gave is the slice's 115.128 x
 190.080 um die (21,883.5 um2) with a 110.808 x 185.760 um core (20,583.7
 um2), and the top's 295.002 x 859.950 um die, whose core is the die
