@@ -12,11 +12,11 @@ SLICE_SDC ?= constraints/hj_slice_func.sdc
 SLICE_RTL := rtl/hj_pkg.sv $(SLICE_FILES) $(shell sed -e 's@//.*@@' -e 's/#.*//' $(SLICE_FILES) 2>/dev/null)
 SLICE_COMMON := flow/common/platform.tcl flow/common/openroad.tcl
 
-# The abstract and the timing views come from the routed database after its
-# ECO. Any earlier stage (pdn, place, cts) can be named to let the top start
-# before the slice is routed.
-SLICE_ABSTRACT_STAGE ?= eco
-SLICE_VIEW_STAGE ?= eco
+# The abstract and the timing views come from the routed database. Any
+# earlier stage (pdn, place, cts) can be named to let the top start before
+# the slice is routed, and eco names the database after the ECO stage.
+SLICE_ABSTRACT_STAGE ?= route
+SLICE_VIEW_STAGE ?= route
 
 SLICE_OPENROAD = env BUILD_DIR=$(SLICE_DIR) DESIGN=hj_slice THREADS=$(THREADS) SDC=$(SLICE_SDC) \
   openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -87,8 +87,10 @@ $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/route.odb $(call content,$(SLICE_STAMP)-eco,f
 	@grep -E "^eco" $(call slice_log,eco)
 
 # Extraction, routed timing, SPEF for each corner and the netlist, from the
-# database after the ECO. SLICE_FINAL_STAGE=route takes the one before it.
-SLICE_FINAL_STAGE ?= eco
+# routed database. The ECO stage is left out of the build for now: its
+# detailed route laid a second route over the whole slice (run slice_eco).
+# SLICE_FINAL_STAGE=eco takes the database after it.
+SLICE_FINAL_STAGE ?= route
 $(SLICE_DIR)/hj_slice.v: $(SLICE_DIR)/$(SLICE_FINAL_STAGE).odb \
   $(call content,$(SLICE_STAMP)-finish-$(SLICE_FINAL_STAGE),flow/slice/finish.tcl $(SLICE_SDC) $(SLICE_COMMON))
 	$(call slice_run,finish,env FINAL_STAGE=$(SLICE_FINAL_STAGE) $(SLICE_OPENROAD) flow/slice/finish.tcl)

@@ -163,3 +163,21 @@ area counts standard cells and taps, without the macros.
      -
      -
      -
+   * - ``slice_eco``
+     - slice
+     - ECO on the routed slice, stopped in its detailed route
+     - +59.6
+     - 0
+     - -17.5 (flow, before the repair)
+     -
+     -
+     -
+   * - ``slice_ir``
+     - slice
+     - IR drop read from the sign-off run of the routed slice
+     -
+     -
+     -
+     -
+     -
+     -

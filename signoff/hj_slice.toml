@@ -1,9 +1,9 @@
 include = "signoff/hj_slice.limits.toml"
 design = "designs/hj_slice.json"
 
-# The database after the ECO; -D final_stage=route judges the one before it
+# The routed database; -D final_stage=eco judges the one after the ECO stage
 [vars]
-final_stage = "eco"
+final_stage = "route"
 
 [files]
 synth = "build/slice/synth/netlist.v"

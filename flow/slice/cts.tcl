@@ -226,6 +226,7 @@ report_clock_latency -clock clk > $report_dir/cts_latency_before_repair.txt
 # Hold is repaired with scan_en free, so that the shift paths along the
 # chains and the enable itself are repaired too. The 10 ps margin leaves
 # room for the small loss that a flat run at the top shows against the block.
+# A margin of 30 ps took 13,655 hold buffers (17% of the cell area).
 repair_timing -setup -repair_tns 100 -setup_margin 0
 set before_hold {}
 foreach inst [$block getInsts] {

@@ -65,20 +65,40 @@ report_corners "global route, before repair"
 # after legalization. Hold is repaired after the tree only: on the routed
 # estimate repair_timing -hold ran for over 13 minutes on 500 to 600
 # endpoints without finishing, inside an incremental session or not.
-repair_design -slew_margin 10 -cap_margin 10
+# A slew margin of 10% left 19 pins up to 8% over the limit once routed
+# and extracted, so the margin here is 20%.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0
 unset_case_analysis [get_ports scan_en]
 
-# Scan inputs that fail hold get a delay cell in front, since the shift
-# path has nanoseconds of setup to spare. This also mends the chain heads
-# that the repair after the tree left (RSZ-0064).
+# Hold is not repaired here by repair_timing, so the endpoints that fail
+# hold on the routed estimate get a delay cell in front of them. That is
+# safe where setup has room for it: scan inputs (the shift path has
+# nanoseconds to spare), registers behind input ports, whose budget is
+# counted from the mean clock arrival, and any endpoint with more than
+# 200 ps of setup slack, since the delay cell takes about 160 ps at SS. A
+# margin of 5 ps covers the change that the later legalization and
+# incremental route make. It also mends the chain heads that the repair after
+# the tree left (RSZ-0064).
+# The endpoints are read first, because a pin's slack query starts a new
+# search under the paths.
 set delay_index 0
 for {set round 0} {$round < 3} {incr round} {
+  set late_ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 2000] {
+    lappend late_ends [get_full_name [get_property $path endpoint]] \
+      [get_full_name [get_property $path startpoint]]
+  }
   set late_pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] eq "SI"} {
-      lappend late_pins [get_full_name $pin]
+  foreach {pin_name start_name} $late_ends {
+    set pin [get_pins $pin_name]
+    set from_port [expr {![string match */* $start_name]}]
+    set setup_slack [get_property $pin slack_max]
+    if {![string is double -strict $setup_slack]} {
+      set setup_slack 0
+    }
+    if {[get_property $pin lib_pin_name] eq "SI" || $from_port || $setup_slack > 200} {
+      lappend late_pins $pin_name
     }
   }
   if {![llength $late_pins]} break
@@ -89,7 +109,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   estimate_parasitics -global_routing
 }
-puts "global route: $delay_index delay cells on scan inputs"
+puts "global route: $delay_index delay cells in front of hold misses"
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
