@@ -181,3 +181,21 @@ area counts standard cells and taps, without the macros.
      -
      -
      -
+   * - ``slice_route_rob_gap``
+     - slice
+     - detailed route, first repair pass; views, GDS and sign-off
+     - +12.1
+     - 0
+     - -17.3
+     - 0
+     - 2,342
+     - 5,058
+   * - ``top_route`` (second start)
+     - top
+     - detailed route, stopped in its first repair pass
+     - -60.0 (global route)
+     - -1,757
+     - -28.1
+     - 0
+     - 36,270 after the first pass
+     -

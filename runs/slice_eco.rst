@@ -17,9 +17,7 @@ it should on the extracted parasitics:
 
 The detailed route that follows did not stay incremental. Track assignment
 took every net of the slice (148,287 vertical and 114,224 horizontal wires),
-and the router laid a second route over the first. The likely reason is that
-the stage reads the global route's guides of all nets, but that was not
-tested:
+and the router laid a second route over the first:
 
 .. code-block:: text
 
@@ -27,7 +25,12 @@ tested:
    elapsed time = 00:21:46, memory = 12527.09 (MB).
    Completing 30% with 568576 violations.
 
-It was stopped at 40% of its first pass after 38 minutes. The slice's
+It was stopped at 40% of its first pass after 38 minutes. A second try on
+the slice of run ``slice_route_rob_gap``, with the line that reads the old
+guides taken out, repaired 45 hold endpoints and 46 slew nets and then again
+gave track assignment every net (150,450 vertical and 116,492 horizontal
+wires); it was stopped there. So the old guides are not the cause, and why
+the router does not keep the existing wires is still open. The slice's
 views, GDS and sign-off figures therefore still come from the routed
 database before the ECO (``SLICE_FINAL_STAGE=route``).
 
@@ -48,4 +51,4 @@ where they cost no second route:
 
 The ECO stage stays in the flow but is left out of the default build
 (``SLICE_FINAL_STAGE`` and sign-off's ``final_stage`` are ``route``). Its
-router step must not lay a second route; that is not mended or tried yet.
+router step must not lay a second route, which is not mended yet.

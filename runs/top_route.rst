@@ -240,3 +240,39 @@ the slices' own trees, IR drop, and whether the detailed router keeps the
 H-tree's via stacks at the buffer and slice pins clean. Hold was repaired
 with the slice's fast view, whose arcs may differ from flat timing by a few
 picoseconds.
+
+Detailed route, second start
+----------------------------
+
+The 45 minutes of "set-up" in the first start were not a stall. The router
+writes its log through a buffer of 4 kB, and the stopped run's log simply
+ended at a buffer edge. A debugger attached once to the second start, about
+an hour in, found the router in its search and repair workers.
+
+The second start ran from the same global-routed database, at eight
+threads, beside the slice's route at seven. Its first pass took 2 h 30 min
+and left 36,270 markers, most of them on M2 and M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    791      0    425      0     94      0     16      0
+   EOL                  0   1206      0   1040      0    248      0     29      0      6      0      0
+   Metal Spacing        7   1814      0   4722      0    614      0     38      0     67      0      0
+   Recheck             10   2396      0   2177      0    896      0    174      0     12      0      0
+   Short                0   3350    337   3410     60    290     47    838      5    144      3     28
+   eolKeepOut           0   5988      0   3429      0   1326      0    212      0     18      0      0
+   Total wire length = 1397330 um.
+   Total wire length on LAYER M3 = 533021 um.
+
+The first repair pass had brought them to 25,064 at 40% after about 1 h
+40 min, at 24 GB, when the run was stopped, because it could not end before
+the session's landing. So the top still has no routed database.
+
+The global route had shown no overflow because it was given no layer
+adjustment at all (``flow/top/grt.tcl`` sets none), so it counted every
+M2 and M3 track as free, while the slice derates M2 by 50% and M3 by 30%
+for the same reason. The spine column carries about 2.4 times the cells
+that the plan assumed (DR-21). The next start of the top's global route
+needs the slice's adjustments and must be judged again on its overflow
+before a detailed route.

@@ -20,32 +20,34 @@ its register band at mid-height.
 
 This is the first full pass. It is not signed off: that takes SIGNOFF PASS
 from the machine's `signoff` command at both levels. The slice is routed to
-GDS and has had its first full sign-off run. That run failed on its
-routing markers, the shorts and DRC markers they make, IR drop, 19 slew
-pins, a hold miss of 8.6 ps, a gate-level simulation that fails from a
-random start state, and on the pending rows that it showed to be stale; the
-misses now stand in `signoff/pending` with their figures. The top is through its clock trees and global route;
-its detailed route did not start routing within the session, so the top has
-no routed database, GDS or sign-off run yet. The table gives the
-specification's targets against what has been measured, with the run that
-gave each figure (records in `runs/`).
+GDS and has had a full, recorded sign-off run (`runs/signoff.csv`). That run
+fails on the router's markers and the shorts and DRC markers they leave,
+IR drop, 8 slew pins, a hold miss of 17.3 ps at two endpoints, and port
+registers whose clock stands up to 51.4 ps from the mean; every miss stands
+in `signoff/pending` with its figure and cause. The top is through its clock
+trees and global route. Its detailed route ran for 4 h 28 min and was
+stopped at 40% of its first repair pass (25,064 markers), so the top has
+no routed database, GDS, flat GDS or sign-off run yet, and flat timing runs
+on the top's placement estimate. The table gives the specification's
+targets against what has been measured, with the run that gave each figure
+(records in `runs/`).
 
 | target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured | run |
 |---|---|---|---|
 | throughput, one probe or joined row a cycle | at least 95% | 97.16% (86.89% with the beats of different bursts interleaved) | bench `+test=workload` |
-| setup at 0.9375 ns | slack at least 0 | slice +59.6 ps routed, before its ECO; top -60.0 ps at global route (TNS -1,757 ps); flat -3.9 ps with the top on its placement estimate | `slice_route_spread`, `top_route` |
-| hold at the fast corner | slack at least 0 | slice -8.6 ps at sign-off (19 of 15,054 endpoints); top -28.1 ps at global route; flat -11.0 ps with the top on its placement estimate | `slice_route_spread`, `top_route` |
+| setup at 0.9375 ns | slack at least 0 | slice +1.1 ps at sign-off (+12.1 ps in the flow); top -60.0 ps at global route (TNS -1,757 ps); flat -3.9 ps with the top on its placement estimate | `slice_route_rob_gap`, `top_route` |
+| hold at the fast corner | slack at least 0 | slice -17.3 ps at sign-off (2 of 15,054 endpoints); top -28.1 ps at global route; flat +3.7 ps with the top on its placement estimate | `slice_route_rob_gap`, `top_route` |
 | H-tree tap arrival spread | at most 20 ps | 0.7 ps (SS), 0.8 ps (FF), on the tree's own extracted wires | `top_htree` |
-| insertion delay, clock pin to any flop | at most 590 ps | spine flops 467 to 580 ps after the spine's tree; slice flops about 560 ps (314 ps to the taps, routed slice tree up to 246 ps); not measured flat on extracted parasitics | `top_route`, `top_htree`, `slice_route_spread` |
-| skew across the hierarchy | at most 100 ps | 112.9 ps flat with the top on its placement estimate (estimate); slice alone 69.9 ps routed | `slice_route_spread` |
-| hold buffers | at most 10% of cell area | slice 2.61%, top 1.89% | `slice_route_spread`, `top_route` |
-| SLVT cells | at most 25% of cells | slice 20.2%, top 19.2% | `slice_route_spread`, `top_route` |
-| static IR drop per rail | at most 3% (0.75% slice, 2.25% top) | slice 2.77% (VDD) and 2.68% (VSS), worst at the merge buffer macro; top not measured | `slice_route_spread` |
+| insertion delay, clock pin to any flop | at most 590 ps | spine flops 467 to 580 ps after the spine's tree; slice flops about 577 ps (314 ps to the taps, routed slice tree up to 263 ps); not measured flat on extracted parasitics | `top_route`, `top_htree`, `slice_route_rob_gap` |
+| skew across the hierarchy | at most 100 ps | 112.8 ps flat at SS with the top on its placement estimate (estimate); slice alone 75.4 ps routed | `slice_route_rob_gap` |
+| hold buffers | at most 10% of cell area | slice 3.07%, top 1.89% | `slice_route_rob_gap`, `top_route` |
+| SLVT cells | at most 25% of cells | slice 19.9%, top 19.2% | `slice_route_rob_gap`, `top_route` |
+| static IR drop per rail | at most 3% (0.75% slice, 2.25% top) | slice 2.77% (VDD) and 2.67% (VSS), worst at the merge buffer macro; top not measured | `slice_route_rob_gap`, `slice_ir` |
 | gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the slice | bench |
 | compare and select | the cycle after the registered bank read | asserted in the key table | bench |
 | slice utilization at RTL freeze | 53% | 53.1% (cells, taps and macros over the core, at the floorplan) | `slice_place` |
 | plain channels | at most 12 um | 11.47 to 11.52 um | `top_floorplan` |
-| cells | about 190,000; slice 22,000, spine 14,000 | slice 25,710 at synthesis (SORT_BATCH 4), about 30,000 routed; spine 33,910 at synthesis; about 283,000 placed in all | `slice_synthesis`, `slice_route_spread`, `top_route` |
+| cells | about 190,000; slice 22,000, spine 14,000 | slice 25,703 at synthesis (SORT_BATCH 4), about 30,400 routed; spine 33,910 at synthesis; about 283,000 placed in all | `slice_synthesis`, `slice_route_rob_gap`, `top_route` |
 
 The RTL is frozen at commit 4fc0a89. A later RTL change needs a reason
 from a report, a review finding or a failing test, and the bench's coverage
@@ -61,19 +63,24 @@ um2), and the top's 295.002 x 859.950 um die, whose core is the die
 (253,687.0 um2).
 
 What is open, besides the sign-off itself:
-- The slice's detailed route leaves 3,285 router markers. Left to run, the
-  router fell to 2,551 after three passes of about 50 minutes each, so it
-  now stops after its first repair pass (`slice_route_spread`). The markers
-  give the 140 shorts that LVS finds.
-- The slice's ECO stage (hold and setup repair on the routed database) has
-  not run to its end, so the views, GDS and sign-off figures above come from
-  the routed database before it (`SLICE_FINAL_STAGE=route`).
-- The top's detailed route spent 45 minutes in its set-up without starting
-  to route and was stopped; the top has no routed database, GDS, flat GDS,
-  SPEF or sign-off run, and flat timing runs on the top's placement
-  estimate only.
-- IR drop of the top, and the top's scan-shift simulation on its routed
-  netlist (it passes on the placed netlist).
+- The slice's detailed route leaves 2,342 router markers after its first
+  repair pass, where the router is stopped. Spreading the cells between the
+  ROB macros took them from 3,285 (`slice_route_rob_gap`); most of the rest
+  stand in one column east of the merge buffer, whose cause is not measured.
+  The markers give the 119 shorts that LVS finds.
+- The slice's ECO stage lays a second route over the whole slice instead of
+  routing the changed nets only (`slice_eco`), so it is left out of the
+  build, and hold and slew are repaired before routing instead.
+- The slice's IR drop needs wider and more M5 straps over the macros and a
+  pair at the east edge, and with them new joins from the top
+  (`slice_ir`).
+- The top's detailed route left 36,270 markers after its first pass. Its
+  global route had no layer adjustment, so it took every M2 and M3 track
+  as free (`top_route`). The top has no routed database, GDS, flat GDS,
+  SPEF or sign-off run, and its IR drop, flat timing on extracted parasitics
+  and scan-shift simulation on a routed netlist are not done.
+- The top's databases were built from the RTL before the last RTL change,
+  so they have to be built again.
 - The spine is 2.4 times its estimate (review finding DR-21).
 
 Known weaknesses, besides the misses above:
