@@ -269,10 +269,26 @@ The first repair pass had brought them to 25,064 at 40% after about 1 h
 40 min, at 24 GB, when the run was stopped, because it could not end before
 the session's landing. So the top still has no routed database.
 
-The global route had shown no overflow because it was given no layer
-adjustment at all (``flow/top/grt.tcl`` sets none), so it counted every
-M2 and M3 track as free, while the slice derates M2 by 50% and M3 by 30%
-for the same reason. The spine column carries about 2.4 times the cells
-that the plan assumed (DR-21). The next start of the top's global route
-needs the slice's adjustments and must be judged again on its overflow
-before a detailed route.
+The top's global route runs with no layer adjustment (``flow/top/grt.tcl``
+sets none), while the slice derates M2 by 50% and M3 by 30%. To see whether
+that hid a shortage of tracks, the same database was routed globally once
+more with the slice's adjustments (M2 0.50, M3 0.30, M4 to M7 0.10), as a
+diagnosis outside the flow. It also ended without overflow, after 13 extra
+iterations and 20 min 42 s:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1595354        270701           16.97%             0 /  0 /  0
+   M3             2654581        821121           30.93%             0 /  0 /  0
+   M4             2438743        497056           20.38%             0 /  0 /  0
+   M5             2414449        548243           22.71%             0 /  0 /  0
+   M6             3280307        165432            5.04%             0 /  0 /  0
+   M7             5787780        214059            3.70%             0 /  0 /  0
+
+So the markers do not come from a shortage of tracks over the die as a
+whole. Where they lie was not seen: the router had written no marker file
+when it was stopped (in the slice's runs its step reports began with the
+first repair pass). The spine column carries about 2.4 times the cells that the
+plan assumed (DR-21), which makes it the first place to look. The next start
+needs the marker places of the first pass before any change is made.

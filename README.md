@@ -74,11 +74,12 @@ What is open, besides the sign-off itself:
 - The slice's IR drop needs wider and more M5 straps over the macros and a
   pair at the east edge, and with them new joins from the top
   (`slice_ir`).
-- The top's detailed route left 36,270 markers after its first pass. Its
-  global route had no layer adjustment, so it took every M2 and M3 track
-  as free (`top_route`). The top has no routed database, GDS, flat GDS,
-  SPEF or sign-off run, and its IR drop, flat timing on extracted parasitics
-  and scan-shift simulation on a routed netlist are not done.
+- The top's detailed route left 36,270 markers after its first pass, most
+  on M2 and M3, although its global route shows no overflow, with or
+  without the slice's layer adjustments (`top_route`). Where the markers lie
+  was not seen. The top has no routed database, GDS, flat GDS, SPEF or
+  sign-off run, and its IR drop, flat timing on extracted parasitics and
+  scan-shift simulation on a routed netlist are not done.
 - The top's databases were built from the RTL before the last RTL change,
   so they have to be built again.
 - The spine is 2.4 times its estimate (review finding DR-21).
