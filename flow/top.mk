@@ -1,7 +1,7 @@
 # Top level hj_gather: the spine around eight placed slice abstracts
 
 TOP_DIR := build/top
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_SDC := constraints/hj_gather_func.sdc
 TOP_SHIFT_SDC := constraints/hj_gather_shift.sdc
 SLICE_LEF ?= build/slice/hj_slice.lef
@@ -16,8 +16,11 @@ TOP_FLOP_BAND := 400
 TOP_HCLK_BAND := 40
 TOP_HCLK_GROUPS := u_ahb_regs.* u_fabric_reset_sync.*
 
-# Placement density, above the band's own utilization of about 44%
-TOP_PLACE_DENSITY := 0.68
+# Placement density. At 0.68 the middle of the band filled to 80% once the
+# tree and repair buffers were in, and the detailed router left 36,270
+# markers on M2 and M3 after its first pass (run top_route). At 0.50 the
+# placer spreads the spine evenly over the band at about 40%.
+TOP_PLACE_DENSITY := 0.50
 
 TOP_RTL := rtl/spine/files.f rtl/slice/files.f
 TOP_RTL_FILES = $(shell cat $(TOP_RTL) 2>/dev/null)
@@ -129,10 +132,11 @@ TOP_BACK_ENV = $(TOP_ENV) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
 # slice views and flat timing at sign-off (ps)
 TOP_HOLD_MARGIN := 5
 
-# Detailed routing runs on eight threads, and stops after its first repair
-# pass, as the slice does
-TOP_ROUTE_THREADS := 8
-TOP_ROUTE_ITERATIONS := 1
+# Detailed routing stops after its first pass (iteration 0). A first pass
+# took 2 h 30 min on eight threads on the densely placed spine (run
+# top_route), and the repair passes are left for later.
+TOP_ROUTE_THREADS := 10
+TOP_ROUTE_ITERATIONS := 0
 
 .PHONY: top-cts top-grt top-route top-finish top-gds top-gds-flat top-gds-flat-test top-route-picture
 

@@ -199,3 +199,21 @@ area counts standard cells and taps, without the macros.
      - 0
      - 36,270 after the first pass
      -
+   * - ``slice_eco`` (``slice_eco_incremental``)
+     - slice
+     - ECO on the routed slice, 226 nets routed again in one router pass
+     - +11.8
+     - 0
+     - +3.1
+     -
+     - 5,000
+     -
+   * - ``top_route_spread``
+     - top
+     - rebuilt from synthesis at density 0.50; clock trees, global route (its repair had not finished)
+     - +3.2 after the tree, -217.3 at global route before repair
+     - 0 / -26,717
+     - -6.9 after the tree
+     - 0
+     -
+     - 7,222 after the tree

@@ -15,9 +15,27 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Extracted parasitics
+# Extraction rewrites every wire in its own order and drops the router's
+# patches, which the detailed router then reads as markers all over the
+# slice. Each wire is copied to the net's global wire first and put back
+# afterwards.
+set saved_wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set copy [odb::dbWire_create $net 1]
+  $copy append [$net getWire]
+  dict set saved_wires [$net getName] $copy
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_before.spef
+dict for {name copy} $saved_wires {
+  set net [$block findNet $name]
+  odb::dbWire_destroy [$net getWire]
+  set wire [odb::dbWire_create $net]
+  $wire append $copy
+  odb::dbWire_destroy $copy
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/eco_before.spef
 }
@@ -34,6 +52,26 @@ proc report_corners {label} {
 }
 report_corners "eco, before"
 
+# Connections of every signal net, to find the nets the repair touches
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$box xMin] [$box yMin] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
 # Only the new and resized cells may move
 set placed_before {}
 foreach inst [$block getInsts] {
@@ -41,6 +79,7 @@ foreach inst [$block getInsts] {
     dict set placed_before [$inst getName] [$inst getMaster]
   }
 }
+set signatures_before [net_signatures $block]
 remove_fillers
 global_route -start_incremental
 
@@ -56,18 +95,10 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 
-set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [$inst getMaster]} {
     $inst setPlacementStatus LOCKED
-  } elseif {[$inst getPlacementStatus] ne "FIRM"} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed_nets [$net getName] $net
-      }
-    }
   }
 }
 detailed_placement
@@ -76,7 +107,17 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "eco: [dict size $changed_nets] nets on new or resized cells"
+
+# A net is routed again when any of its pins is new, resized, moved or
+# swapped. Pin swaps leave the cell as it was, so the nets are compared
+# rather than the cells.
+set changed_nets {}
+dict for {name pins} [net_signatures $block] {
+  if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
+    dict set changed_nets $name [$block findNet $name]
+  }
+}
+puts "eco: [dict size $changed_nets] nets changed by the repair"
 
 # Old wires of the changed nets go, and the router takes them again
 dict for {name net} $changed_nets {
@@ -85,7 +126,39 @@ dict for {name net} $changed_nets {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 1 -verbose 1
+
+# The router routes every net that has a guide, whether it is wired or not,
+# and the database keeps the guides of the whole slice from global route.
+# Every other net loses its guides here, so its wires stay as they are.
+set kept_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} continue
+  if {[llength [$net getGuides]] > 0} {
+    $net clearGuides
+    incr kept_nets
+  }
+}
+set guided_nets 0
+dict for {name net} $changed_nets {
+  if {[llength [$net getGuides]] > 0} {
+    incr guided_nets
+  }
+}
+puts "eco: $guided_nets changed nets with guides, $kept_nets nets keep their wires"
+
+# Only the router's first pass (iteration 0) is run, because each repair
+# pass rips up the nets next to a marker and the routed slice comes with
+# about 2,300 markers
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 0 -verbose 1
+set category [$block findMarkerCategory DRC]
+set markers [expr {$category eq "NULL" ? "no record of" : [$category getMarkerCount]}]
+set unrouted 0
+dict for {name net} $changed_nets {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $markers DRC markers after detailed routing, $unrouted changed nets without wires"
 check_antennas -report_file $report_dir/eco_antennas.txt
 
 set fill_cells {}
@@ -97,6 +170,12 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+report_design_area
+
+# The database and DEF go out before the second extraction
+write_stage eco
+write_def $build_dir/eco.def
+
 # Timing after the round, on a new extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_after.spef
@@ -104,7 +183,3 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/eco_after.spef
 }
 report_corners "eco, after"
-report_design_area
-
-write_stage eco
-write_def $build_dir/eco.def

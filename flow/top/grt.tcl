@@ -17,6 +17,13 @@ file mkdir $report_dir
 # blocked up to M5 by their own obstructions.
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# The same derating as in the slice. Without it the global route ended with
+# M3 at 24% over the die and the detailed router still left most of its
+# markers on M2 and M3 in the spine column, where the cell pins are.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.10
+
 # H-tree
 # The tree's nets keep the wires that the H-tree script drew and tuned. They
 # are held as special wiring while the rest is routed, because both routers

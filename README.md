@@ -24,24 +24,25 @@ GDS and has had a full, recorded sign-off run (`runs/signoff.csv`). That run
 fails on the router's markers and the shorts and DRC markers they leave,
 IR drop, 8 slew pins, a hold miss of 17.3 ps at two endpoints, and port
 registers whose clock stands up to 51.4 ps from the mean; every miss stands
-in `signoff/pending` with its figure and cause. The top is through its clock
-trees and global route. Its detailed route ran for 4 h 28 min and was
-stopped at 40% of its first repair pass (25,064 markers), so the top has
-no routed database, GDS, flat GDS or sign-off run yet, and flat timing runs
-on the top's placement estimate. The table gives the specification's
-targets against what has been measured, with the run that gave each figure
+in `signoff/pending` with its figure and cause. The top was built again
+from the current RTL with its spine spread over the register band, and is
+through its clock trees; its global route with repair had not finished
+when this was written (`top_route_spread`). So the top has no routed
+database, GDS, flat GDS or sign-off run yet, and flat timing runs on the
+top's global-route estimate. The table gives the specification's targets
+against what has been measured, with the run that gave each figure
 (records in `runs/`).
 
 | target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured | run |
 |---|---|---|---|
 | throughput, one probe or joined row a cycle | at least 95% | 97.16% (86.89% with the beats of different bursts interleaved) | bench `+test=workload` |
-| setup at 0.9375 ns | slack at least 0 | slice +1.1 ps at sign-off (+12.1 ps in the flow); top -60.0 ps at global route (TNS -1,757 ps); flat -3.9 ps with the top on its placement estimate | `slice_route_rob_gap`, `top_route` |
-| hold at the fast corner | slack at least 0 | slice -17.3 ps at sign-off (2 of 15,054 endpoints); top -28.1 ps at global route; flat +3.7 ps with the top on its placement estimate | `slice_route_rob_gap`, `top_route` |
+| setup at 0.9375 ns | slack at least 0 | slice +1.1 ps at sign-off (+12.1 ps in the flow); top +3.2 ps after its clock tree and -217.3 ps on the global route before repair (the earlier build: -60.0 ps after repair); flat -3.9 ps with the earlier top build on its global-route estimate | `slice_route_rob_gap`, `top_route_spread`, `top_route` |
+| hold at the fast corner | slack at least 0 | slice -17.3 ps at sign-off (2 of 15,054 endpoints), +3.1 ps after the ECO stage, which is not yet in the build; top -6.9 ps after its clock tree; flat +3.7 ps with the earlier top build on its global-route estimate | `slice_route_rob_gap`, `slice_eco`, `top_route_spread`, `top_route` |
 | H-tree tap arrival spread | at most 20 ps | 0.7 ps (SS), 0.8 ps (FF), on the tree's own extracted wires | `top_htree` |
-| insertion delay, clock pin to any flop | at most 590 ps | spine flops 467 to 580 ps after the spine's tree; slice flops about 577 ps (314 ps to the taps, routed slice tree up to 263 ps); not measured flat on extracted parasitics | `top_route`, `top_htree`, `slice_route_rob_gap` |
-| skew across the hierarchy | at most 100 ps | 112.8 ps flat at SS with the top on its placement estimate (estimate); slice alone 75.4 ps routed | `slice_route_rob_gap` |
-| hold buffers | at most 10% of cell area | slice 3.07%, top 1.89% | `slice_route_rob_gap`, `top_route` |
-| SLVT cells | at most 25% of cells | slice 19.9%, top 19.2% | `slice_route_rob_gap`, `top_route` |
+| insertion delay, clock pin to any flop | at most 590 ps | spine flops 447.4 to 540.4 ps after the spine's tree; slice flops about 577 ps (314 ps to the taps, routed slice tree up to 263 ps); not measured flat on extracted parasitics | `top_route_spread`, `top_htree`, `slice_route_rob_gap` |
+| skew across the hierarchy | at most 100 ps | 112.8 ps flat at SS with the earlier top build on its global-route estimate (an estimate); slice alone 75.4 ps routed | `slice_route_rob_gap` |
+| hold buffers | at most 10% of cell area | slice 3.07%; top 1.34% after its clock tree (1.89% after global route in the earlier build) | `slice_route_rob_gap`, `top_route_spread`, `top_route` |
+| SLVT cells | at most 25% of cells | slice 19.9%; top 19.6% after its clock tree (19.2% after global route in the earlier build) | `slice_route_rob_gap`, `top_route_spread`, `top_route` |
 | static IR drop per rail | at most 3% (0.75% slice, 2.25% top) | slice 2.77% (VDD) and 2.67% (VSS), worst at the merge buffer macro; top not measured | `slice_route_rob_gap`, `slice_ir` |
 | gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the slice | bench |
 | compare and select | the cycle after the registered bank read | asserted in the key table | bench |
@@ -65,23 +66,27 @@ um2), and the top's 295.002 x 859.950 um die, whose core is the die
 What is open, besides the sign-off itself:
 - The slice's detailed route leaves 2,342 router markers after its first
   repair pass, where the router is stopped. Spreading the cells between the
-  ROB macros took them from 3,285 (`slice_route_rob_gap`); most of the rest
-  stand in one column east of the merge buffer, whose cause is not measured.
-  The markers give the 119 shorts that LVS finds.
-- The slice's ECO stage lays a second route over the whole slice instead of
-  routing the changed nets only (`slice_eco`), so it is left out of the
-  build, and hold and slew are repaired before routing instead.
+  ROB macros took them from 3,285 (`slice_route_rob_gap`). Of the rest,
+  1,244 stand in the slice's waist east of the merge buffer, peaking around
+  the M5 supply pair at x = 69.6 um, where the cells fill up to 53% of each
+  10 um square; that is where they are, not yet why. The markers give the
+  119 shorts that LVS finds.
+- The slice's ECO stage now keeps the routed wires and routes only the 226
+  nets that its repair changes, and it clears the hold miss (+3.1 ps at
+  FF), but its router pass doubles the markers (5,000, with 479 M5 shorts
+  against old wires), so it stays out of the build (`slice_eco`).
 - The slice's IR drop needs wider and more M5 straps over the macros and a
   pair at the east edge, and with them new joins from the top
   (`slice_ir`).
-- The top's detailed route left 36,270 markers after its first pass, most
-  on M2 and M3, although its global route shows no overflow, with or
-  without the slice's layer adjustments (`top_route`). Where the markers lie
-  was not seen. The top has no routed database, GDS, flat GDS, SPEF or
-  sign-off run, and its IR drop, flat timing on extracted parasitics and
-  scan-shift simulation on a routed netlist are not done.
-- The top's databases were built from the RTL before the last RTL change,
-  so they have to be built again.
+- The top's first detailed route, on the spine packed to about 80% in the
+  middle of its band, left 36,270 markers after its first pass, most on M2
+  and M3 (`top_route`). The top was built again at a placement density of
+  0.50 with the slice's layer derating in its global route
+  (`top_route_spread`). Its global route took 37 minutes, and the repair
+  on it ran for over two hours without finishing. The top has no routed
+  database, GDS, flat GDS, SPEF or sign-off run, and its IR drop, flat
+  timing on extracted parasitics and scan-shift simulation on a routed
+  netlist are not done.
 - The spine is 2.4 times its estimate (review finding DR-21).
 
 Known weaknesses, besides the misses above:
