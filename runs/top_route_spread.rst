@@ -117,19 +117,56 @@ buffers. Setup on the global-routed estimate before repair is better at
 the worst endpoint but spread over far more endpoints, because the band's
 wires are longer and the derated layers push more of them up and around.
 
+Flat estimate
+-------------
+
+Flat timing ran once with the routed slice of run ``slice_route_rob_gap``
+and the rebuilt top after its clock tree, on the placement estimate of its
+wires (``scripts/targets/development_inputs.tcl`` on ``cts.odb``, then
+``make flat-func_slow flat-func_fast`` with ``FLAT_INPUTS=development``).
+These are estimates and count for no target.
+
+.. code-block:: text
+
+   func_slow: setup_wns -107.0   setup_tns -7006.4   hold_wns 12.8
+   func_slow: clock_spine_min 436.6   clock_spine_max 512.6   clock_spine_mean 475.9
+   func_slow: clock_slice_min 538.8   clock_slice_max 607.9   clock_slice_mean 579.2
+   func_slow: clock_insertion 607.9   clock_skew 171.3
+   func_fast: setup_wns 100.6   hold_wns -5.4   hold_tns -18.5
+
+Here the spine's flops see the clock about 100 ps before the slices' flops
+on average, and the worst setup paths start at input ports
+(``m_axis_join_tready``, ``m1_axi_arready``), whose budget counts from the
+mean arrival over all registers, most of them in the slices. The tree
+stage reported the spine tree at 447.4 to 540.4 ps from the ``clk`` pin,
+about 15 to 30 ps later than this estimate, which is not explained. Either
+way the spine's tree is balanced to the midpoint of the slice view's
+shortest and longest clock path (219.5 ps after the tap), while the slice's
+flops sit later than that, so the spine tree's target must follow the
+slice's flops. The insertion delay over 590 ps is the risk of review
+finding DR-22, and it comes from the slice: 314 ps to the tap and up to
+294 ps inside the slice in this estimate.
+
 Not done
 --------
 
-The repair on the global route had run for over two hours when this
-record was written, first ``repair_design`` and then ``repair_timing
--setup`` with 26.7 ns of TNS to work through. Each of its changes is routed
-again at once (``global_route -start_incremental``), which already made
-the repair take about 70 minutes in run ``top_route``, with a quarter of
-today's TNS. So the stage gave no global-routed database in this session, and
-there is no detailed route, GDS, sign-off run or flat timing of the
-rebuilt top. The marker places of the first detailed route were not seen
-either, so whether the spread removes them is still to be shown by the
-next detailed route. The repair at global route needs a bound on its time
-(for example fewer endpoints per pass, or the setup repair left to the
-placement and tree stages, whose estimates were met) before the next
-start.
+The repair on the global route ran for over three hours in this session:
+``repair_design``, then ``repair_timing -setup`` with 26.7 ns of TNS to
+work through, then the hold repair. Each of its changes is routed again at
+once (``global_route -start_incremental``), which already made the repair
+take about 70 minutes in run ``top_route``, with a quarter of this run's
+TNS. Six stack samples of the hold repair, taken with a debugger, were all
+inside the global router's update of the changed nets
+(``GlobalRouter::updateDirtyRoutes``), five of them in its overflow counts
+over the whole grid (``FastRouteCore::getOverflow3D`` and
+``getOverflow2Dmaze``). So the time goes into routing again after every
+change, not into the repair itself, and the repair at global route needs
+fewer such updates (for example the setup repair left to the placement and
+tree stages, whose estimates were met, or buffers added in batches) before
+the next start.
+
+The stage gave no global-routed database in this session, so there is no
+detailed route, GDS, sign-off run or flat timing of the rebuilt top. The
+marker places of the first detailed route were not seen either, so whether
+the spread removes the markers is still to be shown by the next detailed
+route.

@@ -29,18 +29,18 @@ from the current RTL with its spine spread over the register band, and is
 through its clock trees; its global route with repair had not finished
 when this was written (`top_route_spread`). So the top has no routed
 database, GDS, flat GDS or sign-off run yet, and flat timing runs on the
-top's global-route estimate. The table gives the specification's targets
+top's placement estimate. The table gives the specification's targets
 against what has been measured, with the run that gave each figure
 (records in `runs/`).
 
 | target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured | run |
 |---|---|---|---|
 | throughput, one probe or joined row a cycle | at least 95% | 97.16% (86.89% with the beats of different bursts interleaved) | bench `+test=workload` |
-| setup at 0.9375 ns | slack at least 0 | slice +1.1 ps at sign-off (+12.1 ps in the flow); top +3.2 ps after its clock tree and -217.3 ps on the global route before repair (the earlier build: -60.0 ps after repair); flat -3.9 ps with the earlier top build on its global-route estimate | `slice_route_rob_gap`, `top_route_spread`, `top_route` |
-| hold at the fast corner | slack at least 0 | slice -17.3 ps at sign-off (2 of 15,054 endpoints), +3.1 ps after the ECO stage, which is not yet in the build; top -6.9 ps after its clock tree; flat +3.7 ps with the earlier top build on its global-route estimate | `slice_route_rob_gap`, `slice_eco`, `top_route_spread`, `top_route` |
+| setup at 0.9375 ns | slack at least 0 | slice +1.1 ps at sign-off (+12.1 ps in the flow); top +3.2 ps after its clock tree and -217.3 ps on the global route before repair (the earlier build: -60.0 ps after repair); flat -107.0 ps with the rebuilt top on its placement estimate after its tree, at input ports (an estimate) | `slice_route_rob_gap`, `top_route_spread`, `top_route` |
+| hold at the fast corner | slack at least 0 | slice -17.3 ps at sign-off (2 of 15,054 endpoints), +3.1 ps after the ECO stage, which is not yet in the build; top -6.9 ps after its clock tree; flat -5.4 ps with the rebuilt top on its placement estimate (an estimate) | `slice_route_rob_gap`, `slice_eco`, `top_route_spread`, `top_route` |
 | H-tree tap arrival spread | at most 20 ps | 0.7 ps (SS), 0.8 ps (FF), on the tree's own extracted wires | `top_htree` |
-| insertion delay, clock pin to any flop | at most 590 ps | spine flops 447.4 to 540.4 ps after the spine's tree; slice flops about 577 ps (314 ps to the taps, routed slice tree up to 263 ps); not measured flat on extracted parasitics | `top_route_spread`, `top_htree`, `slice_route_rob_gap` |
-| skew across the hierarchy | at most 100 ps | 112.8 ps flat at SS with the earlier top build on its global-route estimate (an estimate); slice alone 75.4 ps routed | `slice_route_rob_gap` |
+| insertion delay, clock pin to any flop | at most 590 ps | spine flops 447.4 to 540.4 ps after the spine's tree; slice flops up to 607.9 ps flat with the rebuilt top on its placement estimate (an estimate; 314 ps to the taps); not measured flat on extracted parasitics | `top_route_spread`, `top_htree`, `slice_route_rob_gap` |
+| skew across the hierarchy | at most 100 ps | 171.3 ps flat at SS with the rebuilt top on its placement estimate after its tree (an estimate), the spine's flops about 100 ps before the slices' on average; slice alone 75.4 ps routed | `top_route_spread`, `slice_route_rob_gap` |
 | hold buffers | at most 10% of cell area | slice 3.07%; top 1.34% after its clock tree (1.89% after global route in the earlier build) | `slice_route_rob_gap`, `top_route_spread`, `top_route` |
 | SLVT cells | at most 25% of cells | slice 19.9%; top 19.6% after its clock tree (19.2% after global route in the earlier build) | `slice_route_rob_gap`, `top_route_spread`, `top_route` |
 | static IR drop per rail | at most 3% (0.75% slice, 2.25% top) | slice 2.77% (VDD) and 2.67% (VSS), worst at the merge buffer macro; top not measured | `slice_route_rob_gap`, `slice_ir` |
@@ -83,7 +83,8 @@ What is open, besides the sign-off itself:
   and M3 (`top_route`). The top was built again at a placement density of
   0.50 with the slice's layer derating in its global route
   (`top_route_spread`). Its global route took 37 minutes, and the repair
-  on it ran for over two hours without finishing. The top has no routed
+  on it ran for over three hours without finishing, almost all of it in
+  routing every change again. The top has no routed
   database, GDS, flat GDS, SPEF or sign-off run, and its IR drop, flat
   timing on extracted parasitics and scan-shift simulation on a routed
   netlist are not done.
