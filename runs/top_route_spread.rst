@@ -147,26 +147,61 @@ slice's flops. The insertion delay over 590 ps is the risk of review
 finding DR-22, and it comes from the slice: 314 ps to the tap and up to
 294 ps inside the slice in this estimate.
 
+Global route and its repair
+---------------------------
+
+The global route with the derated layers ended without overflow after its
+extra iterations, with M3 the fullest layer:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1576841        285674           18.12%             0 /  0 /  0
+   M3             2630587        936187           35.59%             0 /  0 /  0
+   M4             2412353        504856           20.93%             0 /  0 /  0
+   M5             2391778        545835           22.82%             0 /  0 /  0
+   M6             3267853        136790            4.19%             0 /  0 /  0
+   M7             5787780        202356            3.50%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:37:27
+
+The repair on it then ran for 3 h 29 min (08:52 to 12:21), inside an
+incremental global route, so every change was routed again at once. Six
+stack samples of the hold repair, taken with a debugger, were all inside
+the global router's update of the changed nets
+(``GlobalRouter::updateDirtyRoutes``), five of them in its overflow counts
+over the whole grid (``FastRouteCore::getOverflow3D`` and
+``getOverflow2Dmaze``). So the time went into routing again after every
+change, not into the repair itself. It also did not help the slack:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 2277 buffers in 1388 nets.
+   [INFO RSZ-0094] Found 485 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 6 buffers.
+   [INFO RSZ-0051] Resized 325 instances: 139 up, 0 up match, 0 down, 186 VT
+   [INFO RSZ-0032] Inserted 1266 hold buffers.
+   global route slow: setup WNS -367.3 ps, TNS -19645.6 ps, hold WNS 3.9 ps, TNS 0.0 ps
+   global route fast: setup WNS -115.2 ps, TNS -2350.2 ps, hold WNS -26.9 ps, TNS -861.9 ps
+
+The worst path is the input ``m0_axi_arready``: its wire from the west pin
+across a west slice to the port buffer in the spine column loads the port with
+82.3 fF, and its slew of 328.7 ps costs 354 ps. Nothing can be placed over
+the slice, so repair cannot shorten that wire.
+
+The script file of this stage was edited while the run was still reading
+it, and the run ended with a Tcl error on the last, garbled line, after
+``write_guides``. Its database and guides are complete, but make counted
+the stage as failed, and it reruns anyway with the changed script.
+
+The script now repairs outside the incremental session, as the platform's
+own flow does, and routes the changed nets once, after legalization.
+
 Not done
 --------
 
-The repair on the global route ran for over three hours in this session:
-``repair_design``, then ``repair_timing -setup`` with 26.7 ns of TNS to
-work through, then the hold repair. Each of its changes is routed again at
-once (``global_route -start_incremental``), which already made the repair
-take about 70 minutes in run ``top_route``, with a quarter of this run's
-TNS. Six stack samples of the hold repair, taken with a debugger, were all
-inside the global router's update of the changed nets
-(``GlobalRouter::updateDirtyRoutes``), five of them in its overflow counts
-over the whole grid (``FastRouteCore::getOverflow3D`` and
-``getOverflow2Dmaze``). So the time goes into routing again after every
-change, not into the repair itself, and the repair at global route needs
-fewer such updates (for example the setup repair left to the placement and
-tree stages, whose estimates were met, or buffers added in batches) before
-the next start.
-
-The stage gave no global-routed database in this session, so there is no
-detailed route, GDS, sign-off run or flat timing of the rebuilt top. The
-marker places of the first detailed route were not seen either, so whether
-the spread removes the markers is still to be shown by the next detailed
-route.
+No detailed route was started on this global route, since its setup is
+367 ps short and the session had no time left for a route. So there is no
+routed database, GDS, sign-off run or flat timing on extracted parasitics
+of the rebuilt top. The marker places of the first detailed route were not
+seen either, so whether the spread removes the markers is still to be
+shown by the next detailed route.

@@ -35,13 +35,14 @@ estimate_parasitics -global_routing
 report_corners "global route, before repair"
 
 # Repair on the routed estimate, and the nets that changed are routed again
-# after legalization
-global_route -start_incremental
+# once, after legalization. Inside an incremental session every repair
+# change is routed again at once, and that took over three hours here.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
 pull_into_column
 adopt_new_cells
 detailed_placement

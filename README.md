@@ -26,18 +26,17 @@ IR drop, 8 slew pins, a hold miss of 17.3 ps at two endpoints, and port
 registers whose clock stands up to 51.4 ps from the mean; every miss stands
 in `signoff/pending` with its figure and cause. The top was built again
 from the current RTL with its spine spread over the register band, and is
-through its clock trees; its global route with repair had not finished
-when this was written (`top_route_spread`). So the top has no routed
-database, GDS, flat GDS or sign-off run yet, and flat timing runs on the
-top's placement estimate. The table gives the specification's targets
+through its global route, where setup is 367 ps short after repair
+(`top_route_spread`). So the top has no routed database, GDS, flat GDS or
+sign-off run yet, and flat timing runs on the top's placement estimate. The table gives the specification's targets
 against what has been measured, with the run that gave each figure
 (records in `runs/`).
 
 | target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured | run |
 |---|---|---|---|
 | throughput, one probe or joined row a cycle | at least 95% | 97.16% (86.89% with the beats of different bursts interleaved) | bench `+test=workload` |
-| setup at 0.9375 ns | slack at least 0 | slice +1.1 ps at sign-off (+12.1 ps in the flow); top +3.2 ps after its clock tree and -217.3 ps on the global route before repair (the earlier build: -60.0 ps after repair); flat -107.0 ps with the rebuilt top on its placement estimate after its tree, at input ports (an estimate) | `slice_route_rob_gap`, `top_route_spread`, `top_route` |
-| hold at the fast corner | slack at least 0 | slice -17.3 ps at sign-off (2 of 15,054 endpoints), +3.1 ps after the ECO stage, which is not yet in the build; top -6.9 ps after its clock tree; flat -5.4 ps with the rebuilt top on its placement estimate (an estimate) | `slice_route_rob_gap`, `slice_eco`, `top_route_spread`, `top_route` |
+| setup at 0.9375 ns | slack at least 0 | slice +1.1 ps at sign-off (+12.1 ps in the flow); top +3.2 ps after its clock tree and -367.3 ps after repair on its global route (TNS -19,646 ps; the earlier build: -60.0 ps); flat -107.0 ps with the rebuilt top on its placement estimate after its tree, at input ports (an estimate) | `slice_route_rob_gap`, `top_route_spread`, `top_route` |
+| hold at the fast corner | slack at least 0 | slice -17.3 ps at sign-off (2 of 15,054 endpoints), +3.1 ps after the ECO stage, which is not yet in the build; top -6.9 ps after its clock tree and -26.9 ps on its global route; flat -5.4 ps with the rebuilt top on its placement estimate (an estimate) | `slice_route_rob_gap`, `slice_eco`, `top_route_spread`, `top_route` |
 | H-tree tap arrival spread | at most 20 ps | 0.7 ps (SS), 0.8 ps (FF), on the tree's own extracted wires | `top_htree` |
 | insertion delay, clock pin to any flop | at most 590 ps | spine flops 447.4 to 540.4 ps after the spine's tree; slice flops up to 607.9 ps flat with the rebuilt top on its placement estimate (an estimate; 314 ps to the taps); not measured flat on extracted parasitics | `top_route_spread`, `top_htree`, `slice_route_rob_gap` |
 | skew across the hierarchy | at most 100 ps | 171.3 ps flat at SS with the rebuilt top on its placement estimate after its tree (an estimate), the spine's flops about 100 ps before the slices' on average; slice alone 75.4 ps routed | `top_route_spread`, `slice_route_rob_gap` |
@@ -83,11 +82,12 @@ What is open, besides the sign-off itself:
   and M3 (`top_route`). The top was built again at a placement density of
   0.50 with the slice's layer derating in its global route
   (`top_route_spread`). Its global route took 37 minutes, and the repair
-  on it ran for over three hours without finishing, almost all of it in
-  routing every change again. The top has no routed
-  database, GDS, flat GDS, SPEF or sign-off run, and its IR drop, flat
-  timing on extracted parasitics and scan-shift simulation on a routed
-  netlist are not done.
+  on it 3 h 29 min, almost all of it in routing every change again, and
+  it left setup 367 ps short at an input port whose wire crosses a
+  slice. The repair now runs outside the incremental route. The top has
+  no routed database, GDS, flat GDS, SPEF or sign-off run, and its IR
+  drop, flat timing on extracted parasitics and scan-shift simulation on
+  a routed netlist are not done.
 - The spine is 2.4 times its estimate (review finding DR-21).
 
 Known weaknesses, besides the misses above:
