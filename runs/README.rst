@@ -210,10 +210,19 @@ area counts standard cells and taps, without the macros.
      -
    * - ``top_route_spread``
      - top
-     - rebuilt from synthesis at density 0.50; clock trees, global route (its repair had not finished)
-     - +3.2 after the tree, -217.3 at global route before repair
-     - 0 / -26,717
-     - -6.9 after the tree
+     - rebuilt from synthesis at density 0.50; clock trees, global route and its repair (3 h 29 min)
+     - +3.2 after the tree, -367.3 at global route after repair
+     - 0 / -19,646
+     - -6.9 after the tree, -26.9 at global route
      - 0
      -
      - 7,222 after the tree
+   * - ``top_route_estimate``
+     - top
+     - rebuilt on a new machine; platform wire estimate and slew repair after the tree, M4 to M7 not derated; global route
+     - -33.7 at global route after repair
+     - -198.6
+     - -27.8
+     - 0
+     -
+     - about 8,540 after global route

@@ -202,11 +202,10 @@ source [file dirname [info script]]/scan_leaf.tcl
 # The spine's flops should see the clock when the slices' own flops do, so
 # that both ends of every slice port keep the budgets they were given. The
 # slice view gives its tree's shortest and longest paths from the pin at the
-# slow corner, and the target is their midpoint, within the specification's
-# 30 ps. The taps are matched, so the spine tree is counted from its tap. A
-# short tree is padded at the tap with buffers of about 20 ps each. The tap
-# is do-not-touch, so insert_buffer refuses its net, and each pad is made
-# and wired by hand.
+# slow corner, and the target is their midpoint. The taps are matched, so
+# the spine tree is counted from its tap. A short tree is padded at the tap
+# with buffers of about 20 ps each. The tap is do-not-touch, so
+# insert_buffer refuses its net, and each pad is made and wired by hand.
 proc slice_tree_paths {lib} {
   set channel [open $lib]
   set text [read $channel]
@@ -236,9 +235,15 @@ proc spine_tree {corner} {
     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times] [llength $times]]
 }
 
+# The H-tree's taps are matched on its extracted wires (tap report), so the
+# slice pins and the spine tap's input see the clock together. On this
+# session's placement estimate the slice pins read about 100 ps later than
+# the spine tap, because the stubs are estimated on M5 and not on their
+# wide M6 and M7 wires, and that estimate is left out of the target. Pads
+# of about 20 ps bring the spine's mean within 10 ps of the target.
 lassign [slice_tree_paths $::env(SLICE_LIB_SLOW)] slice_shortest slice_longest
 set target [expr {($slice_shortest + $slice_longest) / 2.0}]
-set tolerance 30.0
+set tolerance 10.0
 puts [format "cts: slice tree %.1f to %.1f ps from its pin at slow, spine target %.1f ps" \
   $slice_shortest $slice_longest $target]
 

@@ -1,4 +1,4 @@
-# hj_gather repair after the clock tree: setup, then hold at both corners
+# hj_gather repair after the clock tree: slew, setup, then hold at both corners
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/column.tcl
@@ -10,7 +10,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $setrc_file
 set_dont_use $dont_use_cells
-set_wire_rc -signal -layer M6
+
+# From here the signal wires take the platform's average resistance and not
+# M6's. Placement on M6 left the global route to find 2,277 buffers' worth
+# of slew and capacitance misses on the spine's M2 to M4 wires, and routing
+# each of those again took over three hours (run top_route_spread).
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M2-M7
 estimate_parasitics -placement
@@ -20,11 +24,23 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 report_corners "clock tree, before repair"
 
-# Setup, then hold
+# Slew and capacitance, then setup
+# The functional constraints hold scan_en constant, which keeps
+# repair_design off its net of some 9,000 scan flops, slice pins and clock
+# gates, so the constant is lifted for the repair.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+pull_into_column
+adopt_new_cells
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -setup_margin 0
+
+# Hold
 # Hold is repaired with scan_en free, so that the shift paths along the
 # chains get their delay too. The slice's fast view sets the hold of the
 # paths from the slices into the spine.
-repair_timing -setup -repair_tns 100 -setup_margin 0
 set before_hold {}
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1

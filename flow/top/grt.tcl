@@ -17,12 +17,13 @@ file mkdir $report_dir
 # blocked up to M5 by their own obstructions.
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# The same derating as in the slice. Without it the global route ended with
-# M3 at 24% over the die and the detailed router still left most of its
-# markers on M2 and M3 in the spine column, where the cell pins are.
+# M2 and M3 are derated as in the slice, to keep room for pin access in the
+# spine column, where the first detailed route left most of its markers.
+# The slice's 10% on M4 to M7 is left out here. With it the global route
+# took 25 minutes in place of 4 and pushed the long spine wires around,
+# which took setup from -66 to -247 ps before repair (run top_route_estimate).
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.10
 
 # H-tree
 # The tree's nets keep the wires that the H-tree script drew and tuned. They
@@ -34,9 +35,9 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/grt_
 estimate_parasitics -global_routing
 report_corners "global route, before repair"
 
-# Repair on the routed estimate, and the nets that changed are routed again
-# once, after legalization. Inside an incremental session every repair
-# change is routed again at once, and that took over three hours here.
+# Repair on the routed estimate. The resizer routes each of its own changes
+# again as it makes them, so its time grows with the number of changes, and
+# the incremental session then routes what legalization moved.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0
 unset_case_analysis [get_ports scan_en]
