@@ -140,6 +140,102 @@ follow (-18.6 ps). The worst hold paths are shift paths from one entry of
 the join FIFO to the next, whose flops sit on the trees of two different
 entry gates (-27.8 ps, FF).
 
+Detailed route
+--------------
+
+The detailed route started from that global route at once, since setup
+(-33.7 ps) and hold (-27.8 ps) were within the placed goal of -47 ps and
+nothing overflowed, and ran its first pass only, on ten threads.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19491.
+   [INFO DRT-0267] cpu time = 06:41:04, elapsed time = 00:42:39, memory = 21607.41 (MB), peak = 24834.58 (MB)
+   route: 19491 DRC markers after detailed routing
+
+The first pass took 43 minutes (2 h 30 min in run ``top_route`` on the
+densely placed spine) and left 19,491 markers (36,270): 5,692 rechecks,
+4,630 end-of-line keep-outs, 3,699 shorts, 3,476 spacing, 1,044 cut
+spacing, 745 end-of-line spacing and 205 cut shorts. By layer, M2 has
+8,471, M3 5,215, M4 2,457 and M5 1,801. 17,822 of them lie in the spine
+column, 12,835 between y = 300 and 500 um, in the middle of the register
+band. The antenna check, fill and writing took another 33 minutes.
+
+The H-tree's wires
+------------------
+
+The routed database had no wires on the 16 H-tree nets. The global route
+holds them as special nets with a copy of their wires, so that both
+routers route around them, and the detailed router dropped their own
+wires, which were not special. The release now draws each tree net's wire
+again from its copy before the copy is removed. Drawn from the copies of
+the global-routed database, all 16 wires came out shape for shape equal
+to the H-tree script's. This run's routed database got its tree wires
+back afterwards in the same way, from the copies in its global-routed
+database, since the route had already been written.
+
+The extraction still gives the tree nets no parasitics. ``extract_parasitics``
+writes all 16 of them when they are the only wires of the database, but
+none in the routed top, and the cause was not found. So the top's SPEF
+misses the H-tree, and its taps read 129.2 ps at SS in the routed timing
+against 315 ps in the tap report, which uses the tree's own extraction.
+Flat timing counts 46 loaded nets without parasitics, and the flat target
+scripts therefore take none of their figures.
+
+Routed timing
+-------------
+
+With the routed slice's views, and the H-tree without parasitics:
+
+.. code-block:: text
+
+   routed slow: setup WNS -174.3 ps, TNS -8006.1 ps, hold WNS 11.6 ps, TNS 0.0 ps
+   routed fast: setup WNS -52.9 ps, TNS -206.5 ps, hold WNS -28.1 ps, TNS -606.5 ps
+
+The worst setup path runs from ``u_join_out.rel_pull[6]`` to slice 6. Its
+net carries 76.1 fF behind a BUFx24 and shows 1,682 ps of slew and 557 ps
+of wire at the slice pin, which is the behaviour of a broken route. It was
+not traced. In flat timing the same path ends at -470.7 ps, since the
+slice puts five hold cells behind that pin. Then follow the input
+``m_axis_join_tready`` (-106.7 ps) and the joined-row outputs (-104.7 ps).
+
+.. list-table:: flat timing on the extracted parasitics of both levels
+   :header-rows: 1
+
+   * - session
+     - setup WNS (TNS), ps
+     - hold WNS (TNS), ps
+   * - ``func`` at SS
+     - -470.7 (-21,011)
+     - -22.1 (-131.7)
+   * - ``func`` at FF
+     - -136.6 (-836.4)
+     - -42.6 (-8,497)
+   * - ``shift`` at SS
+     - +112.7
+     - -10.1 (-39.6)
+   * - ``shift`` at FF
+     - +385.6
+     - -28.7 (-874.4)
+
+Equivalence
+-----------
+
+Sign-off's equivalence check found 2 outputs, 10 registers and 4 slice
+inputs that differ from the synthesized netlist (``ahb_hrdata[4]``,
+``m0_axi_araddr[32]``, ``u_dispatch.result_*``, ``rd_data[98]`` of
+slices 4 to 7), and the workload bench fails on the routed netlist at
+cycle 1089 with a wrong read address. Sign-off runs of the check on each
+stage's database put the cause in the clock-tree stage. There the chains
+are threaded again leaf by leaf, and the old tail's repeaters that led to
+the next slice's scan input were moved to the new tail whole, with the
+logic that they also drove. Now only the scan loads themselves move. From
+the same H-tree database with the fix, the clock-tree database differs
+from the synthesized netlist in nothing but the seven slice scan inputs
+that spine flops now drive, which it does at placement as well. Sign-off
+can not be told that those are scan pins, because ``[[inserted]]`` takes
+top-level ports only. The routed database of this run still has the bug.
+
 Not done
 --------
 
@@ -150,6 +246,11 @@ Not done
   the slice's placement does. That fix was made after this run's global
   route, so the database that went on to detailed routing has the
   unbuffered net. A second repair from the same tree with the fix inserted
-  3,347 buffers in 1,689 nets (488 more).
+  3,347 buffers in 1,689 nets (488 more). Its global route took 2 min 1 s
+  and ended at setup -34.0 ps (TNS -334.0) and hold -20.4 ps at FF (TNS
+  -515.1) after 1,143 hold buffers, with 93 pins over the slew limit
+  against 9,415 in the kept route. The worst of the 93 (up to 438 ps) are
+  outputs of the cells ``_45790_`` and its neighbours, which were already
+  just over the limit after the tree and were not traced.
 - The snapshot abstract and views mean that ``make`` builds the top again
   from its floorplan once it reads the routed slice's files.

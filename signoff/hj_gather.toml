@@ -86,6 +86,18 @@ what = "constant_output"
 names = ["m0_axi_arlen", "m0_axi_arsize", "m0_axi_arburst", "m1_axi_arlen", "m1_axi_arsize", "m1_axi_arburst"]
 reason = "every gather is one INCR burst of two 32-byte beats"
 
+[[allow]]
+what = "constant_output"
+names = ["m0_axi_araddr[0]", "m0_axi_araddr[1]", "m0_axi_araddr[2]", "m0_axi_araddr[3]", "m0_axi_araddr[4]", "m0_axi_araddr[5]",
+  "m1_axi_araddr[0]", "m1_axi_araddr[1]", "m1_axi_araddr[2]", "m1_axi_araddr[3]", "m1_axi_araddr[4]", "m1_axi_araddr[5]"]
+reason = "payloads are 64-byte aligned: GATHER_BASE keeps no bits 5:0 and the row ID is scaled by 64"
+
+# Word accesses only
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
+reason = "the slave decodes haddr[11:2] and moves the whole word whatever hsize says, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
 # Bumps, 16 um pads with each rail's bumps 50 um apart, modelled by points on
 # the M9 straps of their own net under each pad
 [power]

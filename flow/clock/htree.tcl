@@ -497,7 +497,10 @@ puts "htree: clk_spine carries [llength [$spine_clock_net getITerms]] pins, left
 report_vt_share
 
 # Keep repair off the tree
+# The buffers get their supply pins first, because global_connect passes
+# do-not-touch cells by and the routed top had them on no supply net.
 write_wires $tree_nets
+global_connect
 foreach inst $buffers {
   $inst setDoNotTouch 1
 }

@@ -9,8 +9,9 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# The H-tree nets are still held from global route, so the router leaves
-# their wires alone
+# The H-tree nets are still held from global route, so the router routes
+# around their copies. It drops their own wires, which the release draws
+# again from the copies (run top_route_estimate).
 hold_tree_nets
 set_routing_layers -signal M2-M7 -clock M2-M7
 detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 \

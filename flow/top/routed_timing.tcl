@@ -28,16 +28,17 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_electrical_$corner.txt
 
 # Clock arrivals, midway between early and late, from the clk pin: the spine
-# flops, the nine H-tree taps and the slice pins
+# flops, the nine H-tree taps and the slice pins. With one corner loaded,
+# each arrival holds a single corner, whatever its name.
 set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
-set times [lmap {pin corners} $arrivals {expr {1e12 * [dict get $corners $corner]}}]
+set times [lmap {pin corners} $arrivals {expr {1e12 * [lindex [dict values $corners] 0]}}]
 puts [format "routed %s: %d spine flops, clock %.1f to %.1f ps from the pin, mean %.1f ps" $corner \
   [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
   [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 set taps {}
 foreach pin [concat [lmap index {0 1 2 3 4 5 6 7} {string cat u_slice$index/clk}] htree_spine_tap/A] {
   set tap [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-  lappend taps [expr {1e12 * [dict get $tap clk $corner]}]
+  lappend taps [expr {1e12 * [lindex [dict values [dict get $tap clk]] 0]}]
   puts [format "routed %s: tap %-20s %.1f ps" $corner $pin [lindex $taps end]]
 }
 puts [format "routed %s: tap spread %.1f ps" $corner \

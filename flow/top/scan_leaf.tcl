@@ -32,6 +32,32 @@ proc next_flop {net} {
   return {"" {}}
 }
 
+# Scan loads below a net: slice scan inputs and the input of a port buffer
+# that drives a scan output, through any repeaters, which are noted in the
+# named list
+proc scan_loads {net visited_name} {
+  upvar $visited_name visited
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+      lappend found $iterm
+    } elseif {[string match BUF* [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      if {[llength [lsearch -all -glob [lmap bterm [$output getBTerms] {$bterm getName}] scan_out*]]} {
+        lappend found $iterm
+      } else {
+        lappend visited $inst
+        lappend found {*}[scan_loads $output visited]
+      }
+    }
+  }
+  return $found
+}
+
 # The net behind a port's input buffer and the repeaters after it
 proc chain_head {port} {
   set net [$port getNet]
@@ -108,31 +134,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {![llength $flops]} {
     error "scan leaf: chain $chain has no spine flop behind its head"
   }
-  # What the old tail fed, other than logic: a slice scan input or the
-  # scan_out[7] buffer, straight or through repeaters
-  set followers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
-      lappend followers $iterm
-    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-      set reach [[$inst findITerm Y] getNet]
-      while {$reach ne "NULL"} {
-        if {[llength [lsearch -all -glob [lmap bterm [$reach getBTerms] {$bterm getName}] scan_out*]]
-            || [llength [lmap load [$reach getITerms] {expr {[[[$load getInst] getMaster] isBlock]
-              && [string match scan_in* [[$load getMTerm] getName]] ? 1 : [continue]}}]]} {
-          lappend followers $iterm
-          break
-        }
-        set loads [$reach getITerms]
-        set next [lsearch -inline -all [lmap load $loads {expr {[$load isInputSignal]
-          && [string match BUF* [[[$load getInst] getMaster] getName]] ? [$load getInst] : [continue]}}] *]
-        if {[llength $next] != 1} break
-        set reach [[[lindex $next 0] findITerm Y] getNet]
-      }
-    }
-  }
+  # What the old tail fed, other than logic: slice scan inputs and the
+  # scan_out[7] port buffer, straight or through repeaters. Only those loads
+  # move to the new tail. A repeater on the way can also drive logic, since
+  # repair shares its buffers between loads, and it stays where it is.
+  set visited {}
+  set followers [scan_loads $net visited]
   if {![llength $followers]} {
     error "scan leaf: chain $chain ends on no slice or scan output"
   }
@@ -151,8 +158,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   incr reordered [llength $flops]
 
-  # Repeaters of the old hops that now drive nothing
-  foreach inst [lreverse $repeaters] {
+  # Repeaters of the old hops and of the old tail that now drive nothing
+  foreach inst [lreverse [concat $repeaters $visited]] {
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
       odb::dbInst_destroy $inst
