@@ -219,10 +219,10 @@ area counts standard cells and taps, without the macros.
      - 7,222 after the tree
    * - ``top_route_estimate``
      - top
-     - rebuilt on a new machine; platform wire estimate and slew repair after the tree, M4 to M7 not derated; global route
-     - -33.7 at global route after repair
-     - -198.6
-     - -27.8
+     - rebuilt on a new machine; platform wire estimate and slew repair after the tree, M4 to M7 not derated; global route, first detailed-route pass, GDS and sign-off
+     - -33.7 at global route, -174.3 routed (H-tree unextracted)
+     - -198.6 / -8,006
+     - -27.8 / -28.1
      - 0
-     -
-     - about 8,540 after global route
+     - 19,491 router markers
+     - about 8,540

@@ -9,8 +9,10 @@ the same figures as run ``slice_route_rob_gap`` (flow setup +12.1 ps, hold
 top could start while the slice routed, the top read a snapshot of the
 slice: the abstract from its power-grid stage and the timing views from
 its global-routed database. That abstract differs from the routed one only
-in an M1 to M5 obstruction that starts 0.48 um further from the slice's
-outer edge (x = 2.16 in place of 1.681 um), where the top has no wires.
+in its obstructions on M1 to M5 and the threshold-voltage layers, which
+start 0.48 um further from the slice's outer edge (x = 2.16 in place of
+1.681 um), where the top has no wires. Sign-off's macro check lists the
+11 differences.
 Figures are at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV
 and 30 ps of setup and 10 ps of hold uncertainty.
 
@@ -98,6 +100,14 @@ Results
      - -26.9 (TNS -862)
      - -27.8 (TNS -804)
 
+The H-tree, built again on this placement, gave the same taps as before:
+
+.. code-block:: text
+
+   spread                        0.8        0.9   limit 20
+   insertion                   315.3      232.4   budget 300, over budget
+   verdict: PASS
+
 The two global routes from the same database after the tree:
 
 .. list-table::
@@ -160,6 +170,10 @@ spacing, 745 end-of-line spacing and 205 cut shorts. By layer, M2 has
 8,471, M3 5,215, M4 2,457 and M5 1,801. 17,822 of them lie in the spine
 column, 12,835 between y = 300 and 500 um, in the middle of the register
 band. The antenna check, fill and writing took another 33 minutes.
+
+.. image:: top_route_estimate.png
+   :height: 320
+   :alt: routed top after the first detailed-route pass
 
 The H-tree's wires
 ------------------

@@ -12,7 +12,7 @@ slice_typical = "build/slice/hj_slice_typical.lib"
 [files]
 synth = "build/top/synth/netlist.v"
 odb = "build/top/route.odb"
-gds = "build/top/hj_gather.gds"
+gds = "build/top/hj_gather_flat.gds"
 
 # Modes
 [[mode]]

@@ -10,11 +10,13 @@ rate divided by eight) in ASAP7: eight copies of one hardened slice
 (`hj_slice`, seven SRAM macros each) around a spine (`hj_gather`), 56 macros
 in all.
 
-<img src="runs/top_place.png" alt="placed top level" height="320">
+<img src="runs/top_route_estimate.png" alt="routed top level" height="320">
 
-The picture shows the placed top level: the eight slice abstracts (grey),
-placed plain on the west and mirrored on the east, and the spine column with
-its register band at mid-height.
+The picture shows the top level after its first detailed-route pass: the
+eight slice abstracts (grey), placed plain on the west and mirrored on the
+east, the read data and joined rows crossing them on M6 (red), the long
+spine wires and supply straps on M7 (cyan), and the spine column's lower
+layers in the middle.
 
 ## Status
 
@@ -25,24 +27,27 @@ fails on the router's markers and the shorts and DRC markers they leave,
 IR drop, 8 slew pins, a hold miss of 17.3 ps at two endpoints, and port
 registers whose clock stands up to 51.4 ps from the mean; every miss stands
 in `signoff/pending` with its figure and cause. The top was built again
-from the current RTL with its spine spread over the register band, and is
-through its global route, where setup is 367 ps short after repair
-(`top_route_spread`). So the top has no routed database, GDS, flat GDS or
-sign-off run yet, and flat timing runs on the top's placement estimate. The table gives the specification's targets
-against what has been measured, with the run that gave each figure
-(records in `runs/`).
+on the platform's wire estimate after its clock tree and is routed to GDS
+after the detailed router's first pass, with a full sign-off run
+(`top_route_estimate`). That database is not usable as it stands: the
+pass left 19,491 markers, the clock-tree stage had broken a few functional
+nets while threading the scan chains (fixed since, not yet rebuilt), and
+the extraction gives the H-tree's nets no parasitics, so the top's timing
+and the flat timing count the tree as ideal. The table gives the
+specification's targets against what has been measured, with the run that
+gave each figure (records in `runs/`).
 
 | target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured | run |
 |---|---|---|---|
 | throughput, one probe or joined row a cycle | at least 95% | 97.16% (86.89% with the beats of different bursts interleaved) | bench `+test=workload` |
-| setup at 0.9375 ns | slack at least 0 | slice +1.1 ps at sign-off (+12.1 ps in the flow); top +3.2 ps after its clock tree and -367.3 ps after repair on its global route (TNS -19,646 ps; the earlier build: -60.0 ps); flat -107.0 ps with the rebuilt top on its placement estimate after its tree, at input ports (an estimate) | `slice_route_rob_gap`, `top_route_spread`, `top_route` |
-| hold at the fast corner | slack at least 0 | slice -17.3 ps at sign-off (2 of 15,054 endpoints), +3.1 ps after the ECO stage, which is not yet in the build; top -6.9 ps after its clock tree and -26.9 ps on its global route; flat -5.4 ps with the rebuilt top on its placement estimate (an estimate) | `slice_route_rob_gap`, `slice_eco`, `top_route_spread`, `top_route` |
-| H-tree tap arrival spread | at most 20 ps | 0.7 ps (SS), 0.8 ps (FF), on the tree's own extracted wires | `top_htree` |
-| insertion delay, clock pin to any flop | at most 590 ps | spine flops 447.4 to 540.4 ps after the spine's tree; slice flops up to 607.9 ps flat with the rebuilt top on its placement estimate (an estimate; 314 ps to the taps); not measured flat on extracted parasitics | `top_route_spread`, `top_htree`, `slice_route_rob_gap` |
-| skew across the hierarchy | at most 100 ps | 171.3 ps flat at SS with the rebuilt top on its placement estimate after its tree (an estimate), the spine's flops about 100 ps before the slices' on average; slice alone 75.4 ps routed | `top_route_spread`, `slice_route_rob_gap` |
-| hold buffers | at most 10% of cell area | slice 3.07%; top 1.34% after its clock tree (1.89% after global route in the earlier build) | `slice_route_rob_gap`, `top_route_spread`, `top_route` |
-| SLVT cells | at most 25% of cells | slice 19.9%; top 19.6% after its clock tree (19.2% after global route in the earlier build) | `slice_route_rob_gap`, `top_route_spread`, `top_route` |
-| static IR drop per rail | at most 3% (0.75% slice, 2.25% top) | slice 2.77% (VDD) and 2.67% (VSS), worst at the merge buffer macro; top not measured | `slice_route_rob_gap`, `slice_ir` |
+| setup at 0.9375 ns | slack at least 0 | slice +1.1 ps at sign-off (+12.1 ps in the flow); top -33.7 ps after repair on its global route, -174.3 ps routed after the first pass with the H-tree unextracted; flat -470.7 ps on both levels' extracted parasitics, not counted while the H-tree has none | `slice_route_rob_gap`, `top_route_estimate` |
+| hold at the fast corner | slack at least 0 | slice -17.3 ps at sign-off (2 of 15,054 endpoints), +3.1 ps after the ECO stage, which is not yet in the build; top -27.8 ps on its global route and -28.1 ps routed; flat -42.6 ps, not counted while the H-tree has no parasitics | `slice_route_rob_gap`, `slice_eco`, `top_route_estimate` |
+| H-tree tap arrival spread | at most 20 ps | 0.8 ps (SS), 0.9 ps (FF), on the tree's own extracted wires | `top_route_estimate`, `top_htree` |
+| insertion delay, clock pin to any flop | at most 590 ps | not measured: the routed top's extraction leaves out the H-tree; on that timing the flops reach 456.4 ps with the tree as ideal, and the tree's own extraction puts the taps 186 ps later (315 ps); spine flops 461.8 to 557.9 ps after the spine's tree on its estimate | `top_route_estimate`, `top_htree` |
+| skew across the hierarchy | at most 100 ps | not measured, for the same reason; 117.8 ps flat at SS with the tree as ideal; slice alone 75.4 ps routed | `top_route_estimate`, `slice_route_rob_gap` |
+| hold buffers | at most 10% of cell area | slice 3.07%; top 2.42% routed | `slice_route_rob_gap`, `top_route_estimate` |
+| SLVT cells | at most 25% of cells | slice 19.9%; top 18.3% routed | `slice_route_rob_gap`, `top_route_estimate` |
+| static IR drop per rail | at most 3% (0.75% slice, 2.25% top) | slice 2.77% (VDD) and 2.67% (VSS), worst at the merge buffer macro; top not measured, since the workload fails on its routed netlist | `slice_route_rob_gap`, `slice_ir`, `top_route_estimate` |
 | gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the slice | bench |
 | compare and select | the cycle after the registered bank read | asserted in the key table | bench |
 | slice utilization at RTL freeze | 53% | 53.1% (cells, taps and macros over the core, at the floorplan) | `slice_place` |
@@ -77,17 +82,17 @@ What is open, besides the sign-off itself:
 - The slice's IR drop needs wider and more M5 straps over the macros and a
   pair at the east edge, and with them new joins from the top
   (`slice_ir`).
-- The top's first detailed route, on the spine packed to about 80% in the
-  middle of its band, left 36,270 markers after its first pass, most on M2
-  and M3 (`top_route`). The top was built again at a placement density of
-  0.50 with the slice's layer derating in its global route
-  (`top_route_spread`). Its global route took 37 minutes, and the repair
-  on it 3 h 29 min, almost all of it in routing every change again, and
-  it left setup 367 ps short at an input port whose wire crosses a
-  slice. The repair now runs outside the incremental route. The top has
-  no routed database, GDS, flat GDS, SPEF or sign-off run, and its IR
-  drop, flat timing on extracted parasitics and scan-shift simulation on
-  a routed netlist are not done.
+- The top's detailed route runs its first pass only (43 minutes, 19,491
+  markers, most on M2 and M3 in the middle of the register band), and
+  one net into slice 6 looks broken after it (`top_route_estimate`).
+- The top's routed database predates three fixes: the scan threading that
+  had moved repeaters with their logic (the equivalence check found it),
+  the H-tree buffers' supply pins, and the buffering of `scan_en`. The
+  extraction gives the H-tree's nets no parasitics in the routed top,
+  although it extracts them alone, and the cause is not found.
+- The top's gate-level runs fail at time 0, because sign-off simulates the
+  slices from their RTL, whose assertions are not yet disabled by a reset
+  that starts random.
 - The spine is 2.4 times its estimate (review finding DR-21).
 
 Known weaknesses, besides the misses above:
