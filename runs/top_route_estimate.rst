@@ -250,6 +250,36 @@ that spine flops now drive, which it does at placement as well. Sign-off
 can not be told that those are scan pins, because ``[[inserted]]`` takes
 top-level ports only. The routed database of this run still has the bug.
 
+Own checks
+----------
+
+The scan shift simulation ran on the routed top netlist with the routed
+slice netlist in every slice instance, and its cut copy failed as it
+should (``make scan-sim-top scan-sim-top-cut``):
+
+.. code-block:: text
+
+   scan: hj_gather, 290095 cells, 65329 scan flops, 8 chains
+   scan: 17327 bits checked, 0 wrong, 0 unknown
+   SCAN PASS
+   scan-sim-top-cut: the cut chain failed the simulation
+
+``make targets`` on this build:
+
+.. code-block:: text
+
+   hj_gather_tap_spread       0.9 ps        at most 20 ps      PASS    -
+   hj_gather_insertion_delay  none          at most 590 ps     FAIL    listed
+   hj_gather_skew             none          at most 100 ps     FAIL    listed
+   hj_flat_setup              none          WNS at least 0 ps  FAIL    listed
+   hj_flat_hold               none          WNS at least 0 ps  FAIL    listed
+   hj_slice_hold_buffers      3.07%         at most 10%        PASS    -
+   hj_gather_hold_buffers     2.42%         at most 10%        PASS    -
+   hj_slice_slvt              19.88%        at most 25%        PASS    -
+   hj_gather_slvt             18.30%        at most 25%        PASS    -
+   hj_slice_utilization       53.6%         53 +/- 1%          PASS    -
+   hj_gather_channels         11.52 um      at most 12 um      PASS    -
+
 Not done
 --------
 

@@ -50,7 +50,7 @@ gave each figure (records in `runs/`).
 | static IR drop per rail | at most 3% (0.75% slice, 2.25% top) | slice 2.77% (VDD) and 2.67% (VSS), worst at the merge buffer macro; top not measured, since the workload fails on its routed netlist | `slice_route_rob_gap`, `slice_ir`, `top_route_estimate` |
 | gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the slice | bench |
 | compare and select | the cycle after the registered bank read | asserted in the key table | bench |
-| slice utilization at RTL freeze | 53% | 53.1% (cells, taps and macros over the core, at the floorplan) | `slice_place` |
+| slice utilization at RTL freeze | 53% | 53.6% (cells, taps and macros over the core, at the floorplan, `make targets`; 53.1% on the first RTL) | `top_route_estimate`, `slice_place` |
 | plain channels | at most 12 um | 11.47 to 11.52 um | `top_floorplan` |
 | cells | about 190,000; slice 22,000, spine 14,000 | slice 25,703 at synthesis (SORT_BATCH 4), about 30,400 routed; spine 33,910 at synthesis; about 283,000 placed in all | `slice_synthesis`, `slice_route_rob_gap`, `top_route` |
 
