@@ -226,3 +226,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 19,491 router markers
      - about 8,540
+   * - ``slice_ir_trials``
+     - slice
+     - IR check with joins every 10.8 um, on the routed slice and on a slice built again with 0.312 um straps
+     - +5.3 (second trial, flow)
+     - 0
+     - -6.9 (second trial, flow)
+     - 0
+     - 3,138 router markers (second trial)
+     -

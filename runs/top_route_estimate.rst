@@ -207,9 +207,11 @@ With the routed slice's views, and the H-tree without parasitics:
    routed fast: setup WNS -52.9 ps, TNS -206.5 ps, hold WNS -28.1 ps, TNS -606.5 ps
 
 The worst setup path runs from ``u_join_out.rel_pull[6]`` to slice 6. Its
-net carries 76.1 fF behind a BUFx24 and shows 1,682 ps of slew and 557 ps
-of wire at the slice pin, which is the behaviour of a broken route. It was
-not traced. In flat timing the same path ends at -470.7 ps, since the
+last net, behind a BUFx24, runs 342 um on M3 and 29 um on M4 from the
+register band down to the slice pin, and shows 76.1 fF, 1,682 ps of slew
+and 557 ps of wire there. Its global-route guides are on M3 as well,
+yet the path was not among the failing ones after the global route's
+repair; that difference was not traced. In flat timing the same path ends at -470.7 ps, since the
 slice puts five hold cells behind that pin. Then follow the input
 ``m_axis_join_tready`` (-106.7 ps) and the joined-row outputs (-104.7 ps).
 
@@ -249,6 +251,45 @@ from the synthesized netlist in nothing but the seven slice scan inputs
 that spine flops now drive, which it does at placement as well. Sign-off
 can not be told that those are scan pins, because ``[[inserted]]`` takes
 top-level ports only. The routed database of this run still has the bug.
+
+Sign-off
+--------
+
+``signoff run`` on this database took 1 h 33 min and ended in SIGNOFF
+FAIL, because six pending rows had nothing left under them (placement,
+antenna, corners, sdc, constrained, exceptions; they are removed) and
+``runs/signoff.csv`` has no row of the top yet. Lock, size, design, bench,
+coverage, mutants, crossings, constrained, sdc and goals passed. DRC ran on
+the top GDS with the slices as abstracts, since ``files.gds`` pointed at it;
+it now points at the flat GDS, on which LVS ran once more. The failing
+items, and what they come from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what fails
+   * - equiv, rtl, gatesim, power, ir
+     - the scan-threading fault (2 outputs, 10 registers and 4 slice inputs
+       differ; the workload fails on the routed netlist), and slice RTL
+       assertions that fire at time 0 from random starts in gate-level runs
+   * - routing, lvs
+     - 11,847 rule violations (3,310 shorts); 15 open H-tree nets, whose
+       wires do not reach a pin on M1; 1,087 shorts and 16 opens on the flat
+       GDS
+   * - parasitics
+     - the 15 H-tree nets without parasitics
+   * - slack, clocks, electrical
+     - the 342 um M3 net into slice 6, the joined-row outputs, shift hold in
+       the join FIFO, port skew up to 63.3 ps, the unbuffered ``scan_en``
+   * - drc
+     - 1,509 markers in 17 rules, most M4 bends (418), V4 spacing (417)
+       and M4 spacing (461), many at the H-tree's via stacks near
+       (147, 430 um)
+   * - grid
+     - H-tree buffers on no supply net; 389 VSS pins and shapes cut off
+   * - macros
+     - the snapshot abstract against the routed one
 
 Own checks
 ----------

@@ -79,17 +79,24 @@ What is open, besides the sign-off itself:
   nets that its repair changes, and it clears the hold miss (+3.1 ps at
   FF), but its router pass doubles the markers (5,000, with 479 M5 shorts
   against old wires), so it stays out of the build (`slice_eco`).
-- The slice's IR drop needs wider and more M5 straps over the macros and a
-  pair at the east edge, and with them new joins from the top
-  (`slice_ir`).
+- The slice's IR drop: joins from the top every 10.8 um take it from 2.77%
+  to 1.64%, and straps 2.6 times as wide add little (1.58%), since the
+  worst places are now clock buffers fed through the M1 and M2 rails
+  (`slice_ir`, `slice_ir_trials`). The lower grid is next.
 - The top's detailed route runs its first pass only (43 minutes, 19,491
   markers, most on M2 and M3 in the middle of the register band), and
-  one net into slice 6 looks broken after it (`top_route_estimate`).
+  the worst path ends on a net into slice 6 that runs 342 um on M3
+  (`top_route_estimate`).
 - The top's routed database predates three fixes: the scan threading that
   had moved repeaters with their logic (the equivalence check found it),
   the H-tree buffers' supply pins, and the buffering of `scan_en`. The
   extraction gives the H-tree's nets no parasitics in the routed top,
   although it extracts them alone, and the cause is not found.
+- The H-tree's own wires do not reach 15 of their pins on M1, and its via
+  stacks carry many of the top's DRC markers (sign-off's routing, LVS and
+  DRC checks). Nothing had checked those wires against the rules before.
+- The top was placed and routed against a snapshot of the slice abstract,
+  so `make` builds it again from its floorplan with the routed slice's.
 - The top's gate-level runs fail at time 0, because sign-off simulates the
   slices from their RTL, whose assertions are not yet disabled by a reset
   that starts random.
