@@ -3,6 +3,7 @@
   "files": [
     "rtl/hj_pkg.sv",
     "rtl/lib/hj_clock_gate.sv",
+    "rtl/lib/hj_reset_seen.sv",
     "rtl/lib/hj_sram_256x64.sv",
     "rtl/lib/hj_sram_64x256.sv",
     "rtl/lib/hj_sync.sv",

@@ -249,12 +249,18 @@ module hj_key_table
     end
   end
 
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  hj_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
+
   // The compare works on the bank words that left the SRAM one cycle
   // earlier, in the cycle after the read.
   for (genvar way = 0; way < WAYS; way++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset || !reset_seen)
       !$past(probe_i2) || (probe_i3 && match[way] == ($past(fill_i2) > FILL_BITS'(way) &&
                                                       $past(bank_read[way][KEY_BITS-1:0]) == $past(key_i2))));
   end
+`endif
 
 endmodule

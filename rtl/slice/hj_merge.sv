@@ -240,10 +240,16 @@ module hj_merge
   assign gat_slot_next  = take_a ? head_a[SLOT_BITS-1:0] : head_b[SLOT_BITS-1:0];
 
   // Checks
-  assert property (@(posedge clk) disable iff (reset)
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  hj_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !(read_a && read_b));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
     credits <= 2'(GATHER_ENTRIES));
+`endif
 
 endmodule

@@ -120,8 +120,14 @@ module hj_pair_queue
     end
   end
 
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  hj_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
+
   // The spine's pair credits keep the queue from overflowing.
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
     remaining + (INDEX_BITS+1)'(push_count) <= (INDEX_BITS+1)'(DEPTH));
+`endif
 
 endmodule

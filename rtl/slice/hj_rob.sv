@@ -341,19 +341,25 @@ module hj_rob
   assign rel_last_next  = pull_meta[0];
 
   // Checks
-  assert property (@(posedge clk) disable iff (reset)
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  hj_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !push || !(&buffer_valid));
 
   // A beat registered from the pins in the last cycle, for a slot that
   // waits for it, is written to its macro now unless a pull holds them.
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !(accept && !rel_pull_q) || (macro_enable[rd_beat_q] && macro_address[rd_beat_q] == rd_slot_q &&
                                  macro_write_data[rd_beat_q] == rd_data_q));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !rel_pull_q || outstanding != 3'd0);
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
     (alloc_enable & busy) == '0);
+`endif
 
 endmodule

@@ -251,11 +251,17 @@ module hj_slice
     .gat_slot_next  (gat_slot_next)
   );
 
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  hj_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
+
   // Fixed latencies at the pins
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
     res_valid == $past(rec_valid && rec_kind == KIND_PROBE[0], RESULT_LATENCY));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
     rel_valid == $past(rel_pull, RELEASE_LATENCY));
+`endif
 
 endmodule

@@ -56,12 +56,17 @@ gave each figure (records in `runs/`).
 
 The RTL is frozen at commit 4fc0a89. A later RTL change needs a reason
 from a report, a review finding or a failing test, and the bench's coverage
-is part of the landing checks from then on. One change has followed: the
-AHB-Lite slave's flag for a transfer taken while its reset synchronizer
+is part of the landing checks from then on. Two changes have followed.
+The AHB-Lite slave's flag for a transfer taken while its reset synchronizer
 releases no longer holds itself in reset, because the gate-level runs from a
 random start state showed that a flag that powered up set kept
 `ahb_hreadyout` low through the reset and left a pending transfer behind it
-(run `gatesim_power_up`).
+(run `gatesim_power_up`). And the slice's assertions now wait until the
+reset has been high for four cycles (`hj_reset_seen`, simulation only),
+because the top's gate-level runs simulate the slices from their RTL from a
+random start state, where the three-stage reset pipeline can pulse briefly
+before the real reset; every one of those runs failed at time 0 on a slice
+assertion. The synthesized slice netlist is byte for byte the same.
 The outline that 53% slice utilization gave is the slice's 115.128 x
 190.080 um die (21,883.5 um2) with a 110.808 x 185.760 um core (20,583.7
 um2), and the top's 295.002 x 859.950 um die, whose core is the die
