@@ -11,41 +11,47 @@ ports and registers in *Interface*.
 Deliverables
 ------------
 
-None of the hand-off views exists yet. The make targets that will build them
-are planned and not yet named.
+Every view is built by make from this repository into ``build/``. None of
+them is signed off yet; the README lists what the sign-off runs still find.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 45 20
+   :widths: 30 45 25
 
    * - item
      - content
-     - state
+     - make target, file
    * - top and flat GDS
-     - ``hj_gather`` with the slices in place
-     - planned
-   * - LEF
-     - abstract of ``hj_gather``, pins and obstructions up to M7, power on M8
-       and M9
-     - planned
-   * - Liberty
-     - timing model of ``hj_gather`` for each corner
-     - planned
-   * - netlist
-     - Verilog netlists of both levels after scan insertion
-     - planned
+     - ``hj_gather`` with the slices as references, and with the slice GDS
+       merged in
+     - ``top-gds``, ``top-gds-flat``: ``build/top/hj_gather.gds``,
+       ``build/top/hj_gather_flat.gds``
+   * - netlists
+     - Verilog of both levels after scan insertion, routed
+     - ``slice-finish``, ``top-finish``: ``build/slice/hj_slice.v``,
+       ``build/top/hj_gather.v``
    * - SPEF
-     - extracted parasitics of both levels for each corner
-     - planned
+     - extracted parasitics of both levels, slow and fast corner
+     - ``slice-finish``, ``top-finish``: ``build/*/*_slow.spef``,
+       ``build/*/*_fast.spef``
    * - SDC
-     - one file per mode (``func``, ``shift``)
-     - ``func`` in progress, ``shift`` planned
-   * - slice abstract, timing model and budgets
-     - LEF and Liberty of ``hj_slice`` and its port budgets
-     - planned
+     - one file per mode (``func``, ``shift``) for each level
+     - ``constraints/``
+   * - slice abstract and timing model
+     - LEF of ``hj_slice`` and its Liberty at the slow, typical and fast
+       corners, each written in a session of its own
+     - ``slice-abstract``, ``slice-views``: ``build/slice/hj_slice.lef``,
+       ``build/slice/hj_slice_*.lib``
+   * - slice port budgets
+     - input and output delays of every slice port in both modes
+     - ``constraints/hj_slice_func.sdc``, ``constraints/hj_slice_shift.sdc``
    * - H-tree script and tap report
-     - the script that builds the ``clk`` tree and the nine tap arrivals
-     - planned
+     - the script that builds the ``clk`` tree, and the nine tap arrivals at
+       the slow and fast corners
+     - ``top-htree``: ``flow/clock/htree.tcl``, ``build/htree/tap_report.txt``
+   * - LEF and Liberty of ``hj_gather``
+     - abstract and timing model of the whole block
+     - not built yet
 
 Pins
 ----

@@ -508,6 +508,16 @@ wires have double spacing at minimum width, because the kit allows M6 and M7
 only at 32 nm or at 160 nm and wider (DR-23). The farthest tap is about 750 um of wire from the pin.
 Below each tap the tree is built by the tool.
 
+The script draws every wire of the tree itself, down to the pins. A buffer
+pin is entered on the tallest rectangle of its M1 shape, and from there the
+wire rises on a via stack to M5 and on M5 to an M6 jog at a height of its
+own, so the jogs into and out of buffers in one row never meet. Tracks and
+jogs keep clear of the M5, M6 and M7 supply straps, and the buffers are
+placed so that no pin stands under an M5 strap. Each stub to a slice drops
+to M4 in the channel and enters the slice pin on M4, because the slice
+keeps M5 to itself up to its edge. The layers inside a via stack get a
+patch each, since the via pads alone are under the minimum area.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
@@ -530,7 +540,9 @@ Below each tap the tree is built by the tool.
      - 100 ps, which leaves 50 ps within each tree
 
 The first trial misses two of these budgets. The H-tree reaches its taps in
-314 ps at SS with a spread of 0.7 ps (run ``top_htree``). The slice tree's
+317.3 ps at SS with a spread of 1.1 ps (1.3 ps at FF), on wires drawn down to
+the pins (run ``top_route_tree_wires``; 314 ps and 0.7 ps in run
+``top_htree``, whose wires ended at the pins' average points). The slice tree's
 flops arrive 172 to 234 ps after the slice pin, 203 ps on average (run
 ``slice_route``), and the slice's timing view of that tree gives clock paths
 of up to 288 ps with the port driver, so the latest slice flop is about
@@ -560,10 +572,13 @@ Power and IR drop
 -----------------
 
 Each slice has its own grid up to M5, with supply pins on its M5 straps. The
-top joins every slice strap from M6 at most 25 um apart along it, and the M6 bus
-bands over the slices leave gaps for those vias. The slice's sign-off lists the
-same join points as its supply sources, so the drop along M5 between joins is
-counted in the slice's figure. The top runs a mesh on M8 and M9, fed from bump
+top joins every slice strap from M6 every 10.08 um along it (the limit is 25
+um), and the M6 bus bands over the slices leave gaps for those vias. The pairs
+stand 201.6 um apart, 20 pitches of the M6 straps, so every slice sees its
+joins at the same heights: VSS at 2.52 + 10.08 k um and VDD 5.04 um above,
+in slice coordinates. The slice's sign-off lists exactly these join points as
+its supply sources, so the drop along M5 between joins is counted in the
+slice's figure. The top runs a mesh on M8 and M9, fed from bump
 sources listed in its configuration and each modelled by its pad footprint.
 
 A slice's drop adds to the top's, so the specification's 3% per rail is shared

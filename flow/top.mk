@@ -8,10 +8,12 @@ SLICE_LEF ?= build/slice/hj_slice.lef
 SLICE_LIB_SLOW ?= build/slice/hj_slice_slow.lib
 
 # Floorplan settings (um). The die is the specification's outline, and the
-# register band is centred on the clock root at mid-height.
+# register band is centred on the clock root at mid-height. With a channel of
+# 11.52 um the pairs stand 201.6 um apart, exactly 20 pitches of the M6 joins,
+# so every slice sees its joins at the same heights.
 TOP_DIE_WIDTH := 295
 TOP_DIE_HEIGHT := 860
-TOP_CHANNEL := 11.5
+TOP_CHANNEL := 11.52
 TOP_FLOP_BAND := 400
 TOP_HCLK_BAND := 40
 TOP_HCLK_GROUPS := u_ahb_regs.* u_fabric_reset_sync.*

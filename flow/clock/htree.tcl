@@ -16,6 +16,71 @@ proc dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
 
+# Supply shapes by layer, in um, which the tree's wires keep clear of
+set supply_boxes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer_name [[$box getTechLayer] getName]
+      if {$layer_name ni {M5 M6 M7}} continue
+      dict lappend supply_boxes $layer_name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+}
+proc supply_clear {layer x0 y0 x1 y1 {margin 0.1}} {
+  if {![dict exists $::supply_boxes $layer]} {
+    return 1
+  }
+  set left [expr {min($x0, $x1) - $margin}]
+  set right [expr {max($x0, $x1) + $margin}]
+  set bottom [expr {min($y0, $y1) - $margin}]
+  set top [expr {max($y0, $y1) + $margin}]
+  foreach box [dict get $::supply_boxes $layer] {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 < $right && $bx1 > $left && $by0 < $top && $by1 > $bottom} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Pin access
+# Wires land on the tallest rectangle of a pin, at its centre. The average
+# of a pin's shapes can fall off the pin, on the U-shaped output of a large
+# buffer onto its internal net.
+proc pin_rect {mterm} {
+  set best ""
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set height [expr {[$shape yMax] - [$shape yMin]}]
+      if {$best eq "" || $height > [lindex $best 0]} {
+        set best [list $height [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return [lrange $best 1 end]
+}
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  lassign [pin_rect [$iterm getMTerm]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  switch [$inst getOrient] {
+    R0 {}
+    MX { set y [expr {[$master getHeight] - $y}] }
+    MY { set x [expr {[$master getWidth] - $x}] }
+    R180 {
+      set x [expr {[$master getWidth] - $x}]
+      set y [expr {[$master getHeight] - $y}]
+    }
+    default { error "htree: [$inst getName] has orientation [$inst getOrient]" }
+  }
+  set box [$inst getBBox]
+  return [list [um [expr {round([$box xMin] + $x)}]] [um [expr {round([$box yMin] + $y)}]]]
+}
+
 # Settings
 # The spine branch drives one tap where a pair buffer drives two slices, so
 # its last two stages are smaller cells. That keeps its delay with the
@@ -87,8 +152,7 @@ set band_centre [um [expr {([$band_box yMin] + [$band_box yMax]) / 2}]]
 # middle of the spine column. Every node height comes from the pin heights.
 set pin_points {}
 dict for {index pin} $slice_pins {
-  lassign [$pin getAvgXY] found x y
-  dict set pin_points $index [list [um $x] [um $y]]
+  dict set pin_points $index [pin_point $pin]
 }
 set latitudes {}
 foreach pair {0 1 2 3} {
@@ -199,12 +263,31 @@ proc place_buffer {name x y {cell ""}} {
     error "htree: no row at $y for $name"
   }
   set row [dict get $row_by_y $key]
-  # Step east past a tree buffer that already holds these sites
-  foreach span [dict get $row_cells $key] {
-    lassign $span left right other
-    if {[lsearch $buffers $other] >= 0 && $left < $x + $width - 1e-6 && $right > $x + 1e-6} {
-      set x [snap [expr {$right + $::site_width}]]
+  # Step east past a tree buffer that already holds these sites, and past
+  # sites where a pin would stand under an M5 strap, because each pin rises
+  # on M5 to its M6 jog
+  set pin_offsets [lmap pin {A Y} {
+    lassign [pin_rect [$buffer_master findMTerm $pin]] x0 y0 x1 y1
+    um [expr {($x0 + $x1) / 2.0}]
+  }]
+  for {set step 0} {$step < 100} {incr step} {
+    set moved_east 0
+    foreach span [dict get $row_cells $key] {
+      lassign $span left right other
+      if {[lsearch $buffers $other] >= 0 && $left < $x + $width - 1e-6 && $right > $x + 1e-6} {
+        set x [snap [expr {$right + $::site_width}]]
+        set moved_east 1
+      }
     }
+    foreach offset $pin_offsets {
+      set pin_x [expr {$x + $offset}]
+      if {![supply_clear M5 $pin_x [expr {$y - 3.0}] $pin_x [expr {$y + 3.0}] 0.15]} {
+        set x [snap [expr {$x + $::site_width}]]
+        set moved_east 1
+        break
+      }
+    }
+    if {!$moved_east} break
   }
   set kept {}
   foreach span [dict get $row_cells $key] {
@@ -233,10 +316,6 @@ proc place_buffer {name x y {cell ""}} {
   lappend buffers $inst
   return $inst
 }
-proc pin_point {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list [um $x] [um $y]]
-}
 
 # Tracks
 # Every tree net gets its own M7 track, so no two nets share a track even
@@ -245,9 +324,69 @@ proc pin_point {iterm} {
 # two steps apart, because a folded wire comes back on the next step. The
 # trunk takes the half slots next to the centre line, in turn, since no
 # branch runs below the root there.
+#
+# A track and its return track keep clear of the M7 straps. The whole
+# slots are laid out from the centre line outwards, each at least two steps
+# beyond the last, so a slot pushed past a strap pushes the outer ones along.
+set track_x {}
+set die_top [um [[$block getDieArea] yMax]]
+proc clear_track {x side} {
+  while {![supply_clear M7 $x 0 [expr {$x + $::track_step}] $::die_top]} {
+    set x [expr {$x + $side * $::track_step / 2.0}]
+  }
+  return $x
+}
+foreach side {1 -1} {
+  dict set track_x [expr {$side * 0.5}] [clear_track [expr {$x_centre + $side * $track_step}] $side]
+  set last ""
+  foreach slot {1 2 3 4 5 6 7 8} {
+    set x [expr {$x_centre + $side * $slot * 2 * $track_step}]
+    if {$last ne "" && $side * ($x - $last) < 2 * $track_step} {
+      set x [expr {$last + $side * 2 * $track_step}]
+    }
+    set x [clear_track $x $side]
+    dict set track_x [expr {$side * $slot}] $x
+    set last $x
+  }
+}
 proc track {slot} {
-  global track_step x_centre
-  return [expr {$x_centre + $slot * 2 * $track_step}]
+  return [dict get $::track_x [expr {$slot}]]
+}
+puts "htree: M7 tracks at [join [lmap slot [lsort -real [dict keys $track_x]] {format %.3f [dict get $track_x $slot]}] {, }] um"
+
+
+# M6 jogs
+# Each pin rises on M5 to an M6 jog at a height of its own, so that the jogs
+# into and out of buffers in one row never meet. A jog keeps clear of the
+# M6 straps and at least three M6 pitches from every other tree jog that
+# overlaps it.
+set m6_segments {}
+proc jog_height {x0 x1 preferred {direction 1}} {
+  global m6_segments
+  set left [expr {min($x0, $x1)}]
+  set right [expr {max($x0, $x1)}]
+  for {set k 0} {$k < 200} {incr k} {
+    foreach sign [list $direction [expr {-$direction}]] {
+      set y [expr {$preferred + $sign * $k * 0.064}]
+      if {![supply_clear M6 $left $y $right $y 0.12]} continue
+      set free 1
+      foreach segment $m6_segments {
+        lassign $segment sy sx0 sx1
+        if {abs($sy - $y) < 0.192 && $sx0 < $right + 0.2 && $sx1 > $left - 0.2} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend m6_segments [list $y $left $right]
+        return $y
+      }
+    }
+  }
+  error "htree: no M6 jog height near $preferred for $left to $right"
+}
+proc reserve_m6 {x0 x1 y} {
+  lappend ::m6_segments [list $y [expr {min($x0, $x1)}] [expr {max($x0, $x1)}]]
 }
 
 # Nets
@@ -368,32 +507,39 @@ foreach net $tree_nets {
 proc straight {net driver sink track {extra 0.0}} {
   set start [pin_point $driver]
   set end [pin_point $sink]
-  set path [list [list M1 {*}$start] [list M6 {*}$start] [list M6 $track [lindex $start 1]]]
+  lassign $start sx sy
+  lassign $end ex ey
+  set start_jog [jog_height $sx $track [expr {$sy - 0.384}] -1]
+  set path [list [list M1 $sx $sy] [list M5 $sx $sy] [list M5 $sx $start_jog] [list M6 $sx $start_jog] \
+    [list M6 $track $start_jog] [list M7 $track $start_jog]]
   if {$extra > 0} {
     # Lengthen by running past the sink's height and back
-    set turn [expr {[lindex $end 1] + ([lindex $end 1] >= [lindex $start 1] ? 1 : -1) * $extra / 2.0}]
-    lappend path [list M7 $track [lindex $start 1]] [list M7 $track $turn] \
-      [list M6 $track $turn] [list M6 [expr {$track + $::track_step}] $turn] \
-      [list M7 [expr {$track + $::track_step}] $turn] [list M7 [expr {$track + $::track_step}] [lindex $end 1]]
-    set track [expr {$track + $::track_step}]
-  } else {
-    lappend path [list M7 $track [lindex $start 1]] [list M7 $track [lindex $end 1]]
+    set return_track [expr {$track + $::track_step}]
+    set turn [jog_height $track $return_track [expr {$ey + ($ey >= $sy ? 1 : -1) * $extra / 2.0}]]
+    lappend path [list M7 $track $turn] [list M6 $track $turn] [list M6 $return_track $turn] \
+      [list M7 $return_track $turn]
+    set track $return_track
   }
-  lappend path [list M6 $track [lindex $end 1]] [list M6 {*}$end] [list [pin_layer $sink] {*}$end]
+  set end_jog [jog_height $track $ex [expr {$ey + 0.384}]]
+  lappend path [list M7 $track $end_jog] [list M6 $track $end_jog] [list M6 $ex $end_jog] \
+    [list M5 $ex $end_jog] [list M5 $ex $ey] [list M1 $ex $ey]
   add_path $net $driver $sink $path
 }
 proc folded {net driver sink track length} {
   # A hairpin on two tracks whose M6 and M7 length is the given length
-  set start [pin_point $driver]
-  set end [pin_point $sink]
+  lassign [pin_point $driver] sx sy
+  lassign [pin_point $sink] ex ey
   set return_track [expr {$track + $::track_step}]
-  set across [expr {abs($track - [lindex $start 0]) + $::track_step + abs([lindex $end 0] - $return_track)}]
-  set rise [expr {($length - $across + [lindex $start 1] + [lindex $end 1]) / 2.0}]
-  set turn [expr {max($rise, max([lindex $start 1], [lindex $end 1]) + 1.0)}]
-  set path [list [list M1 {*}$start] [list M6 {*}$start] [list M6 $track [lindex $start 1]] \
-    [list M7 $track [lindex $start 1]] [list M7 $track $turn] [list M6 $track $turn] \
-    [list M6 $return_track $turn] [list M7 $return_track $turn] [list M7 $return_track [lindex $end 1]] \
-    [list M6 $return_track [lindex $end 1]] [list M6 {*}$end] [list M1 {*}$end]]
+  set start_jog [jog_height $sx $track [expr {$sy - 0.384}] -1]
+  set end_jog [jog_height $return_track $ex [expr {$ey + 0.384}]]
+  set across [expr {abs($track - $sx) + $::track_step + abs($ex - $return_track)}]
+  set rise [expr {($length - $across + $start_jog + $end_jog) / 2.0}]
+  set turn [jog_height $track $return_track [expr {max($rise, max($start_jog, $end_jog) + 1.0)}]]
+  set path [list [list M1 $sx $sy] [list M5 $sx $sy] [list M5 $sx $start_jog] [list M6 $sx $start_jog] \
+    [list M6 $track $start_jog] [list M7 $track $start_jog] [list M7 $track $turn] [list M6 $track $turn] \
+    [list M6 $return_track $turn] [list M7 $return_track $turn] [list M7 $return_track $end_jog] \
+    [list M6 $return_track $end_jog] [list M6 $ex $end_jog] [list M5 $ex $end_jog] [list M5 $ex $ey] \
+    [list M1 $ex $ey]]
   add_path $net $driver $sink $path
 }
 proc input_of {inst} {
@@ -403,13 +549,24 @@ proc output_of {inst} {
   return [$inst findITerm Y]
 }
 
+# The pair stubs are reserved first, since their heights are fixed by the
+# slice pins
+foreach pair {0 1 2 3} {
+  lassign [dict get $pin_points [expr {2 * $pair}]] west_x latitude
+  lassign [dict get $pin_points [expr {2 * $pair + 1}]] east_x
+  if {![supply_clear M6 $west_x $latitude $east_x $latitude 0.12]} {
+    error "htree: the stubs of pair $pair at [format %.3f $latitude] um would cross an M6 strap"
+  }
+  reserve_m6 $west_x $east_x $latitude
+}
+
 set port_point [list $port_x $port_y]
 set first_trunk [$block findInst htree_trunk0]
+lassign [pin_point [input_of $first_trunk]] trunk_x trunk_y
+set trunk_jog [jog_height $port_x $trunk_x [expr {$trunk_y + 0.384}]]
 add_path $clock_net $clock_port [input_of $first_trunk] [list \
-  [list M5 {*}$port_point] [list M6 {*}$port_point] [list M7 {*}$port_point] \
-  [list M7 $port_x [lindex [pin_point [input_of $first_trunk]] 1]] \
-  [list M6 $port_x [lindex [pin_point [input_of $first_trunk]] 1]] \
-  [list M6 {*}[pin_point [input_of $first_trunk]]] [list M1 {*}[pin_point [input_of $first_trunk]]]]
+  [list M5 {*}$port_point] [list M7 {*}$port_point] [list M7 $port_x $trunk_jog] [list M6 $port_x $trunk_jog] [list M6 $trunk_x $trunk_jog] \
+  [list M5 $trunk_x $trunk_jog] [list M5 $trunk_x $trunk_y] [list M1 $trunk_x $trunk_y]]
 for {set k 0} {$k < $trunk_segments} {incr k} {
   set driver [$block findInst htree_trunk$k]
   set sink [expr {$k + 1 < $trunk_segments ? [$block findInst htree_trunk[expr {$k + 1}]] : $root}]
@@ -428,16 +585,34 @@ foreach pair {0 1 2 3} {
   set slot [dict get {0 3 1 4 2 -4 3 -3} $pair]
   straight [[output_of $quarter_buffer] getNet] [output_of $quarter_buffer] [input_of $pair_buffer] \
     [track $slot] $extra
-  # Stubs from the pair's point on the centre line, west and east on M6
-  set start [pin_point [output_of $pair_buffer]]
+  # Stubs from the pair's point on the centre line, west and east on M6.
+  # Each drops to M4 in the channel and enters its slice pin on M4, because
+  # the slice keeps M5 to itself up to its edge.
+  lassign [pin_point [output_of $pair_buffer]] sx sy
   set latitude [lindex $latitudes $pair]
+  set start_jog [jog_height $sx $x_centre [expr {$sy + ($latitude >= $sy ? 0.384 : -0.384)}] \
+    [expr {$latitude >= $sy ? 1 : -1}]]
   set junction [add_path [dict get $pair_nets $pair] [output_of $pair_buffer] "" [list \
-    [list M1 {*}$start] [list M6 {*}$start] [list M6 $x_centre [lindex $start 1]] \
-    [list M7 $x_centre [lindex $start 1]] [list M7 $x_centre $latitude] [list M6 $x_centre $latitude]]]
+    [list M1 $sx $sy] [list M5 $sx $sy] [list M5 $sx $start_jog] [list M6 $sx $start_jog] \
+    [list M6 $x_centre $start_jog] [list M7 $x_centre $start_jog] [list M7 $x_centre $latitude] \
+    [list M6 $x_centre $latitude]]]
   foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
     set pin [dict get $slice_pins $index]
+    lassign [pin_point $pin] pin_x pin_y
+    set slice_box [[$pin getInst] getBBox]
+    if {$pin_x < $x_centre} {
+      set drop_x [expr {[um [$slice_box xMax]] + 1.0}]
+      set step 0.048
+    } else {
+      set drop_x [expr {[um [$slice_box xMin]] - 1.0}]
+      set step -0.048
+    }
+    while {![supply_clear M5 $drop_x [expr {$pin_y - 1.0}] $drop_x [expr {$pin_y + 1.0}] 0.15]} {
+      set drop_x [expr {$drop_x + $step}]
+    }
     add_branch [dict get $pair_nets $pair] $junction $pin [list \
-      [list M6 $x_centre $latitude] [list M6 {*}[pin_point $pin]] [list M4 {*}[pin_point $pin]]]
+      [list M6 $x_centre $latitude] [list M6 $drop_x $latitude] [list M4 $drop_x $latitude] \
+      [list M4 $pin_x $pin_y]]
   }
 }
 

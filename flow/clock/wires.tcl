@@ -195,6 +195,12 @@ proc write_tree_spef {file nets} {
 # Database wires
 # Each path becomes a path of the net's wire, on the rule for M6 and M7 and
 # on default width below. Consecutive points on one layer are one segment.
+#
+# The pads of a via stack alone are under the minimum area of their layer,
+# so each layer inside a stack gets a short stub along its preferred
+# direction, drawn out and back at the layer's width, which keeps pads and
+# stub one rectangle. Stub lengths in um.
+set stack_patches {M2 {0.022 0} M3 {0 0.022} M4 {0.050 0} M5 {0 0.046} M6 {0.030 0}}
 proc write_wires {nets} {
   global net_paths metal_layers
   set tech [ord::get_db_tech]
@@ -226,6 +232,7 @@ proc write_wires {nets} {
           $encoder newPath $layer ROUTED
         }
       }
+      set path_ruled [expr {$layer_rule ne "NULL"}]
       set junction [$encoder addPoint [dbu [lindex $first 1]] [dbu [lindex $first 2]]]
       if {![dict exists $junctions $start]} {
         dict set junctions $start $junction
@@ -240,14 +247,29 @@ proc write_wires {nets} {
             if {$ruled_from ne ""} {
               $encoder newPath $ruled_from ROUTED [$rule getLayerRule [$tech findLayer [lindex $point 0]]]
               set ruled_from ""
+              set path_ruled 1
             }
             set junction [$encoder addPoint [dbu [lindex $point 1]] [dbu [lindex $point 2]]]
           }
         } else {
+          # Going down from M6 or M7, the wire leaves the rule at the last
+          # point on the ruled layer, since the rule has no width below M6
           set step [expr {$to > $from ? 1 : -1}]
+          set landing [$tech findLayer [lindex $metal_layers [expr {$from + $step}]]]
+          if {$path_ruled && [$rule getLayerRule $landing] eq "NULL"} {
+            $encoder newPath $junction ROUTED
+            set path_ruled 0
+          }
           for {set m $from} {$m != $to} {incr m $step} {
             set low [expr {min($m, $m + $step) + 1}]
             set junction [$encoder addTechVia [$tech findVia VIA$low[expr {$low + 1}]]]
+            if {$m + $step != $to} {
+              lassign [dict get $::stack_patches [lindex $metal_layers [expr {$m + $step}]]] dx dy
+              set x [lindex $previous 1]
+              set y [lindex $previous 2]
+              $encoder addPoint [dbu [expr {$x + $dx}]] [dbu [expr {$y + $dy}]]
+              set junction [$encoder addPoint [dbu $x] [dbu $y]]
+            }
           }
           # The wire that follows on M6 or M7 starts a new path from the
           # via, so that it carries the rule rather than the default width

@@ -145,9 +145,9 @@ foreach port {m0 m1} first_pair {0 2} {
 }
 
 # Streams on the east edge, centred on mid-height where the spine's port
-# registers stand
+# registers stand. The M6 straps take about a quarter of the edge's tracks.
 set stream_bits [concat [port_bits s_axis_probe_*] [port_bits m_axis_join_*]]
-set span [expr {[llength $stream_bits] * 4 * 0.064 * 1.1}]
+set span [expr {[llength $stream_bits] * 4 * 0.064 * 1.4}]
 place_edge $stream_bits east M6 [expr {($die_height + $span) / 2.0}] [expr {($die_height - $span) / 2.0 - 20.0}] 4 $m6_straps
 
 # AHB-Lite, hclk and hresetn on the north edge, over the spine column

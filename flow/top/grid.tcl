@@ -1,11 +1,14 @@
 # Supply strap geometry, shared by the pin placement and the power grid (um)
 
 # Slice joins: horizontal M6 straps over the whole die. Each slice M5 strap is
-# crossed by a strap of its own net every 20 um, under the 25 um join spacing.
+# crossed by a strap of its own net every 10.08 um, which keeps the drop
+# along the slice's M5 small. The pair pitch is 20 of these, so the joins sit
+# at the same slice heights in every slice (VSS at 2.52 + 10.08 k, VDD 5.04
+# um above), and the slice's sign-off configuration lists those points.
 set m6_width 0.544
-set m6_pitch 20.0
-set m6_offset 5.0
-set m6_gap 10.0
+set m6_pitch 10.08
+set m6_offset 4.824
+set m6_gap 5.04
 
 # Vertical M7 straps from the M6 joins up to the mesh
 set m7_width 0.544

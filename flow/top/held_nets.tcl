@@ -2,8 +2,8 @@
 
 # The tree nets are the ones on the H-tree's spacing rule. Holding a net
 # copies each shape of its wire into special wiring and marks the net
-# special, so that both routers see it as a fixed obstruction. Its own wire
-# stays in the database, and releasing it removes the copy again.
+# special, so that both routers see it as a fixed obstruction. Releasing it
+# removes the copy again.
 proc tree_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -18,15 +18,131 @@ proc tree_nets {} {
   return $nets
 }
 
+# Opcodes of the wire decoder
+set wire_ops {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
+
+# A net's wire as a list of encoder steps, with its junctions and pin
+# references, so that it can be written again exactly as it was
+proc wire_steps {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set steps {}
+  while 1 {
+    set op [lindex $::wire_ops [$decoder next]]
+    switch $op {
+      END_DECODE { break }
+      PATH { lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
+      JUNCTION {
+        lappend steps [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      }
+      RULE { lset steps end [linsert [lindex $steps end] end [[[$decoder getRule] getNonDefaultRule] getName]] }
+      POINT { lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+      POINT_EXT { lappend steps [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+      TECH_VIA { lappend steps [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]] }
+      VIA { lappend steps [list via [$decoder getJunctionId] [[$decoder getVia] getName]] }
+      ITERM { lappend steps [list iterm [$decoder getITerm]] }
+      BTERM { lappend steps [list bterm [$decoder getBTerm]] }
+      default { error "held nets: [$net getName] has a wire step $op that cannot be kept" }
+    }
+  }
+  return $steps
+}
+
+proc write_steps {net steps} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set junctions {}
+  set places {}
+  set place ""
+  set skip ""
+  set layer ""
+  set last_junction ""
+  set path_ruled 0
+  foreach step $steps {
+    set args [lassign $step kind]
+    # A path from a junction starts with the junction's own point, which the
+    # encoder puts in by itself
+    if {$skip ne ""} {
+      lassign $skip start_junction start_place
+      set skip ""
+      if {$kind in {point point_ext} && [lrange $args 1 2] eq $start_place} {
+        dict set junctions [lindex $args 0] $start_junction
+        dict set places [lindex $args 0] $start_place
+        set last_junction $start_junction
+        continue
+      }
+    }
+    # A via from M6 or M7 down to a layer that the rule does not cover
+    # starts a plain path at the last point, as the H-tree script draws it
+    if {$kind in {tech_via via} && $path_ruled} {
+      set via [expr {$kind eq "tech_via" ? [$tech findVia [lindex $args 1]] : [$block findVia [lindex $args 1]]}]
+      set landing [expr {[[$via getBottomLayer] getName] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+      if {[$rule getLayerRule $landing] eq "NULL"} {
+        $encoder newPath $last_junction ROUTED
+        set path_ruled 0
+      }
+    }
+    switch $kind {
+      path - junction {
+        if {$kind eq "path"} {
+          lassign $args layer_name wire_type rule_name
+          set start [$tech findLayer $layer_name]
+        } else {
+          lassign $args old_junction layer_name wire_type rule_name
+          set start [dict get $junctions $old_junction]
+          set place [dict get $places $old_junction]
+          set skip [list $start $place]
+          set last_junction $start
+        }
+        set layer $layer_name
+        set path_ruled 0
+        if {$rule_name ne ""} {
+          set rule [$block findNonDefaultRule $rule_name]
+          set layer_rule [$rule getLayerRule [$tech findLayer $layer_name]]
+          if {$layer_rule ne "NULL"} {
+            $encoder newPath $start $wire_type $layer_rule
+            set path_ruled 1
+          } else {
+            $encoder newPath $start $wire_type
+          }
+        } else {
+          $encoder newPath $start $wire_type
+        }
+      }
+      point - point_ext {
+        set place [lrange $args 1 2]
+        dict set places [lindex $args 0] $place
+        set last_junction [$encoder addPoint {*}[lrange $args 1 end]]
+        dict set junctions [lindex $args 0] $last_junction
+      }
+      tech_via - via {
+        set via [expr {$kind eq "tech_via" ? [$tech findVia [lindex $args 1]] : [$block findVia [lindex $args 1]]}]
+        set layer [expr {[[$via getBottomLayer] getName] eq $layer ? [[$via getTopLayer] getName] : [[$via getBottomLayer] getName]}]
+        dict set places [lindex $args 0] $place
+        set last_junction [expr {$kind eq "tech_via" ? [$encoder addTechVia $via] : [$encoder addVia $via]}]
+        dict set junctions [lindex $args 0] $last_junction
+      }
+      iterm { $encoder addITerm [lindex $args 0] }
+      bterm { $encoder addBTerm [lindex $args 0] }
+    }
+  }
+  $encoder end
+}
+
+# Holding also keeps each wire's steps in memory, because the detailed
+# router drops the ordinary wire of a special net
 proc hold_tree_nets {} {
   set shapes 0
   set nets [tree_nets]
   foreach net $nets {
-    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       error "held nets: [$net getName] has no wire"
     }
+    dict set ::held_wires [$net getName] [wire_steps $net]
+    if {[$net isSpecial]} continue
     set swire [odb::dbSWire_create $net FIXED]
     set paths [odb::dbWirePathItr]
     $paths begin $wire
@@ -51,108 +167,20 @@ proc hold_tree_nets {} {
   puts "held nets: [llength $nets] H-tree nets held as special wiring, $shapes shapes"
 }
 
-# Shapes of a held net's copy: {layer name xMin yMin xMax yMax} for a wire,
-# {via name x y} for a via at its centre
-proc held_shapes {net} {
-  set shapes {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        lappend shapes [list via [[$box getTechVia] getName] \
-          [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      } else {
-        lappend shapes [list layer [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-
-# The pin of the net under a point, as the encoder call that joins the wire
-# to it. Extraction leaves out a net whose wire is joined to none of its
-# pins.
-proc tree_terminal {net layer x y} {
-  foreach iterm [$net getITerms] {
-    set layers {}
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend layers [$box getTechLayer]
-      }
-    }
-    if {$layer ni $layers} continue
-    set rect [$iterm getBBox]
-    if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
-      return [list addITerm $iterm]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[$box getTechLayer] ne $layer} continue
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-          return [list addBTerm $bterm]
-        }
-      }
-    }
-  }
-  return ""
-}
-
-# The net's wire drawn again from those shapes, each wire shape as a path
-# along its long axis at the rule's width, each via on its own
-proc redraw_tree_wire {net shapes} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  set tech [ord::get_db_tech]
-  set rule [$net getNonDefaultRule]
-  foreach shape $shapes {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape kind name x y
-      set via [$tech findVia $name]
-      $encoder newPath [$via getBottomLayer] ROUTED
-      $encoder addPoint $x $y
-      set term [tree_terminal $net [$via getBottomLayer] $x $y]
-      if {$term ne ""} {
-        $encoder {*}$term
-      }
-      $encoder addTechVia $via
-      continue
-    }
-    lassign $shape kind name x0 y0 x1 y1
-    set layer [$tech findLayer $name]
-    set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
-    if {$layer_rule ne "NULL"} {
-      $encoder newPath $layer ROUTED $layer_rule
-    } else {
-      $encoder newPath $layer ROUTED
-    }
-    set width [expr {min($x1 - $x0, $y1 - $y0)}]
-    if {$x1 - $x0 >= $y1 - $y0} {
-      set y [expr {($y0 + $y1) / 2}]
-      $encoder addPoint [expr {$x0 + $width / 2}] $y
-      $encoder addPoint [expr {$x1 - $width / 2}] $y
-    } else {
-      set x [expr {($x0 + $x1) / 2}]
-      $encoder addPoint $x [expr {$y0 + $width / 2}]
-      $encoder addPoint $x [expr {$y1 - $width / 2}]
-    }
-  }
-  $encoder end
-}
-
-# The detailed router drops the ordinary wire of a special net, so each tree
-# net's wire is drawn again from its held copy before the copy is removed
+# Each tree net's wire is written again from its kept steps, with its
+# junctions and pin references, before its copy is removed. Extraction
+# follows a wire from its pins along its junctions, so a wire drawn again
+# shape by shape loses every segment that it cannot reach that way.
 proc release_tree_nets {} {
   set nets [tree_nets]
   foreach net $nets {
-    set shapes [held_shapes $net]
-    if {![llength $shapes]} {
-      error "held nets: [$net getName] has no held copy"
+    if {![dict exists $::held_wires [$net getName]]} {
+      error "held nets: no kept wire for [$net getName]"
     }
-    redraw_tree_wire $net $shapes
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    write_steps $net [dict get $::held_wires [$net getName]]
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }

@@ -20,6 +20,7 @@ foreach net_name {VDD VSS} {
 
 set worst 0
 set straps 0
+set slice_heights {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ne "hj_slice"} continue
@@ -44,6 +45,9 @@ foreach inst [$block getInsts] {
           if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { lappend heights $y }
         }
         set heights [lsort -integer $heights]
+        foreach height [lrange $heights 1 end-1] {
+          dict lappend slice_heights [$inst getName] [list $net_name [expr {$height - [$box yMin]}]]
+        }
         for {set i 1} {$i < [llength $heights]} {incr i} {
           set worst [expr {max($worst, [lindex $heights $i] - [lindex $heights [expr {$i - 1}]])}]
         }
@@ -51,5 +55,21 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+# The slice's sign-off configuration lists one set of join points, so every
+# slice must see its joins at the same heights
+set first_heights ""
+dict for {name heights} $slice_heights {
+  set heights [lsort -unique $heights]
+  if {$first_heights eq ""} {
+    set first_heights $heights
+    set first_name $name
+  } elseif {$heights ne $first_heights} {
+    error "joins: $name has its joins at other heights than $first_name"
+  }
+}
+foreach net_name {VDD VSS} {
+  set rows [lsort -real -unique [lmap entry $first_heights {expr {[lindex $entry 0] eq $net_name ? [lindex $entry 1] / double($dbu) : [continue]}}]]
+  puts "joins: $net_name joins at slice heights [join [lmap y $rows {format %.2f $y}] {, }] um"
 }
 puts [format "joins: %d slice straps, largest step between joins %.2f um (at most 25)" $straps [expr {$worst / double($dbu)}]]
