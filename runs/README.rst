@@ -235,3 +235,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 3,138 router markers (second trial)
      -
+   * - ``top_route_tree_wires``
+     - top
+     - rebuilt from the floorplan with the routed slice's views, H-tree wires drawn to the pins, joins every 10.08 um; first detailed-route pass, GDS, flat timing and a recorded sign-off run
+     - -25.3 at global route, -200.5 routed, -459.5 flat
+     - -69.9 / -14,486 / -37,647 flat
+     - -29.5 / -40.7 routed / -69.0 flat
+     - 0
+     - 19,387 router markers
+     - 8,469 (standard cells, routed netlist)

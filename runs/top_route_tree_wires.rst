@@ -113,6 +113,51 @@ Results
    flat timing: clock_spine_max                  714.0
    fail drop/VDD: 1.7076 % (at most 0.75), 12 mV at clkbuf_3_0__f_clk_regs (55.674, 45.09)
 
+Sign-off
+--------
+
+The full, recorded run gave SIGNOFF FAIL with 14 checks passed. The
+gate-level runs (24 of 24), power, parasitics, macros and equivalence now
+pass; they failed only on pending rows that this run makes stale, which
+are removed. Equivalence passes with the slice scan inputs held low along
+with ``scan_en``, since the stitching rewires them and they reach only the
+first scan flop of a slice chain. That replaces the 'tool:' row, which
+came from naming them as inserted ports, which the command takes only at
+the top level.
+
+The routing check could not read the database back: the tree's wires kept
+the spacing rule on their M4 and M5 segments below M6, which has no width
+there. The release now starts a plain path where a wire leaves M6 or M7,
+and the routed database's 16 tree wires were written again that way by
+the same procedure (shapes unchanged, checked net by net), before
+equivalence, the RTL check and the routing check were run again. The
+routing check then read it and found no open net and 11,824 rule
+violations, 35 of them on tree nets, among them 12 cut shorts where two
+paths of one tree net leave the same driver pin on stacks of their own.
+
+In the full run the RTL check found 83 registers of the AHB-Lite slave
+that differ from the RTL or have no partner. Run again with the slice scan
+inputs held, it passed every item. Nothing else in the netlist changed
+between the two runs, and the reason for the difference was not found.
+
+.. code-block:: text
+
+   SIGNOFF FAIL hj_gather (not signed off): 14 passed; failed: gatesim, equiv, macros,
+     power, parasitics, record; open: rtl, grid, routing, ir, drc, lvs, slack, clocks,
+     electrical, levels
+   fail drop/VDD: 8.3951 % (at most 2.25), 58.8 mV at u_slice3 (241.35, 530.784)
+   fail rule/M4.AUX.3: 454 of 'M4 may not bend' at (129.85, 491.95) in hj_gather ...
+   fail connected/VSS: 388 pins and shapes are cut off: PHY_EDGE_ROW_0_Left_3185/VSS ...
+
+The scan shift simulation passes on the routed netlists (8 chains, 17,327
+bits) and fails on its cut copy. The target scripts pass for tap spread,
+hold buffers, SLVT share, utilization and channels, and fail for insertion
+delay, skew and flat setup and hold, each listed in ``signoff/pending``.
+
+.. image:: top_route_tree_wires.png
+   :height: 320
+   :alt: routed top after the first detailed-route pass
+
 What is left
 ------------
 

@@ -75,10 +75,10 @@ reason = "read data is held from before the acknowledge rises until the request 
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "mux-D scan flops replace the spine's flops after synthesis and are stitched by location after global placement"
+reason = "mux-D scan flops replace the spine's flops after synthesis and are stitched by location after global placement; the slice scan inputs, which the stitching rewires to spine flops, reach only the first scan flop of a slice chain, whose scan input is not seen while scan_en is low"
 
 # The burst shape never changes
 [[allow]]

@@ -10,48 +10,46 @@ rate divided by eight) in ASAP7: eight copies of one hardened slice
 (`hj_slice`, seven SRAM macros each) around a spine (`hj_gather`), 56 macros
 in all.
 
-<img src="runs/top_route_estimate.png" alt="routed top level" height="320">
+<img src="runs/top_route_tree_wires.png" alt="routed top level" height="320">
 
 The picture shows the top level after its first detailed-route pass: the
 eight slice abstracts (grey), placed plain on the west and mirrored on the
-east, the read data and joined rows crossing them on M6 (red), the long
-spine wires and supply straps on M7 (cyan), and the spine column's lower
-layers in the middle.
+east, crossed by the M6 supply straps every 5.04 um and by the read data
+and joined rows on M6 (red), the long spine wires and supply straps on M7
+(cyan), and the spine column's lower layers in the middle.
 
 ## Status
 
 This is the first full pass. It is not signed off: that takes SIGNOFF PASS
-from the machine's `signoff` command at both levels. The slice is routed to
-GDS and has had a full, recorded sign-off run (`runs/signoff.csv`). That run
-fails on the router's markers and the shorts and DRC markers they leave,
-IR drop, 8 slew pins, a hold miss of 17.3 ps at two endpoints, and port
-registers whose clock stands up to 51.4 ps from the mean; every miss stands
-in `signoff/pending` with its figure and cause. The top was built again
-on the platform's wire estimate after its clock tree and is routed to GDS
-after the detailed router's first pass, with a full sign-off run
-(`top_route_estimate`). That database is not usable as it stands: the
-pass left 19,491 markers, the clock-tree stage had broken a few functional
-nets while threading the scan chains (fixed since, not yet rebuilt), and
-the extraction gives the H-tree's nets no parasitics, so the top's timing
-and the flat timing count the tree as ideal. The table gives the
-specification's targets against what has been measured, with the run that
-gave each figure (records in `runs/`).
+from the machine's `signoff` command at both levels. Both levels are routed
+to GDS and have had full, recorded sign-off runs (`runs/signoff.csv`), and
+flat timing runs on both levels' extracted parasitics. Every miss stands in
+`signoff/pending` with its figure and cause. The slice fails on the
+router's markers and the shorts and DRC markers they leave, IR drop, 8 slew
+pins, a hold miss of 17.3 ps at two endpoints and port registers up to 51.4
+ps from the mean. The top (run `top_route_tree_wires`) is routed after the
+detailed router's first pass and fails on its 19,387 markers and the shorts
+they leave, setup and hold, port skew, slew, IR drop and a VSS rail that is
+cut off at the die's bottom and top rows. Flat, the latest flop is 714.0 ps
+from the clock pin and the skew is 157.7 ps, both over their limits. The
+table gives the specification's targets against what has been measured,
+with the run that gave each figure (records in `runs/`).
 
 | target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured | run |
 |---|---|---|---|
 | throughput, one probe or joined row a cycle | at least 95% | 97.16% (86.89% with the beats of different bursts interleaved) | bench `+test=workload` |
-| setup at 0.9375 ns | slack at least 0 | slice +1.1 ps at sign-off (+12.1 ps in the flow); top -33.7 ps after repair on its global route, -174.3 ps routed after the first pass with the H-tree unextracted; flat -470.7 ps on both levels' extracted parasitics, not counted while the H-tree has none | `slice_route_rob_gap`, `top_route_estimate` |
-| hold at the fast corner | slack at least 0 | slice -17.3 ps at sign-off (2 of 15,054 endpoints), +3.1 ps after the ECO stage, which is not yet in the build; top -27.8 ps on its global route and -28.1 ps routed; flat -42.6 ps, not counted while the H-tree has no parasitics | `slice_route_rob_gap`, `slice_eco`, `top_route_estimate` |
-| H-tree tap arrival spread | at most 20 ps | 0.8 ps (SS), 0.9 ps (FF), on the tree's own extracted wires | `top_route_estimate`, `top_htree` |
-| insertion delay, clock pin to any flop | at most 590 ps | not measured: the routed top's extraction leaves out the H-tree; on that timing the flops reach 456.4 ps with the tree as ideal, and the tree's own extraction puts the taps 186 ps later (315 ps); spine flops 461.8 to 557.9 ps after the spine's tree on its estimate | `top_route_estimate`, `top_htree` |
-| skew across the hierarchy | at most 100 ps | not measured, for the same reason; 117.8 ps flat at SS with the tree as ideal; slice alone 75.4 ps routed | `top_route_estimate`, `slice_route_rob_gap` |
-| hold buffers | at most 10% of cell area | slice 3.07%; top 2.42% routed | `slice_route_rob_gap`, `top_route_estimate` |
-| SLVT cells | at most 25% of cells | slice 19.9%; top 18.3% routed | `slice_route_rob_gap`, `top_route_estimate` |
-| static IR drop per rail | at most 3% (0.75% slice, 2.25% top) | slice 2.77% (VDD) and 2.67% (VSS), worst at the merge buffer macro; top not measured, since the workload fails on its routed netlist | `slice_route_rob_gap`, `slice_ir`, `top_route_estimate` |
+| setup at 0.9375 ns | slack at least 0 | slice +1.1 ps at sign-off (+12.1 ps in the flow); top -25.3 ps after repair on its global route, -200.5 ps routed at sign-off (333 of 21,137 endpoints); flat -459.5 ps (TNS -37,647 ps) on both levels' extracted parasitics | `slice_route_rob_gap`, `top_route_tree_wires` |
+| hold at the fast corner | slack at least 0 | slice -17.3 ps at sign-off (2 of 15,054 endpoints), +3.1 ps after the ECO stage, which is not in the build; top -29.5 ps on its global route, -40.7 ps routed at sign-off (202 of 21,143 endpoints); flat -69.0 ps in `func` (TNS -9,531 ps) and -65.5 ps in `shift` | `slice_route_rob_gap`, `slice_eco`, `top_route_tree_wires` |
+| H-tree tap arrival spread | at most 20 ps | 1.1 ps (SS) and 1.3 ps (FF) on the tree script's own extraction; 10.0 ps (SS) and 10.2 ps (FF) on the routed top's extraction, taps at 327.0 to 337.0 ps | `top_route_tree_wires` |
+| insertion delay, clock pin to any flop | at most 590 ps | 714.0 ps flat at SS: spine flops 578.1 to 714.0 ps, slice flops 556.3 to 645.5 ps, SRAMs 537.4 to 591.8 ps | `top_route_tree_wires` |
+| skew across the hierarchy | at most 100 ps | 157.7 ps flat at SS (152.0 ps in `shift`); slice alone 75.4 ps routed | `top_route_tree_wires`, `slice_route_rob_gap` |
+| hold buffers | at most 10% of cell area | slice 3.07%; top 3.07% routed | `slice_route_rob_gap`, `top_route_tree_wires` |
+| SLVT cells | at most 25% of cells | slice 19.9%; top 17.8% routed | `slice_route_rob_gap`, `top_route_tree_wires` |
+| static IR drop per rail | at most 3% (0.75% slice, 2.25% top) | slice 1.71% (VDD) and 1.75% (VSS) with the top's joins every 10.08 um, worst at a clock buffer; top 8.40% on VDD, worst at slice 3, and VSS not measured, since its rail is cut off at the bottom and top rows | `top_route_tree_wires`, `slice_ir_trials` |
 | gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the slice | bench |
 | compare and select | the cycle after the registered bank read | asserted in the key table | bench |
-| slice utilization at RTL freeze | 53% | 53.6% (cells, taps and macros over the core, at the floorplan, `make targets`; 53.1% on the first RTL) | `top_route_estimate`, `slice_place` |
-| plain channels | at most 12 um | 11.47 to 11.52 um | `top_floorplan` |
+| slice utilization at RTL freeze | 53% | 53.6% (cells, taps and macros over the core, at the floorplan, `make targets`; 53.1% on the first RTL) | `top_route_tree_wires`, `slice_place` |
+| plain channels | at most 12 um | 11.52 to 11.56 um | `top_route_tree_wires` |
 | cells | about 190,000; slice 22,000, spine 14,000 | slice 25,703 at synthesis (SORT_BATCH 4), about 30,400 routed; spine 33,910 at synthesis; about 283,000 placed in all | `slice_synthesis`, `slice_route_rob_gap`, `top_route` |
 
 The RTL is frozen at commit 4fc0a89. A later RTL change needs a reason
@@ -84,27 +82,25 @@ What is open, besides the sign-off itself:
   nets that its repair changes, and it clears the hold miss (+3.1 ps at
   FF), but its router pass doubles the markers (5,000, with 479 M5 shorts
   against old wires), so it stays out of the build (`slice_eco`).
-- The slice's IR drop: joins from the top every 10.8 um take it from 2.77%
-  to 1.64%, and straps 2.6 times as wide add little (1.58%), since the
+- The slice's IR drop: the top's joins every 10.08 um took it from 2.77%
+  to 1.71%, and straps 2.6 times as wide add little in a trial, since the
   worst places are now clock buffers fed through the M1 and M2 rails
-  (`slice_ir`, `slice_ir_trials`). The lower grid is next.
-- The top's detailed route runs its first pass only (43 minutes, 19,491
-  markers, most on M2 and M3 in the middle of the register band), and
-  the worst path ends on a net into slice 6 that runs 342 um on M3
-  (`top_route_estimate`).
-- The top's routed database predates three fixes: the scan threading that
-  had moved repeaters with their logic (the equivalence check found it),
-  the H-tree buffers' supply pins, and the buffering of `scan_en`. The
-  extraction gives the H-tree's nets no parasitics in the routed top,
-  although it extracts them alone, and the cause is not found.
-- The H-tree's own wires do not reach 15 of their pins on M1, and its via
-  stacks carry many of the top's DRC markers (sign-off's routing, LVS and
-  DRC checks). Nothing had checked those wires against the rules before.
-- The top was placed and routed against a snapshot of the slice abstract,
-  so `make` builds it again from its floorplan with the routed slice's.
-- The top's gate-level runs fail at time 0, because sign-off simulates the
-  slices from their RTL, whose assertions are not yet disabled by a reset
-  that starts random.
+  (`slice_ir_trials`, `top_route_tree_wires`). The lower grid is next.
+- The top's detailed route runs its first pass only (34 minutes, 19,387
+  markers, most on M2 and M3 in the middle of the register band), which
+  leaves 2,122 shorts at sign-off's routing check and 1,310 at LVS
+  (`top_route_tree_wires`).
+- The top's worst setup path ends on a net into slice 6 that a BUFx24
+  drives over 342 um of M3 (1,557 ps of slew at the pin); the global route
+  had it on M3 too, and why its estimate showed nothing is not found. The
+  next ones start at `m_axis_join_tready`, whose gate enable sits early on
+  the spine tree, and at the output register's read index.
+- The spine's own tree takes 207 to 335 ps from its tap against a budget of
+  150 ps, so the latest spine flop is 714.0 ps from the clock pin flat
+  (DR-22), and the skew is 157.7 ps.
+- The top's IR drop is 8.40% on VDD, worst at slice 3, and its VSS rail is
+  cut off from the bottom and top rows of the die (388 pins), so VSS is not
+  measured; neither is traced yet.
 - The spine is 2.4 times its estimate (review finding DR-21).
 
 Known weaknesses, besides the misses above:
