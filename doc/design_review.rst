@@ -6,7 +6,7 @@ part in it and were given only the requirements and the architecture. Each
 hunted one kind of failure (ordinary operation, limits with errors and mode
 changes, and budgets), worked concrete cases through it and reported only
 faults shown by a failing case. A second reading of the architecture later
-found DR-16 to DR-20, and the trial implementation DR-21 to DR-23. The fixes of
+found DR-16 to DR-20, the trial implementation DR-21 to DR-23, and the first full pass DR-24. The fixes of
 DR-1 to DR-20 are part of the specification.
 
 Covers marked *planned* have not run yet. Every bench run named here passes.
@@ -239,6 +239,16 @@ in *Protocol check*.
        so the double-width H-tree wires of the architecture are not legal.
      - The tree uses minimum width with doubled spacing.
      - run ``top_htree``
+   * - DR-24
+     - serious
+     - The slice's share of the IR-drop limit, 0.75% of 3%, is out of reach
+       of its grid: with joins every 10.08 um the routed slice drops 1.71% on
+       VDD and 1.75% on VSS, worst at clock buffers fed through the M1 and M2
+       rails, while the top's mean drop is 0.5%.
+     - The split is 1.5% in a slice and 1.5% at the top, and the sum stays at
+       3% per rail.
+     - sign-off ``ir`` at both levels (runs ``slice_ir_trials`` and
+       ``top_route_tree_wires``)
 
 The reviewers also checked and found sound: a build and then a probe on one
 set, the four-way compare one cycle after the registered bank read, the

@@ -590,9 +590,17 @@ out:
    * - level
      - static drop per rail
    * - ``hj_slice``
-     - 0.75%
+     - 1.5%
    * - ``hj_gather``, bumps to the slice join points
-     - 2.25%
+     - 1.5%
+
+The first plan gave the slice 0.75% and the top 2.25%. The slice's own grid
+cannot reach 0.75%: with joins every 10.08 um the routed slice drops 1.71%
+on VDD and 1.75% on VSS, and the worst places are clock buffers fed through
+the M1 and M2 rails, which no strap or join spacing reaches (runs
+``slice_ir_trials`` and ``top_route_tree_wires``). The top's mean drop is
+3.5 mV (0.5%) apart from one fault in its grid, so the top has room to give.
+The split is now even and the sum stays at 3% per rail (21 mV at 0.7 V).
 
 Every SRAM macro is counted at 5 mW, which is 35 mW per slice and 280 mW for
 the block.
@@ -918,7 +926,7 @@ at the fast corner (FF, 0.77 V) as well.
      - at most 25% of cells
      - each level
    * - static IR drop per rail
-     - 3% in all, 0.75% in a slice and 2.25% at the top, 5 mW per SRAM
+     - 3% in all, 1.5% in a slice and 1.5% at the top, 5 mW per SRAM
      - each level
    * - gather return
      - at most 5 cycles (3 by design)

@@ -5,9 +5,9 @@ kit = "asap7"
 # Planned ceiling: twice the spine estimate of about 14,000 cells
 cells = 28000
 
-# Static drop share of the 3% per rail; each slice holds 0.75%
+# Static drop share of the 3% per rail; each slice holds the other 1.5%
 [limits]
-ir_drop_pct = 2.25
+ir_drop_pct = 1.5
 
 # Signals and clock on M1 to M7; M8 and M9 carry power only
 [routing]
@@ -78,3 +78,14 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_throughput_pct"
 min = 95.0
+
+# The same rate with the beats of different bursts interleaved, which the
+# read ports allow, from the bench's FIGURE interleaved_throughput_pct
+[[goal]]
+figure = "bench_interleaved_throughput_pct"
+min = 95.0
+
+# Outline fixed at RTL freeze: 295.002 x 859.950 um
+[[goal]]
+figure = "die_area_um2"
+max = 253688.0

@@ -6,9 +6,9 @@ kit = "asap7"
 # Planned ceiling: twice the slice estimate of about 22,000 cells
 cells = 44000
 
-# Static drop share of the 3% per rail; the top level holds 2.25%
+# Static drop share of the 3% per rail; the top level holds the other 1.5%
 [limits]
-ir_drop_pct = 0.75
+ir_drop_pct = 1.5
 
 # Slices route on M1 to M5; M6 and above belong to the top level
 [routing]
@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline fixed at RTL freeze by 53% utilization: 115.128 x 190.080 um
+[[goal]]
+figure = "die_area_um2"
+max = 21884.0
