@@ -22,6 +22,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
+# Slew limit
+# The slice views carry no slew limit on their pins, so the library's 320 ps
+# is set on the whole design. Without it a long wire into a slice pin went
+# unrepaired with 1.5 ns of slew at its far end.
+set_max_transition 320.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set fabric_edge [at_mean_arrival hclk]
