@@ -76,8 +76,10 @@ read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $top
 
 # Generic synthesis, flat. Adders become Kogge-Stone carry trees, and ABC
-# runs only once, at the end, on the mapped cells.
-synth -top $top -flatten -noabc \
+# runs only once, at the end, on the mapped cells. State machines keep the
+# encoding of the RTL: the AHB-Lite slave's state was recoded one-hot, and
+# sign-off's RTL check then matched it only on some of its random runs.
+synth -top $top -flatten -noabc -nofsm \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
