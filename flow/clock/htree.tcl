@@ -510,7 +510,7 @@ proc straight {net driver sink track {extra 0.0}} {
   lassign $start sx sy
   lassign $end ex ey
   set start_jog [jog_height $sx $track [expr {$sy - 0.384}] -1]
-  set path [list [list M1 $sx $sy] [list M5 $sx $sy] [list M5 $sx $start_jog] [list M6 $sx $start_jog] \
+  set path [list [list M5 $sx $sy] [list M5 $sx $start_jog] [list M6 $sx $start_jog] \
     [list M6 $track $start_jog] [list M7 $track $start_jog]]
   if {$extra > 0} {
     # Lengthen by running past the sink's height and back
@@ -523,7 +523,7 @@ proc straight {net driver sink track {extra 0.0}} {
   set end_jog [jog_height $track $ex [expr {$ey + 0.384}]]
   lappend path [list M7 $track $end_jog] [list M6 $track $end_jog] [list M6 $ex $end_jog] \
     [list M5 $ex $end_jog] [list M5 $ex $ey] [list M1 $ex $ey]
-  add_path $net $driver $sink $path
+  add_branch $net [riser $net $driver $sx $sy] $sink $path
 }
 proc folded {net driver sink track length} {
   # A hairpin on two tracks whose M6 and M7 length is the given length
@@ -535,12 +535,12 @@ proc folded {net driver sink track length} {
   set across [expr {abs($track - $sx) + $::track_step + abs($ex - $return_track)}]
   set rise [expr {($length - $across + $start_jog + $end_jog) / 2.0}]
   set turn [jog_height $track $return_track [expr {max($rise, max($start_jog, $end_jog) + 1.0)}]]
-  set path [list [list M1 $sx $sy] [list M5 $sx $sy] [list M5 $sx $start_jog] [list M6 $sx $start_jog] \
+  set path [list [list M5 $sx $sy] [list M5 $sx $start_jog] [list M6 $sx $start_jog] \
     [list M6 $track $start_jog] [list M7 $track $start_jog] [list M7 $track $turn] [list M6 $track $turn] \
     [list M6 $return_track $turn] [list M7 $return_track $turn] [list M7 $return_track $end_jog] \
     [list M6 $return_track $end_jog] [list M6 $ex $end_jog] [list M5 $ex $end_jog] [list M5 $ex $ey] \
     [list M1 $ex $ey]]
-  add_path $net $driver $sink $path
+  add_branch $net [riser $net $driver $sx $sy] $sink $path
 }
 proc input_of {inst} {
   return [$inst findITerm A]

@@ -74,8 +74,23 @@ proc add_branch {net junction sink points} {
   dict lappend net_paths [$net getName] [list $junction [pin_node $sink] $points]
 }
 proc clear_net_paths {net} {
-  global net_paths
+  global net_paths risers
   dict unset net_paths [$net getName]
+  dict unset risers [$net getName]
+}
+
+# Riser
+# A driver pin rises on one via stack to M5, and every path of its net
+# starts from the top of that stack. Two stacks in one place would give
+# coincident cuts, which the routing check reads as shorts.
+set risers {}
+proc riser {net driver x y} {
+  global risers
+  set name [$net getName]
+  if {![dict exists $risers $name]} {
+    dict set risers $name [add_path $net $driver "" [list [list M1 $x $y] [list M5 $x $y]]]
+  }
+  return [dict get $risers $name]
 }
 proc net_length {net {layers {M6 M7}}} {
   global net_paths
