@@ -39,12 +39,64 @@ proc adopt_new_cells {} {
 
 # Port buffers, so that every switching port has one known cell behind it
 buffer_ports -inputs -outputs -buffer_cell $port_driver_cell
+
+# Buffers of the east and west ports stand at the spine column's edge at
+# their pin's height, held there through global placement. The wire to the
+# pin then runs straight over the slice on M6, and the port register is
+# drawn toward its buffer. Left free, the placer put them beside their
+# registers, up to 200 um from the pin, and the router took the wires
+# through the channels between pairs on M2, where the first detailed route
+# left over 2,500 markers (run top_route_tree_wires).
+set rows [$block getRows]
+set column_left [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
+set column_right [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMax}]]
+set edge_margin [ord::microns_to_dbu 1.0]
+set next_free {}
+set anchored {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set pin [$bterm getBBox]
+  if {[$pin xMin] > $column_left && [$pin xMax] < $column_right} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set buffer [[lindex $iterms 0] getInst]
+  if {[[$buffer getMaster] getName] ne $port_driver_cell} continue
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set east [expr {[$pin xMin] >= $column_right}]
+  foreach row $rows {
+    set box [$row getBBox]
+    if {$pin_y >= [$box yMin] && $pin_y < [$box yMax] && [$box xMin] <= $column_left + $edge_margin \
+        && [$box xMax] >= $column_right - $edge_margin} {
+      set key "[$box yMin] $east"
+      set width [[$buffer getMaster] getWidth]
+      set site [[$row getSite] getWidth]
+      set offset [expr {[dict exists $next_free $key] ? [dict get $next_free $key] : $edge_margin}]
+      if {$east} {
+        set x [expr {[$box xMax] - $offset - $width}]
+        set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+      } else {
+        set x [expr {[$box xMin] + ($offset + $site - 1) / $site * $site}]
+      }
+      dict set next_free $key [expr {$offset + $width + $site}]
+      $buffer setLocation $x [$box yMin]
+      $buffer setOrient [$row getOrient]
+      $buffer setPlacementStatus FIRM
+      lappend anchored $buffer
+      break
+    }
+  }
+}
+puts "place: [llength $anchored] port buffers held at the spine column's edge"
 adopt_new_cells
 global_connect
 
 # Global placement
 global_placement -timing_driven -skip_io -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
+foreach buffer $anchored {
+  $buffer setPlacementStatus PLACED
+}
 source [file dirname [info script]]/scan_stitch.tcl
 global_connect
 write_db $build_dir/gpl.odb
@@ -59,9 +111,6 @@ repair_design
 # the slices, where there are no rows. They are pulled onto the nearest edge
 # of the spine column first, because the detailed placer searches only about
 # 27 um to either side.
-set rows [$block getRows]
-set column_left [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
-set column_right [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMax}]]
 set pulled 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
