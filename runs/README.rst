@@ -244,3 +244,30 @@ area counts standard cells and taps, without the macros.
      - 0
      - 19,387 router markers
      - 8,469 (standard cells, routed netlist)
+   * - ``top_port_nets``
+     - top
+     - placement with the design-wide slew limit and the port buffers held at the column's edge, plain global route
+     - -0.7 placed
+     -
+     -
+     - 0
+     -
+     -
+   * - ``htree_risers``
+     - top
+     - H-tree with one riser per driver pin, on the placed top of ``top_route_tree_wires``
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``rtl_check_state_machine``
+     - top
+     - synthesis without state-machine recoding
+     -
+     -
+     -
+     -
+     -
+     -
