@@ -21,8 +21,8 @@ the placed top of that run and its via places counted net by net.
      - 16 (root 8, quarters 4 each)
      - 0
    * - via places on tree nets
-     - 234
-     - 234
+     - 224
+     - 224
    * - tap spread, SS / FF (ps)
      - 1.1 / 1.3
      - 1.1 / 1.5
