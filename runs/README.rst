@@ -244,3 +244,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 19,387 router markers
      - 8,469 (standard cells, routed netlist)
+   * - ``bench_interleaved``
+     - top
+     - workload run with a monitor in a copy of the bench, seeds 1 to 8, and RTL trials
+     -
+     -
+     -
+     -
+     -
+     -
