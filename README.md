@@ -105,9 +105,10 @@ What is open, besides the sign-off itself:
 
 Known weaknesses, besides the misses above:
 - Throughput falls to 86.89% when the memory interleaves the beats of
-  different bursts (bench `+test=workload`, figure `interleaved_throughput_pct`),
-  most likely because beats for one ROB macro that arrive back to back keep
-  the write buffer full and so hold grants back (the cause is not measured).
+  different bursts (bench `+test=workload`, figure `interleaved_throughput_pct`).
+  The output waits for the oldest row while the memory model still holds its
+  second beat, up to 208 cycles, and the write buffer plays almost no part
+  (run `bench_interleaved`).
 - The slice's clock tree contains dummy loads that the tree builder adds to
   balance its branches (run `slice_route`).
 - The gather-return latency of three cycles is asserted inside the slice only.
