@@ -265,6 +265,12 @@ area counts standard cells and taps, without the macros.
    * - ``rtl_check_state_machine``
      - top
      - synthesis without state-machine recoding
+     -
+     -
+     -
+     -
+     -
+     -
    * - ``bench_interleaved``
      - top
      - workload run with a monitor in a copy of the bench, seeds 1 to 8, and RTL trials
