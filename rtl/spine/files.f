@@ -2,6 +2,7 @@ rtl/hj_pkg.sv
 rtl/lib/hj_sync.sv
 rtl/lib/hj_reset_sync.sv
 rtl/lib/hj_clock_gate.sv
+rtl/lib/hj_reset_seen.sv
 rtl/spine/hj_spine_pkg.sv
 rtl/spine/hj_stream_in.sv
 rtl/spine/hj_hash.sv

@@ -1,13 +1,13 @@
 // Join merger: pulls rows in probe order and sends them on m_axis_join
 //
 // The merger takes the order queue head {slice, count} and pulls that many
-// rows from that slice, one per cycle, as long as the slice has granted them.
-// The next head is taken in the cycle of the last pull, so a change of slice
-// costs no cycle. Only one slice is pulled per cycle, so the release buses
-// are ORed, pair by pair toward the middle, into the output buffer. A row
+// rows from that slice, one a cycle, while the slice has granted them. A row
 // reaches the output register PULL_LATENCY cycles after its pull decision,
-// and the buffer holds one row more than that, so pulls stop only when the
-// output is held back.
+// or waits in a FIFO and then a skid entry while m_tready is low. Pulls stop
+// while CAPACITY (PULL_LATENCY + 1) rows are pulled and not yet sent, so a
+// steady stream still pulls every cycle. The FIFO fills only while the
+// output register and the skid entry both hold a row, so it never holds
+// more than CAPACITY - 2 rows, which is its depth.
 module hj_join_out
   import hj_pkg::*;
   import hj_spine_pkg::*;
@@ -45,7 +45,7 @@ module hj_join_out
   // From the pull decision: rel_pull register, slice, output register
   localparam int PULL_LATENCY = 1 + RELEASE_LATENCY + 1;
   localparam int CAPACITY = PULL_LATENCY + 1;
-  localparam int FIFO_DEPTH = CAPACITY - 1;
+  localparam int FIFO_DEPTH = CAPACITY - 2;
 
   typedef struct packed {
     logic                     last;
@@ -74,17 +74,19 @@ module hj_join_out
     end
   end
 
-  // Pull decision
+  // Pull decision. The count of rows pulled and not sent (held) sees each
+  // transfer a cycle late, through sent, so room subtracts the last one.
   logic                  current_valid;
   logic [SLICE_BITS-1:0] current_slice;
   logic [1:0]            current_left;
-  logic [2:0]            outstanding;
+  logic [2:0]            held;
+  logic                  sent;
   logic                  room;
   logic                  pull;
   logic                  last_pull;
   logic                  current_free;
 
-  assign room = outstanding != 3'(CAPACITY);
+  assign room = sent ? held != 3'(CAPACITY + 1) : held != 3'(CAPACITY);
   assign pull = current_valid && granted[current_slice] != 3'd0 && room;
   assign last_pull = pull && current_left == 2'd0;
   assign current_free = !current_valid || last_pull;
@@ -98,11 +100,13 @@ module hj_join_out
     if (!rst_n) begin
       current_valid <= 1'b0;
       rel_pull <= '0;
+      held <= '0;
     end else begin
       if (current_free) begin
         current_valid <= queue_valid;
       end
       rel_pull <= pull_now;
+      held <= held + {2'b0, pull} - {2'b0, sent};
     end
   end
 
@@ -165,37 +169,35 @@ module hj_join_out
 
   assign bus_valid = arriving[RELEASE_LATENCY-1];
 
-  // Output buffer: output register and a FIFO behind it
-  row_t                    out_row;
-  logic                    out_valid;
-  logic                    out_load;
-  logic                    pop;
-  row_t                    fifo_row [FIFO_DEPTH];
-  logic [2:0]              write_index;
-  logic [2:0]              read_index;
-  logic [2:0]              fifo_count;
-  logic                    fifo_empty;
-  logic                    fifo_push;
-  logic                    fifo_pop;
+  // FIFO. A row that finds the FIFO empty and the skid entry free goes
+  // straight on as the head, and the others are written at write_select.
+  // Every row is held inverted, because the scan flops have only an
+  // inverted output, and the multiplexers and ports then take it without an
+  // inverter on every bit.
+  row_t                  entry_inverted [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] write_select;
+  logic [FIFO_DEPTH-1:0] head_select;
+  logic                  head_from_bus;
+  logic [2:0]            fifo_count;
+  logic                  fifo_empty;
+  logic                  head_valid;
+  logic                  take;
+  logic                  fifo_push;
+  logic                  fifo_pop;
+  logic                  skid_valid;
 
-  assign pop = out_valid && m_tready;
-  assign out_load = !out_valid || m_tready;
   assign fifo_empty = fifo_count == 3'd0;
-  assign fifo_pop = out_load && !fifo_empty;
-  assign fifo_push = bus_valid && !(out_load && fifo_empty);
+  assign head_valid = !fifo_empty || bus_valid;
+  assign take = head_valid && !skid_valid;
+  assign fifo_pop = take && !fifo_empty;
+  assign fifo_push = bus_valid && !(take && fifo_empty);
 
-  // The row is written at write_index whether or not it goes straight to the
-  // output register, which keeps m_tready off the FIFO's write enables. Each
-  // entry is 546 bits wide, so it loads through a clock gate. The entries and
-  // the output register hold the row inverted, because the scan flops have
-  // only an inverted output, and the multiplexers and ports then take it
-  // without an inverter on every bit.
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
     logic entry_clk;
 
     hj_clock_gate u_entry_gate (
       .clk      (clk),
-      .enable   (bus_valid && write_index == 3'(i)),
+      .enable   (fifo_push && write_select[i]),
       .scan_en  (scan_en),
       .gated_clk(entry_clk)
     );
@@ -206,50 +208,88 @@ module hj_join_out
       stored_inverted <= ~bus_row;
     end
 
-    assign fifo_row[i] = ~stored_inverted;
+    assign entry_inverted[i] = stored_inverted;
   end
 
-  // m_tready arrives late, so every count below is formed for both of its
-  // values and m_tready only selects.
-  logic [2:0] write_index_next;
-  logic [2:0] read_index_next;
-  logic [2:0] count_if_load;
-  logic [2:0] count_if_held;
-  logic [2:0] outstanding_if_pop;
-  logic [2:0] outstanding_if_held;
+  // Head. The entry select is one-hot and registered, and is zero while
+  // the FIFO is empty, so the entries need one AND-OR. The bus is picked
+  // last, so that the long release wires meet only one multiplexer.
+  row_t entries_inverted;
+  row_t head_inverted;
 
-  assign write_index_next = (write_index == 3'(FIFO_DEPTH - 1)) ? 3'd0 : write_index + 3'd1;
-  assign read_index_next = (read_index == 3'(FIFO_DEPTH - 1)) ? 3'd0 : read_index + 3'd1;
-  assign count_if_load = fifo_empty ? 3'd0 : fifo_count + {2'b0, bus_valid} - 3'd1;
-  assign count_if_held = fifo_count + {2'b0, bus_valid};
-  assign outstanding_if_pop = outstanding + {2'b0, pull} - 3'd1;
-  assign outstanding_if_held = outstanding + {2'b0, pull};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_index <= '0;
-      read_index <= '0;
-      fifo_count <= '0;
-      out_valid <= 1'b0;
-      outstanding <= '0;
-    end else begin
-      if (fifo_push) begin
-        write_index <= write_index_next;
-      end
-      if (fifo_pop) begin
-        read_index <= read_index_next;
-      end
-      fifo_count <= out_load ? count_if_load : count_if_held;
-      if (out_load) begin
-        out_valid <= !fifo_empty || bus_valid;
-      end
-      outstanding <= pop ? outstanding_if_pop : outstanding_if_held;
+  always_comb begin
+    entries_inverted = '0;
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      entries_inverted = entries_inverted | (head_select[i] ? entry_inverted[i] : '0);
     end
   end
 
-  // The output register loads through a clock gate, so that m_tready, which
-  // comes late from the east pins, drives one gate instead of 546 enables.
+  assign head_inverted = head_from_bus ? ~bus_row : entries_inverted;
+
+  // FIFO pointers
+  logic [2:0]            count_next;
+  logic [FIFO_DEPTH-1:0] write_rotated;
+  logic [FIFO_DEPTH-1:0] head_rotated;
+
+  assign count_next = fifo_count + {2'b0, fifo_push} - {2'b0, fifo_pop};
+  assign write_rotated = {write_select[FIFO_DEPTH-2:0], write_select[FIFO_DEPTH-1]};
+  assign head_rotated = {head_select[FIFO_DEPTH-2:0], head_select[FIFO_DEPTH-1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_count <= '0;
+      write_select <= FIFO_DEPTH'(1);
+      head_select <= '0;
+      head_from_bus <= 1'b1;
+    end else begin
+      fifo_count <= count_next;
+      if (fifo_push) begin
+        write_select <= write_rotated;
+      end
+      head_from_bus <= count_next == 3'd0;
+      if (count_next == 3'd0) begin
+        head_select <= '0;
+      end else if (fifo_empty) begin
+        head_select <= write_select;
+      end else if (fifo_pop) begin
+        head_select <= head_rotated;
+      end
+    end
+  end
+
+  // Skid entry. The head moves on whenever the skid entry is free, so the
+  // FIFO never sees m_tready, and the skid entry keeps it when the output
+  // register was held.
+  logic skid_clk;
+  row_t skid_inverted;
+
+  hj_clock_gate u_skid_gate (
+    .clk      (clk),
+    .enable   (take),
+    .scan_en  (scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_inverted <= head_inverted;
+  end
+
+  // Output register. It must hold its row in a cycle with m_tready low, so
+  // m_tready reaches its gate enable through one OR. Besides that, m_tready
+  // reaches only out_valid, skid_valid, bypass and sent. The register takes
+  // the bus (bypass) while the skid entry and the FIFO are empty.
+  logic out_valid;
+  logic out_load;
+  logic row_ready;
+  logic skid_next;
+  logic bypass;
   logic out_clk;
+  row_t out_row_inverted;
+  row_t out_row;
+
+  assign out_load = m_tready || !out_valid;
+  assign row_ready = skid_valid || head_valid;
+  assign skid_next = row_ready && out_valid && !m_tready;
 
   hj_clock_gate u_out_gate (
     .clk      (clk),
@@ -258,10 +298,26 @@ module hj_join_out
     .gated_clk(out_clk)
   );
 
-  row_t out_row_inverted;
-
   always_ff @(posedge out_clk) begin
-    out_row_inverted <= ~(fifo_empty ? bus_row : fifo_row[read_index]);
+    if (bypass) begin
+      out_row_inverted <= ~bus_row;
+    end else begin
+      out_row_inverted <= skid_valid ? skid_inverted : entries_inverted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      bypass <= 1'b1;
+      sent <= 1'b0;
+    end else begin
+      out_valid <= row_ready || (out_valid && !m_tready);
+      skid_valid <= skid_next;
+      bypass <= !skid_next && count_next == 3'd0;
+      sent <= out_valid && m_tready;
+    end
   end
 
   assign out_row = ~out_row_inverted;
@@ -269,15 +325,16 @@ module hj_join_out
   assign m_tdata = {out_row.resp, out_row.index, out_row.probe, out_row.data};
   assign m_tlast = out_row.last;
   assign m_tvalid = out_valid;
+  assign evt_row = sent;
+  assign busy = current_valid || held != {2'b0, sent};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      evt_row <= 1'b0;
-    end else begin
-      evt_row <= pop;
-    end
-  end
+`ifndef SYNTHESIS
+  logic reset_seen;
 
-  assign busy = current_valid || outstanding != 3'd0;
+  hj_reset_seen u_reset_seen (.clk(clk), .reset(!rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !fifo_push || fifo_pop || fifo_count != 3'(FIFO_DEPTH));
+`endif
 
 endmodule
