@@ -47,7 +47,9 @@ stays listed here rather than answered by a test.
      - the credit loop never lets a push meet a take while both entries are
        full, so the written value is never read. This is logic that serves no
        function, and it stays until a later RTL change has another reason to
-       touch the read port.
+       touch the read port. (It was removed later with the join merger's
+       timing changes, together with a simulation check of that rule. The
+       mutants were not drawn again for that change.)
    * - ``hj_reg_bridge.sv:205``, the read capture condition inverted
      - the read is sampled one core cycle earlier, which the interface leaves
        free, because the address is already held

@@ -93,7 +93,7 @@ module hj_read_port
         tail_valid <= 1'b0;
       end else if (take) begin
         head_valid[s] <= tail_valid || push;
-        tail_valid <= tail_valid && push;
+        tail_valid <= 1'b0;
       end else if (push) begin
         head_valid[s] <= 1'b1;
         tail_valid <= head_valid[s];
@@ -103,9 +103,6 @@ module hj_read_port
     always_ff @(posedge clk) begin
       if (take) begin
         head <= tail_valid ? tail : gat_request_q[s];
-        if (push) begin
-          tail <= gat_request_q[s];
-        end
       end else if (push) begin
         if (head_valid[s]) begin
           tail <= gat_request_q[s];
@@ -278,5 +275,19 @@ module hj_read_port
   end
 
   assign busy = arvalid || skid_valid || issue_valid || (request != 4'd0);
+
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  hj_reset_seen u_reset_seen (.clk(clk), .reset(!rst_n), .seen(reset_seen));
+
+  // A slice holds at most two credits, so a push never meets a take while
+  // both entries are full. The entries rely on it and empty the tail on
+  // every take.
+  for (genvar s = 0; s < 4; s++) begin : g_entry_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !(g_entries[s].take && g_entries[s].push && g_entries[s].tail_valid));
+  end
+`endif
 
 endmodule
