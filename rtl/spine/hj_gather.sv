@@ -331,6 +331,47 @@ module hj_gather
     .busy          (read_busy[1])
   );
 
+`ifndef SYNTHESIS
+  // Gather return. A beat taken at a read port's pins is at its slice's rd_
+  // pins exactly RETURN_LATENCY cycles later, so the slice's port register
+  // holds it at the next edge, and the slice's own check follows it into
+  // the reorder buffer. A beat whose rid names the other port reaches no
+  // slice.
+  localparam int RETURN_LATENCY = 1;
+
+  logic              return_reset_seen;
+  logic [1:0]        return_beat;
+  logic [1:0][8:0]   return_id;
+  logic [1:0]        return_last;
+  logic [1:0][1:0]   return_resp;
+  logic [1:0][255:0] return_data;
+
+  hj_reset_seen u_return_reset_seen (.clk(clk), .reset(!core_rst_n), .seen(return_reset_seen));
+
+  assign return_beat = {m1_axi_rvalid && m1_axi_rready, m0_axi_rvalid && m0_axi_rready};
+  assign return_id = {m1_axi_rid, m0_axi_rid};
+  assign return_last = {m1_axi_rlast, m0_axi_rlast};
+  assign return_resp = {m1_axi_rresp, m0_axi_rresp};
+  assign return_data = {m1_axi_rdata, m0_axi_rdata};
+
+  for (genvar p = 0; p < 2; p++) begin : g_return_check
+    logic own;
+
+    assign own = return_beat[p] && return_id[p][8] == 1'(p);
+
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      assert property (@(posedge clk) disable iff (!core_rst_n || !return_reset_seen)
+        rd_valid[4 * p + s] == $past(own && return_id[p][7:6] == 2'(s), RETURN_LATENCY));
+    end
+
+    assert property (@(posedge clk) disable iff (!core_rst_n || !return_reset_seen)
+      !$past(own, RETURN_LATENCY) || (rd_slot[p] == $past(return_id[p][5:0], RETURN_LATENCY) &&
+                                      rd_beat[p] == $past(return_last[p], RETURN_LATENCY) &&
+                                      rd_resp[p] == $past(return_resp[p], RETURN_LATENCY) &&
+                                      rd_data[p] == $past(return_data[p], RETURN_LATENCY)));
+  end
+`endif
+
   // Joined rows
   logic evt_row;
   logic join_busy;
