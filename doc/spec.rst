@@ -445,13 +445,35 @@ Output buffer
 ~~~~~~~~~~~~~
 
 Let *P* be the cycles from the spine's pull decision to the row's arrival in
-the output buffer. At the planned registers (the spine's pull register, the
-slice's three cycles and the spine's capture register) *P* is 5. The join
-merger pulls only while the buffer has room for the new row and every row
-already in flight. At a depth of *P* + 1 a continuous stream keeps one row in
-the output register and *P* in flight, so it still pulls every cycle, and
-back-pressure of any length on ``m_axis_join`` loses nothing. The buffer holds six rows of 544 bits, about
-3,300 flops, which is part of why the spine estimate may be low.
+the output register. At the planned registers (the spine's pull register, the
+slice's three cycles and the output register) *P* is 5. The join merger pulls
+only while fewer than *P* + 1 rows are pulled and not yet sent. A continuous
+stream has *P* such rows, one in the output register and the rest in flight,
+so it still pulls every cycle.
+
+The buffer holds *P* + 1 = 6 rows of 544 bits, about 3,300 flops, which is
+part of why the spine estimate may be low. It has three parts: the output
+register, which drives the port pins directly, a skid entry and a FIFO of
+four entries. ``m_axis_join_tready`` must hold the output register in the
+cycle in which it is low, so it reaches that register's clock gate. Apart
+from that it reaches only four flags (``tvalid``, the skid flag, a copy of the
+bypass select and the sent flag), each through one gate. The FIFO moves its
+head on whenever the skid entry is free, and the skid entry keeps the row
+when the output register was held. The pull count learns of each transfer a
+cycle late, from the sent flag, and the room check subtracts that transfer.
+
+The FIFO fills only while the output register and the skid entry both hold a
+row, so it never holds more than 6 - 2 = 4 rows, and back-pressure of any
+length on ``m_axis_join`` loses nothing. For example, take a continuous
+stream and ``tready`` low from cycle *t*. Row 1 stays in the output register,
+row 2 arrives at *t* and moves into the skid entry, and rows 3 to 6 fill the
+FIFO in the next four cycles. Row 7 is not pulled, because rows 1 to 6 are
+unsent.
+
+The FIFO's head is picked by a registered one-hot select, and the release
+bus is picked last, so the wide paths into the output register are one
+AND-OR and two multiplexers deep and the bus passes only one multiplexer.
+A simulation check fails if a row is written to a full FIFO.
 
 Throughput
 ~~~~~~~~~~
@@ -494,6 +516,11 @@ more.
 
 The two spare cycles of the gather return allow a pipeline register in the
 spine if the wire to pair 0 or pair 3 (about 330 um) does not fit in one cycle.
+Simulation checks cover both halves of the gather return. The spine checks
+that every beat taken at the west pins is at its slice's ``rd_`` pins one
+cycle later with the same slot, beat, response and data, and the slice checks
+that its port register writes the beat to its macro in the next cycle unless
+a pull holds the macro.
 
 Clocking
 --------
