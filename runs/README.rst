@@ -244,3 +244,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 19,387 router markers
      - 8,469 (standard cells, routed netlist)
+   * - ``join_out_synthesis``
+     - top
+     - spine synthesis before and after the join merger's skid entry, ideal clock
+     -
+     -
+     -
+     -
+     -
+     -
