@@ -280,3 +280,12 @@ area counts standard cells and taps, without the macros.
      -
      -
      -
+   * - ``join_out_synthesis``
+     - top
+     - spine synthesis before and after the join merger's skid entry, ideal clock
+     -
+     -
+     -
+     -
+     -
+     -
