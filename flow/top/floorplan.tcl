@@ -72,14 +72,22 @@ foreach entry $slices {
 }
 
 # Rows only in the spine column. Slices and their channels take the rest.
+#
+# The first and last rows are dropped. Their outer rails would be centred on
+# the die edge, half outside it, and pdngen removes the vias that would stick
+# out, which leaves the bottom VSS rail with no connection (PDN-0195).
 set site_dbu [$core_site getWidth]
 set left [expr {int(ceil($spine_left * $dbu / $site_dbu)) * $site_dbu}]
 set right [expr {int(floor($spine_right * $dbu / $site_dbu)) * $site_dbu}]
+set die_top [expr {round($die_height * $dbu)}]
 foreach row [$block getRows] {
   set origin [$row getOrigin]
   set orient [$row getOrient]
   set name [$row getName]
+  set box [$row getBBox]
+  set on_edge [expr {[$box yMin] == 0 || [$box yMax] == $die_top}]
   odb::dbRow_destroy $row
+  if {$on_edge} continue
   odb::dbRow_create $block $name $core_site $left [lindex $origin 1] $orient HORIZONTAL \
     [expr {($right - $left) / $site_dbu}] $site_dbu
 }
