@@ -54,7 +54,8 @@ with the run that gave each figure (records in `runs/`).
 
 The RTL is frozen at commit 4fc0a89. A later RTL change needs a reason
 from a report, a review finding or a failing test, and the bench's coverage
-is part of the landing checks from then on. Two changes have followed.
+is part of the landing checks from then on. Three sets of changes have followed.
+
 The AHB-Lite slave's flag for a transfer taken while its reset synchronizer
 releases no longer holds itself in reset, because the gate-level runs from a
 random start state showed that a flag that powered up set kept
@@ -65,6 +66,22 @@ because the top's gate-level runs simulate the slices from their RTL from a
 random start state, where the three-stage reset pipeline can pulse briefly
 before the real reset; every one of those runs failed at time 0 on a slice
 assertion. The synthesized slice netlist is byte for byte the same.
+
+The third set of changes is in the spine only. The join merger's output
+register has a skid entry behind it and its FIFO a registered one-hot
+select, because the routed top missed setup by 154.2 ps from
+`m_axis_join_tready` into the output register's clock gate and by 109.9 ps
+from the FIFO's read index into the output register (run
+`top_route_tree_wires`); `m_axis_join_tready` now reaches the gate and four
+flags, and capacity and latency are unchanged (run `join_out_synthesis`).
+The read port no longer writes a request entry's tail on a take, which the
+credit loop never allows with the tail full, since a surviving mutant
+showed that this logic served no function. And the spine asserts its part
+of the gather return (simulation only). Interleaved beats were measured
+before any change, and no change of the grant rule or the write buffer
+brought their throughput to 95% (run `bench_interleaved`), so the slice's
+RTL is unchanged.
+
 The outline that 53% slice utilization gave is the slice's 115.128 x
 190.080 um die (21,883.5 um2) with a 110.808 x 185.760 um core (20,583.7
 um2), and the top's 295.002 x 859.950 um die, whose core is the die
