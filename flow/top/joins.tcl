@@ -1,8 +1,9 @@
-# Spacing of the M6 joins along every slice M5 supply strap
+# Joins on every slice supply pin
 
-# For each strap of each slice, the M5-M6 vias of its own net that land on
-# it are sorted by height, and the largest step between neighbours, or from
-# a strap end to its nearest join, is reported against 25 um.
+# The slice's supply pins are M5 patches where the top's M6 straps cross its
+# straps. Each patch must carry an M5-M6 via of its own net, and the largest
+# step between joins along a strap, or from a slice edge to the nearest join,
+# is reported against 25 um.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set joins {}
@@ -19,17 +20,20 @@ foreach net_name {VDD VSS} {
 }
 
 set worst 0
-set straps 0
+set patches 0
+set missing {}
 set slice_heights {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ne "hj_slice"} continue
   set box [$inst getBBox]
   set width [$master getWidth]
+  set height [$master getHeight]
   foreach net_name {VDD VSS} {
+    set columns {}
     foreach mpin [[$master findMTerm $net_name] getMPins] {
       foreach shape [$mpin getGeometry] {
-        if {[[$shape getTechLayer] getName] ne "M5" || [$shape yMax] - [$shape yMin] < 10 * $dbu} continue
+        if {[[$shape getTechLayer] getName] ne "M5"} continue
         if {[$inst getOrient] eq "MY"} {
           set x0 [expr {[$box xMin] + $width - [$shape xMax]}]
           set x1 [expr {[$box xMin] + $width - [$shape xMin]}]
@@ -39,23 +43,36 @@ foreach inst [$block getInsts] {
         }
         set y0 [expr {[$box yMin] + [$shape yMin]}]
         set y1 [expr {[$box yMin] + [$shape yMax]}]
-        set heights [list $y0 $y1]
+        incr patches
+        set joined ""
         foreach join [dict get $joins $net_name] {
           lassign $join x y
-          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { lappend heights $y }
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set joined $y
+            break
+          }
         }
-        set heights [lsort -integer $heights]
-        foreach height [lrange $heights 1 end-1] {
-          dict lappend slice_heights [$inst getName] [list $net_name [expr {$height - [$box yMin]}]]
+        if {$joined eq ""} {
+          lappend missing [format "%s/%s at (%.3f, %.3f)" [$inst getName] $net_name \
+            [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+          continue
         }
-        for {set i 1} {$i < [llength $heights]} {incr i} {
-          set worst [expr {max($worst, [lindex $heights $i] - [lindex $heights [expr {$i - 1}]])}]
-        }
-        incr straps
+        dict lappend columns $x0 [expr {$joined - [$box yMin]}]
+        dict lappend slice_heights [$inst getName] [list $net_name [expr {$joined - [$box yMin]}]]
+      }
+    }
+    dict for {x heights} $columns {
+      set heights [lsort -integer [concat 0 $heights $height]]
+      for {set i 1} {$i < [llength $heights]} {incr i} {
+        set worst [expr {max($worst, [lindex $heights $i] - [lindex $heights [expr {$i - 1}]])}]
       }
     }
   }
 }
+if {[llength $missing]} {
+  error "joins: [llength $missing] of $patches slice supply patches have no join, first [lindex $missing 0]"
+}
+
 # The slice's sign-off configuration lists one set of join points, so every
 # slice must see its joins at the same heights
 set first_heights ""
@@ -72,4 +89,5 @@ foreach net_name {VDD VSS} {
   set rows [lsort -real -unique [lmap entry $first_heights {expr {[lindex $entry 0] eq $net_name ? [lindex $entry 1] / double($dbu) : [continue]}}]]
   puts "joins: $net_name joins at slice heights [join [lmap y $rows {format %.2f $y}] {, }] um"
 }
-puts [format "joins: %d slice straps, largest step between joins %.2f um (at most 25)" $straps [expr {$worst / double($dbu)}]]
+puts [format "joins: %d slice supply patches joined, largest step between joins %.2f um (at most 25)" \
+  $patches [expr {$worst / double($dbu)}]]
