@@ -10,24 +10,30 @@ set m6_pitch 10.08
 set m6_offset 4.824
 set m6_gap 5.04
 
-# Vertical M7 straps from the M6 joins up to the mesh
+# Vertical M7 straps from the M6 joins up to the mesh. At 21.6 um the west
+# end of the spine's register band dropped 14 mV on VSS.
 set m7_width 0.544
-set m7_pitch 21.6
+set m7_pitch 10.8
 set m7_offset 3.0
-set m7_gap 10.8
+set m7_gap 5.4
 
-# Mesh fed from the bumps
+# Mesh fed from the bumps. M8 carries no signal, so its straps stand as close
+# as those on M9. The bumps are 16 um pads centred at x = 22 + 50 k, and the
+# M9 straps are offset so that every pad covers two straps of its own net.
+# With the straps centred under the pads, a VSS pad covered one and the
+# mean VSS drop was twice that of VDD.
 set m8_width 1.6
-set m8_pitch 20.0
+set m8_pitch 10.0
 set m8_offset 2.0
-set m8_gap 10.0
+set m8_gap 5.0
 set m9_width 1.6
 set m9_pitch 10.0
-set m9_offset 2.0
+set m9_offset 4.5
 set m9_gap 5.0
 
-# Spine rails and straps
-set m5_width 0.12
+# Spine rails and straps. The register band draws up to 5 W/mm2 near the
+# read port registers, so the straps are wider than a slice's.
+set m5_width 0.312
 set m5_pitch 5.4
 set m5_offset 0.3
 set m5_gap 2.7
