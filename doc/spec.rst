@@ -571,15 +571,58 @@ trees run at 10 ns.
 Power and IR drop
 -----------------
 
-Each slice has its own grid up to M5, with supply pins on its M5 straps. The
-top joins every slice strap from M6 every 10.08 um along it (the limit is 25
-um), and the M6 bus bands over the slices leave gaps for those vias. The pairs
-stand 201.6 um apart, 20 pitches of the M6 straps, so every slice sees its
-joins at the same heights: VSS at 2.52 + 10.08 k um and VDD 5.04 um above,
-in slice coordinates. The slice's sign-off lists exactly these join points as
-its supply sources, so the drop along M5 between joins is counted in the
-slice's figure. The top runs a mesh on M8 and M9, fed from bump
-sources listed in its configuration and each modelled by its pad footprint.
+Each slice has its own grid: M1 and M2 rails under every row, and pairs of
+0.12 um M5 straps (VSS, then VDD 0.192 um east) every 10.7 um from x = 2.36
+um. The sixth pair runs over the ends of the rows that stop at the ROB
+macros' halo (x = 56.4 um), and the last stands 3.4 um from the spine edge,
+so no row end is more than about 5 um of rail from a strap of each net. The
+top crosses every slice strap with its M6 straps every 10.08 um (the limit
+is 25 um), and the M6 bus bands over the slices leave gaps for those vias.
+The pairs stand 201.6 um apart, 20 pitches of the M6 straps, so every slice
+sees its joins at the same heights: VSS at 2.52 + 10.08 k um and VDD 5.04 um
+above, in slice coordinates.
+
+The slice's supply pins are only the M5 patches under those M6 straps
+(0.12 x 0.544 um, 209 for each net), and the straps between them stay
+under the abstract's M5 blockage. Note that a drop analysis of the top
+feeds a block pin at the centre of each of its shapes. With pins as long as
+the straps it drew the whole slice current at mid-height, up to 7 um of M5
+from a join, and read 58.8 mV at every slice. The slice's sign-off lists the
+same join points as its supply sources, so the drop along M5 between joins
+is counted in the slice's figure and the top's figure ends at the joins.
+The grid stage of the top stops if a patch has no join, so the two lists
+must be changed together.
+
+The top's grid is built up from the spine rails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - pitch for each net
+   * - M5 (spine column)
+     - 0.312 um, VSS and VDD alternating
+     - 5.4 um
+   * - M6
+     - 0.544 um, over the whole die
+     - 10.08 um
+   * - M7
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - 1.6 um
+     - 10 um
+   * - M9
+     - 1.6 um, VSS at x = 4.5 + 10 k um, VDD 5 um east
+     - 10 um
+
+It is fed from bump pads of 16 um centred at x = 22 + 50 k um, VDD and VSS
+rows alternating every 25 um. The M9 offset puts two straps of the pad's own
+net under every pad. The top's configuration models each pad by four points
+on each of those straps. The rows of the spine column stop one row short of
+the die's bottom and top edges, since a rail centred on the die edge loses
+its vias to pdngen and is cut off.
 
 A slice's drop adds to the top's, so the specification's 3% per rail is shared
 out:
@@ -595,12 +638,10 @@ out:
      - 1.5%
 
 The first plan gave the slice 0.75% and the top 2.25%. The slice's own grid
-cannot reach 0.75%: with joins every 10.08 um the routed slice drops 1.71%
-on VDD and 1.75% on VSS, and the worst places are clock buffers fed through
-the M1 and M2 rails, which no strap or join spacing reaches (runs
-``slice_ir_trials`` and ``top_route_tree_wires``). The top's mean drop is
-3.5 mV (0.5%) apart from one fault in its grid, so the top has room to give.
-The split is now even and the sum stays at 3% per rail (21 mV at 0.7 V).
+cannot reach 0.75%: its worst places are cells at the ends of rows, fed
+through the M1 and M2 rails from one side (runs ``slice_ir_trials`` and
+``power_grid``). The split is now even and the sum stays at 3% per rail
+(21 mV at 0.7 V).
 
 Every SRAM macro is counted at 5 mW, which is 35 mW per slice and 280 mW for
 the block.

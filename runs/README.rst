@@ -244,3 +244,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 19,387 router markers
      - 8,469 (standard cells, routed netlist)
+   * - ``power_grid``
+     - both
+     - top floorplan and grid; drop checks on the routed databases with the new grids built in, not routed again
+     -
+     -
+     -
+     -
+     -
+     -

@@ -45,7 +45,7 @@ with the run that gave each figure (records in `runs/`).
 | skew across the hierarchy | at most 100 ps | 157.7 ps flat at SS (152.0 ps in `shift`); slice alone 75.4 ps routed | `top_route_tree_wires`, `slice_route_rob_gap` |
 | hold buffers | at most 10% of cell area | slice 3.07%; top 3.07% routed | `slice_route_rob_gap`, `top_route_tree_wires` |
 | SLVT cells | at most 25% of cells | slice 19.9%; top 17.8% routed | `slice_route_rob_gap`, `top_route_tree_wires` |
-| static IR drop per rail | at most 3% (0.75% slice, 2.25% top) | slice 1.71% (VDD) and 1.75% (VSS) with the top's joins every 10.08 um, worst at a clock buffer; top 8.40% on VDD, worst at slice 3, and VSS not measured, since its rail is cut off at the bottom and top rows | `top_route_tree_wires`, `slice_ir_trials` |
+| static IR drop per rail | at most 3% (1.5% slice, 1.5% top) | routed: slice 1.71% (VDD) and 1.75% (VSS), worst at a clock buffer at a row end; top 8.40% on VDD at every slice, VSS cut off at the bottom row. With the new grids built into those databases (estimate, not routed again): slice 0.99% and 0.97%, top 1.14% and 1.29% | `top_route_tree_wires`, `power_grid` |
 | gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the slice | bench |
 | compare and select | the cycle after the registered bank read | asserted in the key table | bench |
 | slice utilization at RTL freeze | 53% | 53.6% (cells, taps and macros over the core, at the floorplan, `make targets`; 53.1% on the first RTL) | `top_route_tree_wires`, `slice_place` |
@@ -82,10 +82,12 @@ What is open, besides the sign-off itself:
   nets that its repair changes, and it clears the hold miss (+3.1 ps at
   FF), but its router pass doubles the markers (5,000, with 479 M5 shorts
   against old wires), so it stays out of the build (`slice_eco`).
-- The slice's IR drop: the top's joins every 10.08 um took it from 2.77%
-  to 1.71%, and straps 2.6 times as wide add little in a trial, since the
-  worst places are now clock buffers fed through the M1 and M2 rails
-  (`slice_ir_trials`, `top_route_tree_wires`). The lower grid is next.
+- IR drop: the slice's M5 pairs now cover the row ends at the ROB macros,
+  the slice's supply pins are the patches under the top's joins, and the
+  top's mesh is denser (M7, M8, spine M5) with every bump over two M9
+  straps of its net. Built into the routed databases, the drop is 0.99% and
+  0.97% in the slice and 1.14% and 1.29% at the top, against 1.5% each;
+  both levels still have to be routed with the new grids (`power_grid`).
 - The top's detailed route runs its first pass only (34 minutes, 19,387
   markers, most on M2 and M3 in the middle of the register band), which
   leaves 2,122 shorts at sign-off's routing check and 1,310 at LVS
