@@ -289,3 +289,12 @@ area counts standard cells and taps, without the macros.
      -
      -
      -
+   * - ``power_grid``
+     - both
+     - top floorplan and grid; drop checks on the routed databases with the new grids built in, not routed again
+     -
+     -
+     -
+     -
+     -
+     -
