@@ -1,6 +1,7 @@
 # Slice clock tree, SRAM clock hook-up, then setup and hold repair at both corners
 
 source [file dirname [info script]]/../common/openroad.tcl
+source [file dirname [info script]]/../common/clock_tree.tcl
 
 read_views {slow fast}
 read_db $build_dir/place.odb
@@ -9,9 +10,10 @@ source $setrc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M5 -clock M2-M5
 
-# The tree is built for M5 wires (19 ohm/um). The platform's clock estimate
-# of 51 ohm/um would make the builder put a buffer every few microns.
-set_wire_rc -clock -layer M5
+# The tree is estimated on M4 across and M5 along (about 20 ohm/um). The
+# platform's clock estimate of 51 ohm/um would make the builder put a
+# buffer every few microns.
+set_wire_rc -clock -layers {M4 M5}
 
 set block [ord::get_db_block]
 set clock_net [$block findNet clk]
@@ -21,8 +23,7 @@ file mkdir $report_dir
 # SRAMs off the tree
 # The builder would give the seven SRAM clock pins a macro tree of their own,
 # balanced against nothing. They are taken off here and hung on the register
-# tree below, about 30 ps ahead of the flops, which takes most of the SRAMs'
-# 50 ps input hold off the repair.
+# tree below, about 30 ps ahead of the flops.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -35,33 +36,99 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk"
 
-# Clock gates in SLVT at twice the drive
-# The gates sit between two levels of the tree on most flops' clock path, and
-# the RTL's ICGx1 in RVT costs about 45 ps there at the slow corner against
-# 25 ps for this one. The function is the same.
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
-set gate_count 0
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
-    incr gate_count
-  }
-}
-detailed_placement
-puts "cts: $gate_count clock gates now [$gate_master getName]"
-
 # Tree
-# SLVT buffers, since every level costs about 25 ps at the slow corner even
-# in SLVT, and the builder puts three levels above the gates and three below.
-# Of the cluster sizes tried, 30 flops within 50 um and 16 gates within
-# 60 um gave the shortest tree.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
-  -macro_clustering_size 16 -macro_clustering_max_diameter 60 -repair_clock_nets
+# The tree is built here level by level, and the builder is not used. It
+# put the clock gates on a tree of their own, padded the register tree with
+# delay buffers to match it and built a full tree again below every gate,
+# which took the latest flop 280 ps from the pin (run clock_trees). Every
+# level is k-means groups of the loads below it, with an SLVT buffer at
+# each group's centre:
+#
+#   leaves    30 ungated flops, or 30 flops of a large gate
+#   branches  8 leaves or small gates
+#   trunks    5 branches or large gates
+#   root      every trunk, at their centre
+#
+# A gate goes in at the level whose delay below matches its own. Every
+# gate becomes an SLVT ICGx8DC, which passes the clock in about the time of
+# a leaf buffer (33 ps against 32 at the slow corner, where the RTL's ICGx1
+# in RVT takes over 100 ps into 30 flops). A gate of up to 40 flops drives
+# them alone and stands with the leaves. A larger gate gets leaves of its
+# own and stands with the branches. The root
+# stands in the middle and not at the pin, because its net is the longest:
+# from the pin it reached the far trunks 70 ps after the near ones.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set gate_limit 40
+set small_gates {}
+set large_gates {}
+set gate_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  $inst swapMaster $gate_master
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] ne $clock_net} {
+    error "cts: [$inst getName]/CLK is not on clk"
+  }
+  $clock_pin disconnect
+
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $sinks] > $gate_limit} {
+    set sinks [drive_groups [sink_groups $sinks 30] BUFx16f_ASAP7_75t_SL gate_leaf_[llength $large_gates]]
+    foreach input $sinks {
+      $input connect $gated_net
+    }
+    incr gate_leaves [llength $sinks]
+    lappend large_gates $clock_pin
+  } else {
+    lappend small_gates $clock_pin
+  }
+
+  # The placer put the gate near its enable logic. It goes to the middle of
+  # what it drives, so that the gated net stays short.
+  lassign [pin_centre $sinks] x y
+  $inst setLocation $x $y
+}
+
+set ungated [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set leaves [drive_groups [sink_groups $ungated 30] BUFx16f_ASAP7_75t_SL clock_leaf]
+set branches [drive_groups [sink_groups [concat $leaves $small_gates] 8] BUFx16f_ASAP7_75t_SL clock_branch]
+set trunks [drive_groups [sink_groups [concat $branches $large_gates] 5] BUFx16f_ASAP7_75t_SL clock_trunk]
+
+set root [place_clock_buffer BUFx24_ASAP7_75t_SL clock_root {*}[pin_centre $trunks]]
+move_to_buffer $trunks $root
+$root connect $clock_net
+puts [format "cts: %d ungated flops on %d leaves, %d small and %d large gates (%d leaves), %d branches, %d trunks" \
+  [llength $ungated] [llength $leaves] [llength $small_gates] [llength $large_gates] $gate_leaves \
+  [llength $branches] [llength $trunks]]
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+set tree [tree_nets $clock_net]
+
+# The gated net of a large gate spans up to 70 um, so its flops came out
+# about 25 ps after the others. Each large gate is moved to the root or
+# trunk net that brings its flops nearest the mean of the rest, at most
+# three to a net.
+set large_entries {}
+set others {}
+set gated {}
+foreach clock_pin $large_gates {
+  set registers [registers_below [[[$clock_pin getInst] findITerm GCLK] getNet]]
+  lappend large_entries [list $clock_pin $registers]
+  foreach iterm $registers {
+    dict set gated $iterm 1
+  }
+}
+foreach iterm [registers_below $clock_net] {
+  if {![dict exists $gated $iterm]} {
+    lappend others $iterm
+  }
+}
+set upper [concat [list [[[$root getInst] findITerm Y] getNet]] \
+  [lmap input $trunks {[[$input getInst] findITerm Y] getNet}]]
+set errors [hang_on_tree $large_entries $upper [mean_late $others] 3 3]
+puts [format "cts: large gates within %.1f ps of the other flops' mean" [tcl::mathfunc::max {*}$errors]]
 
 # Late arrival at the flops, their mean, and that mean counted from the
 # clock pin. The pin's own arrival is the SDC driver's delay, which at the
@@ -72,6 +139,7 @@ proc flop_late_mean {} {
   set count 0
   foreach pin [sta::all_registers -clock_pins] {
     if {[[[$pin instance] cell] name] in $macro_names} continue
+    if {[string match ICG* [[[$pin instance] cell] name]]} continue
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
     incr count
   }
@@ -88,124 +156,57 @@ proc clock_pin_late {} {
   return [expr {$total / max(1, $count)}]
 }
 
-# Latency target
-# The spine's tree is planned at 150 ps from its tap, and the two must land
-# within 30 ps. A tree that comes out short is padded at its root with
-# buffers next to the clock pin, about 20 ps each at the slow corner. A long
-# tree is left as built and reported, since the builder's levels are the
-# limit then.
-set latency_target 150.0
-set latency_tolerance 10.0
-set clock_port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set pad_x [ord::dbu_to_microns [expr {[$clock_port_box xMin] - 2000}]]
-set pad_y [ord::dbu_to_microns [$clock_port_box yMin]]
-set pad_count 0
-set latency [expr {[flop_late_mean] - [clock_pin_late]}]
-puts [format "cts: mean flop latency %.1f ps from the pin at slow, late" $latency]
-while {$latency < $latency_target - $latency_tolerance && $pad_count < 8} {
-  insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $pad_x $pad_y] \
-    -buffer_name clk_pad_$pad_count -net_name clk_pad_net_$pad_count
-  incr pad_count
-  detailed_placement
-  estimate_parasitics -placement
-  set latency [expr {[flop_late_mean] - [clock_pin_late]}]
-  puts [format "cts: %d root pad buffers, mean flop latency %.1f ps" $pad_count $latency]
-}
-
 # SRAM clocks
-# An SRAM clock pin loads 25 fF, so each SRAM gets a buffer of its own
-# beside the pin. The buffer is fed from the ungated tree net that brings
-# the pin closest to 30 ps before the flops' mean. The wire and buffer delay
-# from the net to the pin is first guessed, then measured and the choice
-# made again, in three rounds over all SRAMs, and the best round is kept.
+# An SRAM clock pin loads 25 fF. The four key banks stand in a column
+# 43.2 um apart, and a probe reads all four in one cycle, so they share a
+# small H of their own: a buffer between banks 1 and 2 drives one between
+# banks 0 and 1 and one between banks 2 and 3, and each of those drives its
+# two banks over equal wires. The merge buffer and the ROB macros get a
+# buffer each beside the pin. Each of these is hung on the tree so that its
+# SRAMs see the clock 30 ps ahead of the flops' mean, which takes most of the
+# SRAMs' 50 ps input hold off the repair.
 set sram_lead 30.0
-set ungated_nets {}
-set frontier [list [$block findNet clk]]
-while {[llength $frontier]} {
-  set net [lindex $frontier 0]
-  set frontier [lrange $frontier 1 end]
-  lappend ungated_nets $net
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {[$output getNet] ne "NULL"} {
-      lappend frontier [$output getNet]
-    }
-  }
-}
-set mean_late [flop_late_mean]
-set sram_target [expr {$mean_late - $sram_lead}]
+set flop_mean [flop_late_mean]
+set sram_target [expr {$flop_mean - $sram_lead}]
 
-proc driver_point {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      return [list [$iterm getInst] $x $y]
-    }
-  }
-  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-  return [list "" [$box xMin] [$box yMin]]
-}
-proc net_arrival {net} {
-  set driver [lindex [driver_point $net] 0]
-  if {$driver eq ""} {
-    return 0.0
-  }
-  return [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-}
-
-set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set srams {}
+set banks {}
+set sram_entries {}
 set sram_index 0
 foreach pin $sram_clock_pins {
+  set name [[$pin getInst] getName]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_index]
-  set buffer_net [odb::dbNet_create $block sram_clock_net_$sram_index]
-  $buffer setLocation [expr {$pin_x + 1000}] $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $buffer_net
-  $pin connect $buffer_net
-  dict set srams $sram_index [dict create pin $pin buffer $buffer x $pin_x y $pin_y \
-    offset 30.0 best "" best_error 1e9]
+  if {[string match u_key_table.g_bank* $name]} {
+    lappend banks [list $pin $pin_x $pin_y]
+    continue
+  }
+  set input [place_clock_buffer BUFx12_ASAP7_75t_SL sram_clock_$sram_index [expr {$pin_x + 1000}] $pin_y]
+  move_to_buffer [list $pin] $input
+  lappend sram_entries [list $input [list $pin]]
   incr sram_index
 }
-for {set round 0} {$round < 3} {incr round} {
-  dict for {index sram} $srams {
-    set ranked {}
-    foreach net $ungated_nets {
-      lassign [driver_point $net] driver x y
-      set distance [expr {(abs($x - [dict get $sram x]) + abs($y - [dict get $sram y])) / 1000.0}]
-      set guess [expr {[net_arrival $net] + [dict get $sram offset]}]
-      lappend ranked [list [expr {abs($guess - $sram_target) + 0.25 * $distance}] $net]
-    }
-    set net [lindex [lsort -real -index 0 $ranked] 0 1]
-    set input [[dict get $sram buffer] findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $net
-    dict set srams $index net $net
-  }
-  estimate_parasitics -placement
-  dict for {index sram} $srams {
-    set pin [dict get $sram pin]
-    set net [dict get $sram net]
-    set arrival [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]
-    dict set srams $index offset [expr {$arrival - [net_arrival $net]}]
-    if {abs($arrival - $sram_target) < [dict get $sram best_error]} {
-      dict set srams $index best $net
-      dict set srams $index best_error [expr {abs($arrival - $sram_target)}]
-    }
-  }
+if {[llength $banks] != 4} {
+  error "cts: [llength $banks] key banks found, not 4"
 }
-dict for {index sram} $srams {
-  set input [[dict get $sram buffer] findITerm A]
-  $input disconnect
-  $input connect [dict get $sram best]
-  puts [format "cts: %s/clk on %s, %.1f ps from the target" [[[dict get $sram pin] getInst] getName] \
-    [[dict get $sram best] getName] [dict get $sram best_error]]
+set banks [lsort -integer -index 2 $banks]
+set bank_x [expr {[lindex $banks 0 1] + 1000}]
+set pair_inputs {}
+foreach {lower upper} $banks side {south north} {
+  set y [expr {([lindex $lower 2] + [lindex $upper 2]) / 2}]
+  set input [place_clock_buffer BUFx24_ASAP7_75t_SL bank_clock_$side $bank_x $y]
+  move_to_buffer [list [lindex $lower 0] [lindex $upper 0]] $input
+  lappend pair_inputs $input
+  lappend pair_heights $y
+}
+set column_y [expr {([lindex $pair_heights 0] + [lindex $pair_heights 1]) / 2}]
+set column_input [place_clock_buffer BUFx16f_ASAP7_75t_SL bank_clock_column $bank_x $column_y]
+move_to_buffer $pair_inputs $column_input
+lappend sram_entries [list $column_input [lmap bank $banks {lindex $bank 0}]]
+
+detailed_placement
+estimate_parasitics -placement
+set errors [hang_on_tree $sram_entries $tree $sram_target 3 2]
+foreach pin $sram_clock_pins {
+  puts [format "cts: %s/clk at %.1f ps, target %.1f ps" [[$pin getInst] getName] [late_arrival $pin] $sram_target]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -218,7 +219,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $setrc_file
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layers {M4 M5}
 estimate_parasitics -placement
 report_clock_latency -clock clk > $report_dir/cts_latency_before_repair.txt
 
@@ -260,7 +261,6 @@ puts [format "hold buffers %d, %.1f um2 of %.1f um2 (%.2f%%)" $hold_count $hold_
   [expr {100 * $hold_area / $cell_area}]]
 
 # Reports
-report_cts -out_file $report_dir/cts.txt
 report_clock_latency -clock clk > $report_dir/cts_latency.txt
 foreach corner {slow fast} {
   puts [format "cts: mean flop arrival %.1f ps at %s, midway early and late, SDC driver included" \
@@ -270,7 +270,7 @@ puts [format "cts: mean flop latency %.1f ps from the pin at slow, late" [expr {
 foreach pin $sram_clock_pins {
   set name [[$pin getInst] getName]/clk
   puts [format "cts: %s late %.1f ps, flop mean late %.1f ps" $name \
-    [get_property [get_pins $name] arrival_max_rise] $mean_late]
+    [get_property [get_pins $name] arrival_max_rise] $flop_mean]
 }
 report_worst_slack -max
 report_worst_slack -min
