@@ -26,6 +26,7 @@ if {$stage in {route eco}} {
   read_spef $build_dir/${design}_$spef_corner.spef
 } else {
   source $setrc_file
+  set_wire_rc -clock -layers {M4 M5}
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
