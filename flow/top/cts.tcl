@@ -1,6 +1,7 @@
 # hj_gather spine and hclk trees below the H-tree, then repair at both corners
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../common/clock_tree.tcl
 read_top_corners
 read_db $::env(IN_ODB)
 read_sdc $::env(TOP_SDC)
@@ -9,191 +10,112 @@ set_dont_use $dont_use_cells
 set_wire_rc -signal -layer M6
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# The spine tree runs mostly on M4 and M5. The platform's clock estimate
-# (51 ohm/um) would put a buffer every few microns.
-set_wire_rc -clock -layer M5
+# The spine tree runs on M4 across and M5 along the column. The platform's
+# clock estimate (51 ohm/um) would put a buffer every few microns.
+set_wire_rc -clock -layers {M4 M5}
 
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Nets below the taps
-# The H-tree is routed and fixed, so the builder gets only the nets below
-# the spine tap and the hclk net, and each gated net below them. A gated net
-# that is not listed gets no tree at all.
 set tap [$block findInst htree_spine_tap]
 if {$tap eq "NULL"} {
   error "cts: no H-tree spine tap; build the H-tree first"
 }
-set roots [list [[$tap findITerm Y] getNet] [$block findNet hclk]]
-set clock_nets {}
-set gate_count 0
-set todo $roots
-while {[llength $todo]} {
-  set todo [lassign $todo net]
-  lappend clock_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    lappend todo [[$inst findITerm GCLK] getNet]
-    incr gate_count
-  }
-}
-puts "cts: [llength $roots] tap nets and $gate_count gated nets"
+set spine_net [[$tap findITerm Y] getNet]
 
-# Gates of large registers in SLVT at twice the drive
-# The output register and the FIFO entries each load through one gate, which
-# is later hung higher on the tree (below). Its enable then has to arrive
-# that much earlier, and the RTL's ICGx1 in RVT costs about 20 ps more than
-# this cell at the slow corner. The function is the same.
-set fast_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
-set swapped 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] > 64} {
-    $inst swapMaster $fast_gate
-    incr swapped
+# Spine tree
+# The spine's tree is built here level by level below the tap, and the
+# builder only makes the small hclk tree. With the builder, the gates had a
+# tree of their own, the register tree was padded to match it, and below
+# every gate it built a full tree again, which took the spine's flops 207
+# to 335 ps from the tap (run clock_trees). Every level is k-means groups of
+# the loads below it, with an SLVT buffer at each group's centre:
+#
+#   leaves    30 ungated flops, or 30 flops of a large gate
+#   branches  10 leaves or small gates
+#   trunks    5 branches
+#   mains     4 trunks, driven by the tap
+#
+# The order queue has 512 gates of five flops each, which pass the clock in
+# about the time of a leaf buffer once they are SLVT ICGx2 (the RTL's ICGx1
+# in RVT takes about twice as long), and stand with the leaves. The output
+# register and the four FIFO entries of the join merger have a gate of 545
+# flops each, spread over 260 um of the band. Each becomes an SLVT ICGx8DC
+# with leaves and a level of mid buffers of its own below it, and stays
+# on the tap's net until it is placed (below).
+set small_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set large_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set gate_limit 40
+set small_gates {}
+set large_gates {}
+set ungated {}
+foreach iterm [$spine_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend ungated $iterm
+    continue
   }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks [lmap load [$gated_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  if {[llength $sinks] <= $gate_limit} {
+    $inst swapMaster $small_gate
+    lappend small_gates $iterm
+    continue
+  }
+  $inst swapMaster $large_gate
+  set index [llength $large_gates]
+  set leaves [drive_groups [sink_groups $sinks 30] BUFx16f_ASAP7_75t_SL spine_gate_leaf_$index]
+  set mids [drive_groups [sink_groups $leaves 5] BUFx16f_ASAP7_75t_SL spine_gate_mid_$index]
+  foreach input $mids {
+    $input connect $gated_net
+  }
+  $inst setLocation {*}[pin_centre $mids]
+  lappend large_gates $iterm
 }
-puts "cts: $swapped gates of large registers now [$fast_gate getName]"
 
-# Tree
-# Clusters of 20 flops within 25 um spread the spine flops over 84 ps at the
-# slow corner, against 93 ps with the slice's 30 within 50 um. The column is
-# only 40 um wide, and some of the larger clusters ran 140 um along it.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
+set leaves [drive_groups [sink_groups $ungated 30] BUFx16f_ASAP7_75t_SL spine_leaf]
+set branches [drive_groups [sink_groups [concat $leaves $small_gates] 10] BUFx16f_ASAP7_75t_SL spine_branch]
+set trunks [drive_groups [sink_groups $branches 5] BUFx16f_ASAP7_75t_SL spine_trunk]
+set mains [drive_groups [sink_groups $trunks 4] BUFx24_ASAP7_75t_SL spine_main]
+foreach input $mains {
+  $input connect $spine_net
+}
+puts [format "cts: %d ungated flops on %d leaves, %d small and %d large gates, %d branches, %d trunks, %d mains" \
+  [llength $ungated] [llength $leaves] [llength $small_gates] [llength $large_gates] [llength $branches] \
+  [llength $trunks] [llength $mains]]
+
+# hclk tree
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets hclk -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -repair_clock_nets
 set_propagated_clock [all_clocks]
 adopt_new_cells
 detailed_placement
 estimate_parasitics -placement
 
-# Gated branches
-# A gate that drives a tree of its own (the output register and the FIFO
-# entries, 545 flops each) puts the gate and two or three tree levels below
-# the depth of the ungated flops, and its flops came out about 80 ps late.
-# Each such gate takes its clock from higher up the spine tree instead: the
-# ungated net that brings its flops closest to the mean of all other spine
-# flops. The delay from the net to the flops is first guessed from the tree
-# as built, then measured and the choice made again, in three rounds, and
-# the best round is kept.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "cts: [$net getName] has no driver"
-}
-proc late_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-proc mean_late {iterms} {
-  set total 0.0
-  foreach iterm $iterms {
-    set total [expr {$total + [late_arrival $iterm]}]
-  }
-  return [expr {$total / [llength $iterms]}]
-}
-# Flop clock pins below a net, through buffers, and the buffer nets passed
-proc tree_below {net} {
-  set flops {}
-  set nets {}
-  set todo [list $net]
-  while {[llength $todo]} {
-    set todo [lassign $todo net]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend todo [$output getNet]
-        }
-      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        lappend flops $iterm
-      }
-    }
-  }
-  return [list $flops $nets]
-}
-
-lassign [tree_below [[$tap findITerm Y] getNet]] ungated_flops ungated_nets
-set gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set flops [lindex [tree_below [[$inst findITerm GCLK] getNet]] 0]
-  if {[llength $flops] > 64} {
-    dict set gates [$inst getName] [dict create pin [$inst findITerm CLK] flops $flops]
-  }
-}
-set others {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  if {[get_property $pin lib_pin_name] ne "CLK"} continue
-  lappend others [sta::sta_to_db_pin $pin]
-}
+# Large gates
+# Below the mains, the flops of the large gates came out up to 70 ps after
+# the others. Each large gate goes on the tap's net or a main's net,
+# whichever brings its flops nearest the mean of the rest, at most three to
+# a net.
+set large_entries {}
 set gated {}
-dict for {name gate} $gates {
-  foreach iterm [dict get $gate flops] {
-    dict set gated [[$iterm getInst] getName] 1
+foreach clock_pin $large_gates {
+  set registers [registers_below [[[$clock_pin getInst] findITerm GCLK] getNet]]
+  lappend large_entries [list $clock_pin $registers]
+  foreach iterm $registers {
+    dict set gated $iterm 1
   }
 }
-set others [lmap iterm $others {expr {[dict exists $gated [[$iterm getInst] getName]] ? [continue] : $iterm}}]
-set gate_target [mean_late $others]
-puts [format "cts: %d gates with trees of their own, other spine flops at %.1f ps (slow, late)" \
-  [dict size $gates] $gate_target]
-
-dict for {name gate} $gates {
-  set pin [dict get $gate pin]
-  set offset [expr {[mean_late [dict get $gate flops]] - [late_arrival $pin]}]
-  dict set gates $name offset $offset
-  dict set gates $name best [$pin getNet]
-  dict set gates $name best_error [expr {abs([mean_late [dict get $gate flops]] - $gate_target)}]
-  puts [format "cts: %s flops at %.1f ps, %.1f ps after the gate" $name \
-    [mean_late [dict get $gate flops]] $offset]
-}
-for {set round 0} {$round < 3} {incr round} {
-  dict for {name gate} $gates {
-    set pin [dict get $gate pin]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set ranked {}
-    foreach net $ungated_nets {
-      set driver [net_driver $net]
-      lassign [$driver getAvgXY] found x y
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-      set guess [expr {[late_arrival $driver] + [dict get $gate offset]}]
-      lappend ranked [list [expr {abs($guess - $gate_target) + 0.25 * $distance}] $net]
-    }
-    set net [lindex [lsort -real -index 0 $ranked] 0 1]
-    $pin disconnect
-    $pin connect $net
-    dict set gates $name net $net
-  }
-  estimate_parasitics -placement
-  dict for {name gate} $gates {
-    set pin [dict get $gate pin]
-    set mean [mean_late [dict get $gate flops]]
-    dict set gates $name offset [expr {$mean - [late_arrival [net_driver [dict get $gate net]]]}]
-    if {abs($mean - $gate_target) < [dict get $gate best_error]} {
-      dict set gates $name best [dict get $gate net]
-      dict set gates $name best_error [expr {abs($mean - $gate_target)}]
-    }
-  }
-}
-dict for {name gate} $gates {
-  set pin [dict get $gate pin]
-  $pin disconnect
-  $pin connect [dict get $gate best]
-}
+set others [lmap iterm [registers_below $spine_net] {expr {[dict exists $gated $iterm] ? [continue] : $iterm}}]
+set upper [concat [list $spine_net] [lmap input $mains {[[$input getInst] findITerm Y] getNet}]]
+set errors [hang_on_tree $large_entries $upper [mean_late $others] 3 3]
+puts [format "cts: large gates within %.1f ps of the other spine flops' mean" [tcl::mathfunc::max {*}$errors]]
+adopt_new_cells
+detailed_placement
 estimate_parasitics -placement
-dict for {name gate} $gates {
-  puts [format "cts: %s on %s, flops at %.1f ps, %.1f ps from the target" $name \
-    [[dict get $gate best] getName] [mean_late [dict get $gate flops]] \
-    [expr {[mean_late [dict get $gate flops]] - $gate_target}]]
-}
 
 # Chains again, now leaf by leaf
 source [file dirname [info script]]/scan_leaf.tcl
