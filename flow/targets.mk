@@ -8,7 +8,8 @@ FLAT_STA := sta -no_init -no_splash -exit -threads 4
 # Flat timing
 # The routed netlists and SPEF of both levels. FLAT_INPUTS=development takes
 # the netlists and placement estimates that flat-development-inputs writes
-# from the newest databases, and FLAT_NO_SPEF=1 times without parasitics.
+# from the newest databases, with the H-tree's own extraction read over the
+# estimate, and FLAT_NO_SPEF=1 times without parasitics.
 # On either, a target over its limit fails, and one within it counts as not
 # measured.
 FLAT_TOP_NETLIST ?= build/top/hj_gather.v
@@ -19,6 +20,7 @@ FLAT_SLICE_SPEF_slow ?= build/slice/hj_slice_slow.spef
 FLAT_SLICE_SPEF_fast ?= build/slice/hj_slice_fast.spef
 FLAT_NO_SPEF ?=
 FLAT_INPUTS ?= routed
+FLAT_TREE_SPEF :=
 
 FLAT_DEVELOPMENT_DIR ?= build/flat/development
 FLAT_DEVELOPMENT_TOP ?= $(firstword $(wildcard $(HTREE_ODB) build/top/place.odb) $(HTREE_ODB))
@@ -28,6 +30,7 @@ ifeq ($(FLAT_INPUTS),development)
 FLAT_TOP_NETLIST := $(FLAT_DEVELOPMENT_DIR)/hj_gather.v
 FLAT_TOP_SPEF_slow := $(FLAT_DEVELOPMENT_DIR)/hj_gather.spef
 FLAT_TOP_SPEF_fast := $(FLAT_DEVELOPMENT_DIR)/hj_gather.spef
+FLAT_TREE_SPEF := $(basename $(HTREE_ODB)).spef
 FLAT_SLICE_NETLIST := $(FLAT_DEVELOPMENT_DIR)/hj_slice.v
 FLAT_SLICE_SPEF_slow := $(FLAT_DEVELOPMENT_DIR)/hj_slice.spef
 FLAT_SLICE_SPEF_fast := $(FLAT_DEVELOPMENT_DIR)/hj_slice.spef
@@ -39,7 +42,7 @@ FLAT_SESSION_TARGETS := $(addprefix flat-,$(FLAT_SESSIONS))
 # $(call flat_session,MODE,CORNER,OUT_DIR,TOP_NETLIST,TOP_SPEF,INPUTS) runs one session
 flat_session = mkdir -p $(3) && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
   FLAT_TOP_NETLIST=$(4) FLAT_TOP_SPEF=$(5) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(2)) FLAT_NO_SPEF=$(FLAT_NO_SPEF) FLAT_INPUTS=$(6) \
+  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(2)) FLAT_NO_SPEF=$(FLAT_NO_SPEF) FLAT_INPUTS=$(6) FLAT_TREE_SPEF=$(FLAT_TREE_SPEF) \
   /usr/bin/time -f "flat timing: %e s, %M kB" $(FLAT_STA) scripts/flat_timing.tcl > $(3).log 2>&1
 
 .PHONY: flat flat-development-inputs $(FLAT_SESSION_TARGETS)

@@ -76,6 +76,18 @@ if {$without_spef} {
   set parasitics "none, pin loads only (development run)"
 } else {
   read_spef $top_spef
+
+  # A placement estimate puts the H-tree's wide M6 and M7 wires on the
+  # average wire, which made the slice pins 90 ps later than the spine tap.
+  # The tree's own extraction is read over it, so its nets are timed as
+  # drawn.
+  if {[info exists ::env(FLAT_TREE_SPEF)] && $::env(FLAT_TREE_SPEF) ne ""} {
+    if {![file readable $::env(FLAT_TREE_SPEF)]} {
+      fail "no $::env(FLAT_TREE_SPEF)"
+    }
+    read_spef $::env(FLAT_TREE_SPEF)
+    figure tree_parasitics $::env(FLAT_TREE_SPEF)
+  }
   foreach slice $slices {
     read_spef -path $slice $slice_spef
   }

@@ -14,10 +14,10 @@ if {$::env(LEVEL) eq "top"} {
 }
 
 # The estimate uses the wire settings of each level's flow: the slice's
-# clock on M5, the top's long signals and its H-tree on M6
+# clock on M4 and M5, the top's long signals and its H-tree on M6
 source $setrc_file
 switch $::env(LEVEL) {
-  slice { set_wire_rc -clock -layer M5 }
+  slice { set_wire_rc -clock -layers {M4 M5} }
   top { set_wire_rc -layer M6 }
 }
 estimate_parasitics -placement -spef_file $::env(OUT_SPEF)
