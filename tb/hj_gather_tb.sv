@@ -379,6 +379,39 @@ module hj_gather_tb;
     ahb.read_check(REG_STATUS, 32'd0, 32'd1);
   endtask
 
+  // Every register, read back to back from the first hclk cycle after a reset
+  // ends. Call it in the time step in which the reset pin rises, with the
+  // design idle, so that STATUS and the counters stand still.
+  task automatic check_after_reset(input string reset_name, input bit core_was_reset);
+    logic [11:0] addresses[13] = '{REG_ID, REG_CONTROL, REG_GATHER_BASE_LO, REG_GATHER_BASE_HI, REG_BATCH_AGE,
+                                   REG_STATUS, REG_PROBE_COUNT, REG_BUILD_COUNT, REG_KIND_DROP_COUNT,
+                                   REG_SET_FULL_COUNT, REG_BEAT_DROP_COUNT, REG_RESP_ERROR_COUNT, REG_ROW_COUNT};
+    logic [31:0] expected[13] = '{ID_VALUE, 32'd0, 32'd0, 32'd0, {24'd0, BATCH_AGE_RESET}, 32'd0,
+                                  32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+    int unsigned reset_end = ahb.hclk_cycle;
+    int          ids[13];
+    int          status;
+    logic [31:0] data;
+
+    if (!core_was_reset)
+      expected = '{ID_VALUE, 32'd0, {gather_base[31:6], 6'd0}, {24'd0, gather_base[39:32]}, {24'd0, batch_age},
+                   32'd0, probe_count, build_count, kind_drop_count, set_full_count, beat_drop_count,
+                   resp_error_count, row_count};
+
+    foreach (addresses[i])
+      ids[i] = ahb.queue_transfer(1, 0, addresses[i], 32'd0);
+    foreach (addresses[i]) begin
+      ahb.wait_result(ids[i], status, data);
+      if (i == 0 && ahb.last_address_cycle != reset_end + 2)
+        fail($sformatf("%s reset: first read addressed in hclk cycle %0d, expected %0d",
+                       reset_name, ahb.last_address_cycle, reset_end + 2));
+      if (status != OKAY)
+        fail($sformatf("%s reset: read of %h ended with status %0d", reset_name, addresses[i], status));
+      else if (data !== expected[i])
+        fail($sformatf("%s reset: read of %h gave %h, expected %h", reset_name, addresses[i], data, expected[i]));
+    end
+  endtask
+
   // Wait until every record is taken and every expected row and gather is seen
   task automatic wait_idle(input int unsigned limit = 20000);
     int unsigned start = cycle;
@@ -675,9 +708,15 @@ module hj_gather_tb;
     while (sink.rows < 150)
       @(posedge clk);
     kept_key = single_keys[0][0];
-    core_reset(6);
+    fork
+      core_reset(6);
+      begin
+        @(negedge rst_n);
+        source.flush();
+      end
+    join
+    check_after_reset("core", 1);
     forget_buckets();
-    source.records.delete();
     clocks(4);
     check_configuration();
     check_counters();
@@ -733,7 +772,10 @@ module hj_gather_tb;
 
     // Accesses during a long reset end in ERROR and change nothing
     fork
-      core_reset(120);
+      begin
+        core_reset(120);
+        check_after_reset("long core", 1);
+      end
       begin
         int unsigned idle_before = ahb.idle_after_error;
         int          idle;
@@ -886,6 +928,15 @@ module hj_gather_tb;
     end
     wait_idle();
     check_configuration();
+
+    // A fabric reset at rest keeps the core's configuration and counters
+    @(posedge hclk);
+    #(hclk_period_ns * 0.4);
+    hresetn = 0;
+    repeat (4) @(posedge hclk);
+    #(hclk_period_ns * 0.3);
+    hresetn = 1;
+    check_after_reset("fabric", 0);
   endtask
 
   task automatic test_backpressure();
@@ -1240,6 +1291,7 @@ module hj_gather_tb;
         set_batch_age(8'd255);
       if (round == 2) begin
         core_reset(4);
+        check_after_reset("core", 1);
         forget_buckets();
         clocks(4);
         plan_builds(64, 0, 0);
@@ -1785,6 +1837,11 @@ module hj_gather_tb;
     rst_n = 1;
     #(clk_period_ns * 3.7);
     hresetn = 1;
+
+    // Only the register and reset runs read the registers at once, so that
+    // the other runs keep the timing of their figures
+    if (test_name inside {"registers", "core_reset", "fabric_reset"})
+      check_after_reset("power-up", 1);
     clocks(20);
 
     case (test_name)

@@ -45,6 +45,12 @@ module hj_stream_source (
     records.push_back(record);
   endfunction
 
+  // Drop every record, the presented one too
+  function automatic void flush();
+    records.delete();
+    presenting = 0;
+  endfunction
+
   function automatic bit empty();
     return records.size() == 0 && !presenting;
   endfunction
