@@ -182,10 +182,14 @@ source [file dirname [info script]]/scan_swap.tcl
 #
 # The placers treat a region as a fence, so every cell that belongs to the
 # band must be a member, not only the registers.
+#
+# The regions' edges lie on row edges. A row that straddles an edge holds
+# cells that the legalizer may leave half outside their region, which
+# failed the placement check in some runs (DPL-0008).
 set band_height $::env(FLOP_BAND)
-set band_bottom [expr {($die_height - $band_height) / 2.0}]
-set band_top [expr {($die_height + $band_height) / 2.0}]
-set north_bottom [expr {$die_height - $::env(HCLK_BAND)}]
+set band_bottom [expr {ceil(($die_height - $band_height) / 2.0 / $row_height) * $row_height}]
+set band_top [expr {floor(($die_height + $band_height) / 2.0 / $row_height) * $row_height}]
+set north_bottom [expr {ceil(($die_height - $::env(HCLK_BAND)) / $row_height) * $row_height}]
 set hclk_patterns $::env(HCLK_GROUPS)
 
 proc make_region {name x0 y0 x1 y1} {
