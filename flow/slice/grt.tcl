@@ -42,6 +42,38 @@ foreach port $scan_ports {
     -buffer_name scan_port_buffer_$index -net_name scan_port_net_$index
   incr index
 }
+
+# Gated clock branches
+# The tree builder gives the first nets below every clock gate twice the
+# spacing. The 64 ROB slot gates and their buffers end up together in the
+# middle of the ROB gap, because each slot's flops are spread over the whole
+# gap, and these double-spaced nets were in a fifth of the router's markers.
+# The rule is taken off every net below a gate. The tree's own root nets
+# keep it.
+set cleared 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set queue [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$load getMaster] getName]]} continue
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts "global route: spacing rule taken off $cleared gated clock nets"
+
 detailed_placement
 global_connect
 puts "global route: [llength $scan_ports] scan port buffers"
