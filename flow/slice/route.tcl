@@ -8,12 +8,10 @@ read_guides $build_dir/grt.guide
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# The router stops after its first pass. Left to run, it took 41 minutes
-# for that pass (9,360 markers) and then about 50 minutes for each repair
-# pass, with 3,285 and 2,551 markers after the next two. The markers that
-# remain are reported, and the routed database goes on to the later stages.
+# The router runs to its end and writes the markers of every pass beside
+# the final report (route_drc.rpt-N.rpt).
 set_routing_layers -signal M2-M5 -clock M2-M5
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 1 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 set markers 0
 if {[file exists $report_dir/route_drc.rpt]} {
   set channel [open $report_dir/route_drc.rpt]
