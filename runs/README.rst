@@ -244,3 +244,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 19,387 router markers
      - 8,469 (standard cells, routed netlist)
+   * - ``slice_route_markers``
+     - slice
+     - global route with the spacing rule off the gated clock nets; detailed route to its end (four repair passes), GDS, and the routing, DRC and LVS checks
+     - +2.9
+     - 0
+     - -11.7
+     - 0
+     - 0 router markers
+     - 5,053
