@@ -55,6 +55,15 @@ ci-flow:
 	grep "^FAIL orientation" $(CI_OUT)/turned/check.log
 	$(MAKE) reset-sim reset-sim-test
 
+# Hand-off views of both levels and the H-tree, with a manifest that names
+# each file's source, stage, run and commit
+HANDOFF_DIR := build/handoff
+HANDOFF_RUN ?= handoff
+.PHONY: handoff
+handoff: slice-gds slice-finish slice-views slice-abstract top-finish top-gds top-gds-flat
+	$(MAKE) htree-routed-taps || test -f $(HTREE_DIR)/routed/tap_report.txt
+	python3 scripts/handoff.py $(HANDOFF_DIR) $(HANDOFF_RUN)
+
 # Sign-off of every level from this checkout: both levels to GDS, the
 # machine's signoff command on each (the slice first, since the top's level
 # check reads its run), then the project's own checks. It takes hours and
@@ -71,4 +80,5 @@ signoff-top: signoff-slice top-gds-flat
 own-checks: slice-finish top-finish
 	$(MAKE) scan-sim-slice scan-sim-slice-cut scan-sim-top scan-sim-top-cut
 	$(MAKE) reset-sim reset-sim-test
-	$(MAKE) -j2 targets targets-test
+	$(MAKE) htree-routed-taps || true
+	$(MAKE) -j2 targets targets-test TARGET_TAP_REPORT=$(HTREE_DIR)/routed/tap_report.txt

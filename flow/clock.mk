@@ -49,3 +49,17 @@ htree-test: $(HTREE_IN)
 	cat $(HTREE_DIR)/test/tap_report.txt
 	grep -q "^verdict: FAIL (spread" $(HTREE_DIR)/test/tap_report.txt
 	echo "htree-test: the tap report failed the unbalanced tree"
+
+# Tap report on the routed top, each corner on its own extracted SPEF
+HTREE_ROUTED_DIR ?= $(HTREE_DIR)/routed
+.PHONY: htree-routed-taps
+htree-routed-taps: build/top/hj_gather.v
+	rm -rf $(HTREE_ROUTED_DIR)
+	mkdir -p $(HTREE_ROUTED_DIR)
+	for corner in slow fast; do \
+	  $(HTREE_ENV) BUILD_DIR=$(HTREE_ROUTED_DIR) REPORT_DIR=$(HTREE_ROUTED_DIR) IN_ODB=build/top/route.odb \
+	    IN_SPEF=build/top/hj_gather_$$corner.spef CORNER=$$corner \
+	    SLICE_LIB=$$( [ $$corner = slow ] && echo $(HTREE_SLICE_LIB_SLOW) || echo $(HTREE_SLICE_LIB_FAST) ) \
+	    $(HTREE_OPENROAD) -log $(HTREE_ROUTED_DIR)/taps_$$corner.log flow/clock/tap_report.tcl || exit 1; \
+	done
+	REPORT_DIR=$(HTREE_ROUTED_DIR) tclsh flow/clock/tap_report.tcl

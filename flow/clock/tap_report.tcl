@@ -107,16 +107,27 @@ unset_timing_derate
 
 # Every routed tree net must be in the tree's parasitics
 set spef_nets {}
+# A routed SPEF names its nets through its name map
 set channel [open $::env(IN_SPEF)]
+set name_map {}
 foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index mapped]} {
+    dict set name_map $index $mapped
+  }
   if {[regexp {^\*D_NET (\S+)} $line -> name]} {
+    if {[dict exists $name_map $name]} {
+      set name [dict get $name_map $name]
+    }
     lappend spef_nets $name
   }
 }
 close $channel
+# Tree nets carry the tree's spacing rule, which also tells them apart from
+# the spine's own clock nets in a routed top
 set tree_nets {}
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [$net getSigType] eq "CLOCK"} {
+  set rule [$net getNonDefaultRule]
+  if {[$net getWire] ne "NULL" && $rule ne "NULL" && [$rule getName] eq "htree_spacing"} {
     lappend tree_nets [$net getName]
     if {[$net getName] ni $spef_nets} {
       error "tap report: [$net getName] is routed but not in $::env(IN_SPEF)"
