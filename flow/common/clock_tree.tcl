@@ -169,6 +169,19 @@ proc pin_centre {iterms} {
   return [list [expr {$total_x / $count}] [expr {$total_y / $count}]]
 }
 
+# Half the perimeter of the box around a list of pins (um)
+proc pin_spread {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+
 # A new clock buffer at a point, with its output net; returns its input pin
 proc place_clock_buffer {master name x y} {
   set block [ord::get_db_block]
