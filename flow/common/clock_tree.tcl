@@ -290,3 +290,50 @@ proc hang_on_tree {entries nets target rounds load_limit} {
   estimate_parasitics -placement
   return $best_error
 }
+
+# Latest late arrival over a list of pins (ps)
+proc latest_late {iterms} {
+  return [tcl::mathfunc::max {*}[lmap iterm $iterms {late_arrival $iterm}]]
+}
+
+# Output pin of an instance
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Trims a built tree by slowing its early drivers
+# Each driver whose latest register arrives more than the tolerance before
+# the target moves one step along its ladder of slower masters, and one that
+# overshoots moves back. The last two rounds only move back. Swapping a
+# master keeps the cell count and placement, where a delay buffer would add
+# a level.
+proc trim_tree {drivers target tolerance ladder rounds} {
+  set steps 0
+  for {set round 0} {$round < $rounds + 2} {incr round} {
+    set changed 0
+    foreach driver $drivers {
+      set position [lsearch -exact $ladder [[$driver getMaster] getName]]
+      if {$position < 0} continue
+      set latest [latest_late [registers_below [[output_pin $driver] getNet]]]
+      if {$round < $rounds && $latest < $target - $tolerance && $position < [llength $ladder] - 1} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$position + 1}]]]
+        incr changed
+      } elseif {$latest > $target + $tolerance && $position > 0} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$position - 1}]]]
+        incr changed
+      }
+    }
+    incr steps $changed
+    if {$changed} {
+      estimate_parasitics -placement
+    } elseif {$round >= $rounds} {
+      break
+    }
+  }
+  return $steps
+}

@@ -143,6 +143,21 @@ set upper [concat [list [[[$root getInst] findITerm Y] getNet]] \
 set errors [hang_on_tree $large_entries $upper [mean_late $others] 3 3]
 puts [format "cts: large gates within %.1f ps of the other flops' mean" [tcl::mathfunc::max {*}$errors]]
 
+# Trim
+# Branches of plain leaves reach their flops about 35 ps before branches
+# with gates, whose flops sit a gate and a buffer below them, and the
+# leaves of a large gate on the root's net are early too. Each early branch
+# or large gate's leaf gets a slower flavour of its buffer until its latest
+# flop nears the latest of nine branches in ten. A gate's leaf goes one step
+# at most, since the gate's slow edge makes the RVT buffer overshoot.
+set branch_drivers [lmap input $branches {$input getInst}]
+set gate_leaves [lmap inst [$block getInsts] {expr {[string match gate_leaf_* [$inst getName]] ? $inst : [continue]}}]
+set branch_latest [lsort -real [lmap inst $branch_drivers {latest_late [registers_below [[output_pin $inst] getNet]]}]]
+set trim_target [lindex $branch_latest [expr {int(0.9 * [llength $branch_latest])}]]
+set steps [trim_tree $branch_drivers $trim_target 5 {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R} 3]
+incr steps [trim_tree $gate_leaves $trim_target 5 {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L} 1]
+puts [format "cts: branches trimmed towards %.1f ps (slow, late) in %d steps" $trim_target $steps]
+
 # Late arrival at the flops, their mean, and that mean counted from the
 # clock pin. The pin's own arrival is the SDC driver's delay, which at the
 # top belongs to the tap's stub buffer.
