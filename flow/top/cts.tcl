@@ -117,6 +117,19 @@ adopt_new_cells
 detailed_placement
 estimate_parasitics -placement
 
+# Trim
+# The mains stand up to 125 um from the tap along the band, and the flops
+# below the nearest main came out about 70 ps before those below the
+# farthest. Each early main, then each early trunk, gets a slower flavour of
+# its buffer until its latest flop nears the latest of nine trunks in ten.
+set main_drivers [lmap input $mains {$input getInst}]
+set trunk_drivers [lmap input $trunks {$input getInst}]
+set trunk_latest [lsort -real [lmap inst $trunk_drivers {latest_late [registers_below [[output_pin $inst] getNet]]}]]
+set trim_target [lindex $trunk_latest [expr {int(0.9 * [llength $trunk_latest])}]]
+set steps [trim_tree $main_drivers $trim_target 10 {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_R} 3]
+incr steps [trim_tree $trunk_drivers $trim_target 5 {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R} 3]
+puts [format "cts: mains and trunks trimmed towards %.1f ps (slow, late) in %d steps" $trim_target $steps]
+
 # Chains again, now leaf by leaf
 source [file dirname [info script]]/scan_leaf.tcl
 
