@@ -506,7 +506,8 @@ in the middle of the spine's register band. The script places large SLVT
 buffers in the spine column and writes a report of the nine tap arrivals. The
 wires have double spacing at minimum width, because the kit allows M6 and M7
 only at 32 nm or at 160 nm and wider (DR-23). The farthest tap is about 750 um of wire from the pin.
-Below each tap the tree is built by the tool.
+Below each tap the tree is built level by level by our own scripts, as
+described after the table.
 
 The script draws every wire of the tree itself, down to the pins. A buffer
 pin is entered on the tallest rectangle of its M1 shape, and from there the
@@ -518,35 +519,89 @@ to M4 in the channel and enters the slice pin on M4, because the slice
 keeps M5 to itself up to its edge. The layers inside a via stack get a
 patch each, since the via pads alone are under the minimum area.
 
+The trees below the taps are not left to the tool's tree builder. It put
+the clock gates on a tree of their own, padded the register tree with delay
+buffers to match it and built a full tree again below every gate, so the
+latest flops stood about 280 ps below the slice pin and 335 ps below the
+spine tap. Our scripts group the loads of each level by k-means on their
+positions and put an SLVT buffer at the centre of each group. A clock gate
+passes the clock in about the time of a leaf buffer once it is an SLVT
+ICGx8DC (slice) or ICGx2 (the spine's five-flop gates), so a gate of up to
+40 flops stands with the leaves. A larger gate drives leaves of its own and
+goes in one level higher, on the net that brings its flops nearest the mean
+of the others. Early branches (slice) and early mains and trunks (spine)
+then get slower LVT or RVT flavours of their own buffer until their latest
+flop nears that of nine in ten, which took the spread of the spine's flops
+from 86 to 53 ps without a cell more.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 16 42 42
 
-   * - part (SS corner)
+   * - level
+     - slice
+     - spine
+   * - leaf
+     - 30 flops (a gate's own leaves of 30, or of 16 where its flops spread
+       over more than 40 um)
+     - 30 flops
+   * - branch
+     - 8 leaves or small gates
+     - 10 leaves or small gates
+   * - trunk
+     - 5 branches or large gates
+     - 5 branches
+   * - top
+     - one BUFx24 root at the centre of the trunks
+     - four BUFx24 mains on the tap's net, the six 545-flop gates on the
+       tap's or a main's net
+
+The four key banks of a slice share a small H of their own (a buffer
+between banks 1 and 2, one between each pair, one beside each bank), so all
+four see the clock within 1.2 ps of each other. The bank H and the buffers
+of the other three SRAMs are each hung on the tree net that brings them
+nearest 30 ps ahead of the flops' mean. Every level costs about 30 to 40 ps
+at SS on M4 and M5 wire, and four levels below a tap are the fewest that
+reach 7,000 flops at these fan-outs.
+
+.. list-table:: Clock budget at SS, with the measured figures
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - part
      - budget
-   * - pin to every tap
+     - measured
+   * - clock pin to every tap
      - 300 ps
+     - 327 to 337 ps (routed, run ``top_route_tree_wires``)
    * - spread of the nine tap arrivals
      - 20 ps
-   * - slice tree, tap to flop
+     - 10.0 ps (routed)
+   * - slice tree, pin to flop
      - 150 ps
-   * - spine tree, tap to flop (register band of 200 um)
+     - 141 to 220 ps (slice view of the CTS stage)
+   * - spine tree, tap to flop
      - 150 ps
-   * - mean insertion of slice tree against spine tree
+     - 188 to 236 ps (flat estimate)
+   * - mean of slice flops against spine flops
      - within 30 ps
-   * - insertion to any flop, 450 ps with the 5% late derate
+     - 10.9 ps (flat estimate)
+   * - 5% late derate on the whole path
+     - 23 ps
+     - included in every figure above
+   * - insertion delay, clock pin to any flop
      - 473 ps, against 590 ps
-   * - skew across the hierarchy, 20 + 30 + skew within a tree
-     - 100 ps, which leaves 50 ps within each tree
+     - 567.7 ps (flat estimate)
+   * - skew across the hierarchy
+     - 100 ps
+     - 72.4 ps (flat estimate)
 
-The first trial misses two of these budgets. The H-tree reaches its taps in
-317.3 ps at SS with a spread of 1.1 ps (1.3 ps at FF), on wires drawn down to
-the pins (run ``top_route_tree_wires``; 314 ps and 0.7 ps in run
-``top_htree``, whose wires ended at the pins' average points). The slice tree's
-flops arrive 172 to 234 ps after the slice pin, 203 ps on average (run
-``slice_route``), and the slice's timing view of that tree gives clock paths
-of up to 288 ps with the port driver, so the latest slice flop is about
-602 ps from the pin (DR-22). Both figures are estimates from wire models.
+The flat estimate comes from run ``clock_trees``: both levels at their CTS
+stage, placement-estimated wires, with the H-tree's own extraction read over
+the estimate. The totals meet their limits, but each tree takes 70 to 90 ps
+more than its budget, which the skew limit can carry because both trees
+take about the same time. Routing will add to these figures, and in run
+``top_route_tree_wires`` it added up to 100 ps to the spine tree.
 
 Boundary registers of spine and slice share the clock only up to the root, so
 about 300 ps of each clock path is not common. With 5% early and late derates
@@ -563,7 +618,10 @@ abstract is frozen.
 
 The SRAM clock pins are hung on the slice tree about 30 ps early. This takes
 most of the SRAMs' 50 ps hold off their input paths, at the cost of 30 ps of
-setup on the I1 paths into the banks and the ROB macros.
+setup on the I1 paths into the banks and the ROB macros. At the CTS stage
+the merge buffer is 38 ps ahead of the flops' mean, the ROB macros 21 and
+23 ps, and the four banks 19 to 20 ps, because the bank H has three buffers
+and even the root's net is too late for more.
 
 The ``hclk`` tree is local to the north end of the spine. In ``shift`` both
 trees run at 10 ns.

@@ -244,3 +244,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 19,387 router markers
      - 8,469 (standard cells, routed netlist)
+   * - ``clock_trees``
+     - both
+     - clock trees of both levels built level by level, with repair; flat timing of the two CTS databases on placement estimates
+     - +30.6 slice, -156.0 top, -27.1 flat
+     - 0 / -507.3 / -27.6 flat
+     - -16.6 slice / +2.6 top / -18.5 flat
+     -
+     -
+     - 4,970 slice, 7,626 top
