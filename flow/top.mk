@@ -134,11 +134,11 @@ TOP_BACK_ENV = $(TOP_ENV) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
 # slice views and flat timing at sign-off (ps)
 TOP_HOLD_MARGIN := 5
 
-# Detailed routing stops after its first pass (iteration 0). A first pass
-# took 2 h 30 min on eight threads on the densely placed spine (run
-# top_route), and the repair passes are left for later.
-TOP_ROUTE_THREADS := 10
-TOP_ROUTE_ITERATIONS := 0
+# Detailed routing runs to its end (the router's 64 passes at most, and it
+# stops early with no marker left). The thread count is pinned, since a
+# route repeats exactly only at the same count.
+TOP_ROUTE_THREADS := 14
+TOP_ROUTE_ITERATIONS := 64
 
 .PHONY: top-cts top-grt top-route top-finish top-gds top-gds-flat top-gds-flat-test top-route-picture
 
