@@ -6,7 +6,7 @@ part in it and were given only the requirements and the architecture. Each
 hunted one kind of failure (ordinary operation, limits with errors and mode
 changes, and budgets), worked concrete cases through it and reported only
 faults shown by a failing case. A second reading of the architecture later
-found DR-16 to DR-20, the trial implementation DR-21 to DR-23, and the first full pass DR-24. The fixes of
+found DR-16 to DR-20, the trial implementation DR-21 to DR-23, the first full pass DR-24, and a review of the closure changes (clock trees, IR-drop split, join merger output stage) DR-25 to DR-29. The fixes of
 DR-1 to DR-20 are part of the specification.
 
 Covers marked *planned* have not run yet. Every bench run named here passes.
@@ -249,6 +249,54 @@ in *Protocol check*.
        3% per rail.
      - sign-off ``ir`` at both levels (runs ``slice_ir_trials`` and
        ``top_route_tree_wires``)
+   * - DR-25
+     - serious
+     - The trees of both levels are balanced on unrouted wires, with 22 ps
+       of insertion left (567.7 ps flat). The last routed top added up to
+       100 ps to the spine tree alone, which would take insertion to about
+       668 ps and the gap between the slice and spine means from 10.9 ps to
+       about 110 ps, over the skew limit.
+     - Both levels are judged again on routed parasitics, and the spine tree
+       is shortened there if routing moves it. The budget table names the
+       stage of each figure.
+     - flat timing on the routed databases of both levels (planned); run
+       ``clock_trees`` for the estimate
+   * - DR-26
+     - serious
+     - The slice's minimum-delay budget at its ports leaves about 7 ps of
+       hold at FF on slice-to-spine paths without wire. A spine capture clock
+       that routing delays by tens of picoseconds removes it, and the
+       uncommon clock path is about 330 to 376 ps, not 300, so the derate
+       costs about 35 to 40 ps.
+     - Hold on the slice-to-spine paths is repaired at the top, at the
+       spine's capture registers, after the routed trees are known. The
+       slice budget stays as it is.
+     - flat hold at FF and SS on the routed databases (planned), with the
+       boundary paths counted per slice
+   * - DR-27
+     - serious
+     - The IR-drop limit was taken at the typical corner (0.7 V), while the
+       specification's targets stand at SS, 0.63 V. A drop of 10 mV a level
+       passes 21 mV but is 3.2% of 0.63 V, and an SRAM at 5 mW draws 11%
+       more current at 0.63 V.
+     - Sign-off's drop analysis runs at the slow corner at both levels, and
+       the specification states 9.45 mV a level.
+     - sign-off ``ir`` at both levels (planned on the next routed databases)
+   * - DR-28
+     - minor
+     - The specification put the slice's last M5 pair 3.4 um from the spine
+       edge, while 2.36 + 10 x 10.7 um puts it 5.6 um from the die edge.
+     - The text gives both edges: 3.4 um from the core's east edge, 5.6 um
+       from the die edge.
+     - the grid stage's join check (209 patches a net)
+   * - DR-29
+     - minor
+     - The key banks' clock is 19 to 20 ps ahead of the flops' mean, not
+       30 ps, so about 30 ps of the SRAM hold is left on some 300 bank input
+       pins per slice.
+     - None yet. The hold buffers at the bank inputs are counted in the
+       slice's hold-buffer share (3.7% at the CTS stage).
+     - hold-buffer share at the slice (run ``clock_trees``)
 
 The reviewers also checked and found sound: a build and then a probe on one
 set, the four-way compare one cycle after the registered bank read, the
@@ -258,3 +306,11 @@ uniqueness, steering beats by ``rlast``, the output buffer under long
 back-pressure, slice area at 53%, macro fit, the pin counts of both levels, M6
 capacity over the slices, the port budgets, single-cycle reach, the SLVT share
 and the slice cell count.
+
+The review of the closure changes worked the join merger's output stage
+through tready held high, low for one to six cycles and for 60 cycles,
+toggling every cycle and 200 random patterns, and found no row lost,
+repeated or reordered, the FIFO never over four rows and the rate back to
+one row a cycle after every stall. It also found the join heights equal in
+plain and mirrored slices, the bump pads over straps of their own net, and
+adding the two levels' drops a valid bound.

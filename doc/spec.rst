@@ -659,7 +659,7 @@ Power and IR drop
 Each slice has its own grid: M1 and M2 rails under every row, and pairs of
 0.12 um M5 straps (VSS, then VDD 0.192 um east) every 10.7 um from x = 2.36
 um. The sixth pair runs over the ends of the rows that stop at the ROB
-macros' halo (x = 56.4 um), and the last stands 3.4 um from the spine edge,
+macros' halo (x = 56.4 um), and the last stands 3.4 um from the core's east edge (5.6 um from the spine-facing die edge),
 so no row end is more than about 5 um of rail from a strap of each net. The
 top crosses every slice strap with its M6 straps every 10.08 um (the limit
 is 25 um), and the M6 bus bands over the slices leave gaps for those vias.
@@ -725,8 +725,13 @@ out:
 The first plan gave the slice 0.75% and the top 2.25%. The slice's own grid
 cannot reach 0.75%: its worst places are cells at the ends of rows, fed
 through the M1 and M2 rails from one side (runs ``slice_ir_trials`` and
-``power_grid``). The split is now even and the sum stays at 3% per rail
-(21 mV at 0.7 V).
+``power_grid``). The split is now even and the sum stays at 3% per rail.
+
+The drop is judged at the slow corner (SS, 0.63 V, 100 C), where the
+specification's targets stand: 9.45 mV a level and 18.9 mV in all. An SRAM
+at 5 mW then draws 7.9 mA. The figures of runs ``slice_ir_trials`` and
+``power_grid`` were taken at the typical corner (0.7 V), so they are not
+the figures that the limit judges.
 
 Every SRAM macro is counted at 5 mW, which is 35 mW per slice and 280 mW for
 the block.
