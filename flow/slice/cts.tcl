@@ -52,19 +52,13 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk"
 # A gate goes in at the level whose delay below matches its own. Every
 # gate becomes an SLVT ICGx8DC, which passes the clock in about the time of
 # a leaf buffer (33 ps against 32 at the slow corner, where the RTL's ICGx1
-# in RVT takes over 100 ps into 30 flops). A gate of up to 40 flops stands
-# with the leaves. It drives its flops alone if they lie within 40 um (half
-# the perimeter of their box), and otherwise through two or three buffers
-# of its own, which take about the time of the longer wire. Driven alone,
-# the 31 flops of a ROB entry gate, spread over about 25 x 58 um, had up to
-# 149 ps of clock slew at TT against the 60 ps limit. A larger gate gets
-# leaves of its own and stands with the branches. The root
+# in RVT takes over 100 ps into 30 flops). A gate of up to 40 flops drives
+# them alone and stands with the leaves. A larger gate gets leaves of its
+# own and stands with the branches. The root
 # stands in the middle and not at the pin, because its net is the longest:
 # from the pin it reached the far trunks 70 ps after the near ones.
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set gate_limit 40
-set gate_spread 40.0
-set gate_splits 0
 set small_gates {}
 set large_gates {}
 set gate_leaves 0
@@ -87,13 +81,6 @@ foreach inst [$block getInsts] {
     incr gate_leaves [llength $sinks]
     lappend large_gates $clock_pin
   } else {
-    if {[pin_spread $sinks] > $gate_spread} {
-      set sinks [drive_groups [sink_groups $sinks 16] BUFx16f_ASAP7_75t_SL gate_split_[llength $small_gates]]
-      foreach input $sinks {
-        $input connect $gated_net
-      }
-      incr gate_splits
-    }
     lappend small_gates $clock_pin
   }
 
@@ -111,9 +98,9 @@ set trunks [drive_groups [sink_groups [concat $branches $large_gates] 5] BUFx16f
 set root [place_clock_buffer BUFx24_ASAP7_75t_SL clock_root {*}[pin_centre $trunks]]
 move_to_buffer $trunks $root
 $root connect $clock_net
-puts [format "cts: %d ungated flops on %d leaves, %d small gates (%d split) and %d large gates (%d leaves),\
- %d branches, %d trunks" [llength $ungated] [llength $leaves] [llength $small_gates] $gate_splits \
-  [llength $large_gates] $gate_leaves [llength $branches] [llength $trunks]]
+puts [format "cts: %d ungated flops on %d leaves, %d small and %d large gates (%d leaves), %d branches, %d trunks" \
+  [llength $ungated] [llength $leaves] [llength $small_gates] [llength $large_gates] $gate_leaves \
+  [llength $branches] [llength $trunks]]
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -142,21 +129,6 @@ set upper [concat [list [[[$root getInst] findITerm Y] getNet]] \
   [lmap input $trunks {[[$input getInst] findITerm Y] getNet}]]
 set errors [hang_on_tree $large_entries $upper [mean_late $others] 3 3]
 puts [format "cts: large gates within %.1f ps of the other flops' mean" [tcl::mathfunc::max {*}$errors]]
-
-# Trim
-# Branches of plain leaves reach their flops about 35 ps before branches
-# with gates, whose flops sit a gate and a buffer below them, and the
-# leaves of a large gate on the root's net are early too. Each early branch
-# or large gate's leaf gets a slower flavour of its buffer until its latest
-# flop nears the latest of nine branches in ten. A gate's leaf goes one step
-# at most, since the gate's slow edge makes the RVT buffer overshoot.
-set branch_drivers [lmap input $branches {$input getInst}]
-set gate_leaves [lmap inst [$block getInsts] {expr {[string match gate_leaf_* [$inst getName]] ? $inst : [continue]}}]
-set branch_latest [lsort -real [lmap inst $branch_drivers {latest_late [registers_below [[output_pin $inst] getNet]]}]]
-set trim_target [lindex $branch_latest [expr {int(0.9 * [llength $branch_latest])}]]
-set steps [trim_tree $branch_drivers $trim_target 5 {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R} 3]
-incr steps [trim_tree $gate_leaves $trim_target 5 {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L} 1]
-puts [format "cts: branches trimmed towards %.1f ps (slow, late) in %d steps" $trim_target $steps]
 
 # Late arrival at the flops, their mean, and that mean counted from the
 # clock pin. The pin's own arrival is the SDC driver's delay, which at the
@@ -188,9 +160,8 @@ proc clock_pin_late {} {
 # An SRAM clock pin loads 25 fF. The four key banks stand in a column
 # 43.2 um apart, and a probe reads all four in one cycle, so they share a
 # small H of their own: a buffer between banks 1 and 2 drives one between
-# banks 0 and 1 and one between banks 2 and 3, and each of those drives the
-# buffers beside its two banks over equal wires. Driven straight from the
-# middle buffers, the bank pins had 62.5 ps of slew at TT. The merge buffer and the ROB macros get a
+# banks 0 and 1 and one between banks 2 and 3, and each of those drives its
+# two banks over equal wires. The merge buffer and the ROB macros get a
 # buffer each beside the pin. Each of these is hung on the tree so that its
 # SRAMs see the clock 30 ps ahead of the flops' mean, which takes most of the
 # SRAMs' 50 ps input hold off the repair.
@@ -219,19 +190,10 @@ if {[llength $banks] != 4} {
 set banks [lsort -integer -index 2 $banks]
 set bank_x [expr {[lindex $banks 0 1] + 1000}]
 set pair_inputs {}
-set bank_index 0
 foreach {lower upper} $banks side {south north} {
-  set bank_inputs {}
-  foreach bank [list $lower $upper] {
-    lassign $bank pin pin_x pin_y
-    set input [place_clock_buffer BUFx12f_ASAP7_75t_SL bank_clock_$bank_index [expr {$pin_x + 1000}] $pin_y]
-    move_to_buffer [list $pin] $input
-    lappend bank_inputs $input
-    incr bank_index
-  }
   set y [expr {([lindex $lower 2] + [lindex $upper 2]) / 2}]
-  set input [place_clock_buffer BUFx16f_ASAP7_75t_SL bank_clock_$side $bank_x $y]
-  move_to_buffer $bank_inputs $input
+  set input [place_clock_buffer BUFx24_ASAP7_75t_SL bank_clock_$side $bank_x $y]
+  move_to_buffer [list [lindex $lower 0] [lindex $upper 0]] $input
   lappend pair_inputs $input
   lappend pair_heights $y
 }
