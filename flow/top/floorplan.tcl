@@ -192,14 +192,16 @@ set band_top [expr {floor(($die_height + $band_height) / 2.0 / $row_height) * $r
 set north_bottom [expr {ceil(($die_height - $::env(HCLK_BAND)) / $row_height) * $row_height}]
 set hclk_patterns $::env(HCLK_GROUPS)
 
-# The box reaches one unit past the rows at top and bottom, because the
-# legalizer's region check failed cells whose edge lay on the region's edge.
+# The box takes in one more row at top and bottom. With the edge rows of the
+# die removed, the legalizer's region check failed band cells in the band's
+# top row although they lay inside the box (DPL-0008).
 proc make_region {name x0 y0 x1 y1} {
+  global row_height
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu) - 1}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu) + 1}]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round(($y0 - $row_height) * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round(($y1 + $row_height) * $dbu)}]
   return [odb::dbGroup_create $region $name]
 }
 set band_group [make_region spine_band $spine_left $band_bottom $spine_right $band_top]
