@@ -192,19 +192,22 @@ set band_top [expr {floor(($die_height + $band_height) / 2.0 / $row_height) * $r
 set north_bottom [expr {ceil(($die_height - $::env(HCLK_BAND)) / $row_height) * $row_height}]
 set hclk_patterns $::env(HCLK_GROUPS)
 
-# The box takes in one more row at top and bottom. With the edge rows of the
-# die removed, the legalizer's region check failed band cells in the band's
-# top row although they lay inside the box (DPL-0008).
 proc make_region {name x0 y0 x1 y1} {
-  global row_height
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round(($y0 - $row_height) * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round(($y1 + $row_height) * $dbu)}]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   return [odb::dbGroup_create $region $name]
 }
 set band_group [make_region spine_band $spine_left $band_bottom $spine_right $band_top]
+
+# The band's top row is left empty. The legalizer places band cells in the
+# topmost row that fits in the region, but its region check counts them as
+# outside (DPL-0008), which stopped the placement stage in three runs with
+# the region's top at 629.91, 629.975 and 630.18 um.
+odb::dbBlockage_create $block [expr {round($spine_left * $dbu)}] [expr {round(($band_top - $row_height) * $dbu)}] \
+  [expr {round($spine_right * $dbu)}] [expr {round($band_top * $dbu)}]
 set north_group [make_region spine_north $spine_left $north_bottom $spine_right $die_height]
 
 # Release bus of the outer pairs: the gates behind the rel_ outputs of
