@@ -103,7 +103,7 @@ reason = "the slave decodes haddr[11:2] and moves the whole word whatever hsize 
 # each pad. Every pad covers two straps of its net.
 [power]
 # The drop is judged at the slow corner, where the specification's targets stand
-corner = "slow"
+corner = "SS"
 sources.VDD = [
   ["M9", 19.5, 24.0], ["M9", 19.5, 28.0], ["M9", 19.5, 32.0], ["M9", 19.5, 36.0], ["M9", 29.5, 24.0], ["M9", 29.5, 28.0], ["M9", 29.5, 32.0], ["M9", 29.5, 36.0],
   ["M9", 69.5, 24.0], ["M9", 69.5, 28.0], ["M9", 69.5, 32.0], ["M9", 69.5, 36.0], ["M9", 79.5, 24.0], ["M9", 79.5, 28.0], ["M9", 79.5, 32.0], ["M9", 79.5, 36.0],

@@ -57,7 +57,7 @@ load_ff = 4.0
 # same points feed the slice's own drop analysis.
 [power]
 # The drop is judged at the slow corner, where the specification's targets stand
-corner = "slow"
+corner = "SS"
 sources.VDD = [
   ["M5", 2.552, 7.56], ["M5", 2.552, 17.64], ["M5", 2.552, 27.72], ["M5", 2.552, 37.80], ["M5", 2.552, 47.88], ["M5", 2.552, 57.96], ["M5", 2.552, 68.04], ["M5", 2.552, 78.12], ["M5", 2.552, 88.20], ["M5", 2.552, 98.28], ["M5", 2.552, 108.36], ["M5", 2.552, 118.44], ["M5", 2.552, 128.52], ["M5", 2.552, 138.60], ["M5", 2.552, 148.68], ["M5", 2.552, 158.76], ["M5", 2.552, 168.84], ["M5", 2.552, 178.92], ["M5", 2.552, 189.00],
   ["M5", 13.252, 7.56], ["M5", 13.252, 17.64], ["M5", 13.252, 27.72], ["M5", 13.252, 37.80], ["M5", 13.252, 47.88], ["M5", 13.252, 57.96], ["M5", 13.252, 68.04], ["M5", 13.252, 78.12], ["M5", 13.252, 88.20], ["M5", 13.252, 98.28], ["M5", 13.252, 108.36], ["M5", 13.252, 118.44], ["M5", 13.252, 128.52], ["M5", 13.252, 138.60], ["M5", 13.252, 148.68], ["M5", 13.252, 158.76], ["M5", 13.252, 168.84], ["M5", 13.252, 178.92], ["M5", 13.252, 189.00],
