@@ -316,3 +316,12 @@ area counts standard cells and taps, without the macros.
      -
      -
      - 4,970 slice, 7,626 top
+   * - ``slice_closure``
+     - slice
+     - rebuilt with the first form of the level-by-level tree, the new grid and the router run to its end; GDS, views, abstract and a recorded full sign-off run
+     - -8.7 (sign-off)
+     - -57.8
+     - -4.5 (sign-off)
+     - 0
+     - 2 router markers, 1 DRC marker
+     - 5,153.7
