@@ -72,22 +72,14 @@ foreach entry $slices {
 }
 
 # Rows only in the spine column. Slices and their channels take the rest.
-#
-# The first and last rows are dropped. Their outer rails would be centred on
-# the die edge, half outside it, and pdngen removes the vias that would stick
-# out, which leaves the bottom VSS rail with no connection (PDN-0195).
 set site_dbu [$core_site getWidth]
 set left [expr {int(ceil($spine_left * $dbu / $site_dbu)) * $site_dbu}]
 set right [expr {int(floor($spine_right * $dbu / $site_dbu)) * $site_dbu}]
-set die_top [expr {round($die_height * $dbu)}]
 foreach row [$block getRows] {
   set origin [$row getOrigin]
   set orient [$row getOrient]
   set name [$row getName]
-  set box [$row getBBox]
-  set on_edge [expr {[$box yMin] == 0 || [$box yMax] == $die_top}]
   odb::dbRow_destroy $row
-  if {$on_edge} continue
   odb::dbRow_create $block $name $core_site $left [lindex $origin 1] $orient HORIZONTAL \
     [expr {($right - $left) / $site_dbu}] $site_dbu
 }
@@ -182,14 +174,10 @@ source [file dirname [info script]]/scan_swap.tcl
 #
 # The placers treat a region as a fence, so every cell that belongs to the
 # band must be a member, not only the registers.
-#
-# The regions' edges lie on row edges. A row that straddles an edge holds
-# cells that the legalizer may leave half outside their region, which
-# failed the placement check in some runs (DPL-0008).
 set band_height $::env(FLOP_BAND)
-set band_bottom [expr {ceil(($die_height - $band_height) / 2.0 / $row_height) * $row_height}]
-set band_top [expr {floor(($die_height + $band_height) / 2.0 / $row_height) * $row_height}]
-set north_bottom [expr {ceil(($die_height - $::env(HCLK_BAND)) / $row_height) * $row_height}]
+set band_bottom [expr {($die_height - $band_height) / 2.0}]
+set band_top [expr {($die_height + $band_height) / 2.0}]
+set north_bottom [expr {$die_height - $::env(HCLK_BAND)}]
 set hclk_patterns $::env(HCLK_GROUPS)
 
 proc make_region {name x0 y0 x1 y1} {
@@ -201,13 +189,6 @@ proc make_region {name x0 y0 x1 y1} {
   return [odb::dbGroup_create $region $name]
 }
 set band_group [make_region spine_band $spine_left $band_bottom $spine_right $band_top]
-
-# The band's top row is left empty. The legalizer places band cells in the
-# topmost row that fits in the region, but its region check counts them as
-# outside (DPL-0008), which stopped the placement stage in three runs with
-# the region's top at 629.91, 629.975 and 630.18 um.
-odb::dbBlockage_create $block [expr {round($spine_left * $dbu)}] [expr {round(($band_top - $row_height) * $dbu)}] \
-  [expr {round($spine_right * $dbu)}] [expr {round($band_top * $dbu)}]
 set north_group [make_region spine_north $spine_left $north_bottom $spine_right $die_height]
 
 # Release bus of the outer pairs: the gates behind the rel_ outputs of

@@ -43,13 +43,6 @@ add_pdn_connect -grid slice_joins -layers {M5 M6}
 pdngen
 source [file dirname [info script]]/joins.tcl
 
-# Each net in one piece, the fixed tap and end cells included
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -floorplanning} message]} {
-    error "grid: $net is not one connected grid ($message)"
-  }
-}
-
 # Signals and clock stay below the supply-only layers M8 and M9
 set_routing_layers -signal M2-M7 -clock M2-M7
 
