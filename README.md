@@ -20,37 +20,41 @@ and joined rows on M6 (red), the long spine wires and supply straps on M7
 
 ## Status
 
-This is the first full pass. It is not signed off: that takes SIGNOFF PASS
-from the machine's `signoff` command at both levels. Both levels are routed
-to GDS and have had full, recorded sign-off runs (`runs/signoff.csv`), and
-flat timing runs on both levels' extracted parasitics. Every miss stands in
-`signoff/pending` with its figure and cause. The slice fails on the
-router's markers and the shorts and DRC markers they leave, IR drop, 8 slew
-pins, a hold miss of 17.3 ps at two endpoints and port registers up to 51.4
-ps from the mean. The top (run `top_route_tree_wires`) is routed after the
-detailed router's first pass and fails on its 19,387 markers and the shorts
-they leave, setup and hold, port skew, slew, IR drop and a VSS rail that is
-cut off at the die's bottom and top rows. Flat, the latest flop is 714.0 ps
-from the clock pin and the skew is 157.7 ps, both over their limits. The
-table gives the specification's targets against what has been measured,
-with the run that gave each figure (records in `runs/`).
+This is the second pass, the closure work. It is not signed off: that takes
+SIGNOFF PASS from the machine's `signoff` command at both levels. Every
+miss stands in `signoff/pending` with its figure and cause, and the table
+gives each target against what has been measured, with the run that gave
+it (records in `runs/`).
+
+The slice was rebuilt with its own level-by-level clock tree, a new grid
+and the router let run to its end (run `slice_closure`), and has a
+recorded full sign-off run: SIGNOFF FAIL with 21 checks passed, LVS, the
+grid, equivalence, the RTL check and gate-level simulation among them. It
+misses setup by 8.7 ps and hold by 4.5 ps at a few port and SRAM-address
+endpoints, clock slew at TT (165.7 ps against 60), 2 router shorts at SRAM
+pins, 1 DRC marker, one slew pin and three port registers' skew. The top
+was rebuilt from the new spine RTL, floorplan, placement and clock trees
+up to its global route __TOPSTAGE__; it has not been routed again, so its
+routed figures below are still those of the first pass (run
+`top_route_tree_wires`).
 
 | target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured | run |
 |---|---|---|---|
-| throughput, one probe or joined row a cycle | at least 95% | 97.16% (86.89% with the beats of different bursts interleaved) | bench `+test=workload` |
-| setup at 0.9375 ns | slack at least 0 | slice +1.1 ps at sign-off (+12.1 ps in the flow); top -25.3 ps after repair on its global route, -200.5 ps routed at sign-off (333 of 21,137 endpoints); flat -459.5 ps (TNS -37,647 ps) on both levels' extracted parasitics | `slice_route_rob_gap`, `top_route_tree_wires` |
-| hold at the fast corner | slack at least 0 | slice -17.3 ps at sign-off (2 of 15,054 endpoints), +3.1 ps after the ECO stage, which is not in the build; top -29.5 ps on its global route, -40.7 ps routed at sign-off (202 of 21,143 endpoints); flat -69.0 ps in `func` (TNS -9,531 ps) and -65.5 ps in `shift` | `slice_route_rob_gap`, `slice_eco`, `top_route_tree_wires` |
-| H-tree tap arrival spread | at most 20 ps | 1.1 ps (SS) and 1.3 ps (FF) on the tree script's own extraction; 10.0 ps (SS) and 10.2 ps (FF) on the routed top's extraction, taps at 327.0 to 337.0 ps | `top_route_tree_wires` |
-| insertion delay, clock pin to any flop | at most 590 ps | 714.0 ps flat at SS: spine flops 578.1 to 714.0 ps, slice flops 556.3 to 645.5 ps, SRAMs 537.4 to 591.8 ps | `top_route_tree_wires` |
-| skew across the hierarchy | at most 100 ps | 157.7 ps flat at SS (152.0 ps in `shift`); slice alone 75.4 ps routed | `top_route_tree_wires`, `slice_route_rob_gap` |
-| hold buffers | at most 10% of cell area | slice 3.07%; top 3.07% routed | `slice_route_rob_gap`, `top_route_tree_wires` |
-| SLVT cells | at most 25% of cells | slice 19.9%; top 17.8% routed | `slice_route_rob_gap`, `top_route_tree_wires` |
-| static IR drop per rail | at most 3% (1.5% slice, 1.5% top) | routed: slice 1.71% (VDD) and 1.75% (VSS), worst at a clock buffer at a row end; top 8.40% on VDD at every slice, VSS cut off at the bottom row. With the new grids built into those databases (estimate, not routed again): slice 0.99% and 0.97%, top 1.14% and 1.29% | `top_route_tree_wires`, `power_grid` |
-| gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the slice | bench |
+| throughput, one probe or joined row a cycle | at least 95% | 97.16%; 86.89% with the beats of different bursts interleaved (miss) | bench `+test=workload` |
+| setup at 0.9375 ns | slack at least 0 | slice -8.7 ps at sign-off (10 of 15,054 endpoints); top __TOPSETUP__; flat -27.1 ps (estimate on the CTS databases) | `slice_closure`, __TOPRUN__, `clock_trees` |
+| hold at the fast corner | slack at least 0 | slice -4.5 ps at sign-off (8 endpoints); top __TOPHOLD__; flat -18.5 ps (estimate) | `slice_closure`, __TOPRUN__, `clock_trees` |
+| H-tree tap arrival spread | at most 20 ps | 9.9 ps (SS) and 10.2 ps (FF) on the routed top's extraction, taps at 331.0 to 341.0 ps at SS | `top_route_tree_wires` (`make htree-routed-taps`) |
+| insertion delay, clock pin to any flop | at most 590 ps | 567.7 ps flat at SS, an estimate on the CTS databases of both levels; 714.0 ps on the last routed top | `clock_trees`, `top_route_tree_wires` |
+| skew across the hierarchy | at most 100 ps | 72.4 ps flat at SS (estimate); 157.7 ps on the last routed top; slice alone 88.2 ps routed | `clock_trees`, `top_route_tree_wires`, `slice_closure` |
+| hold buffers | at most 10% of cell area | slice 7.84%; top __TOPHB__ | `slice_closure`, __TOPRUN__ |
+| SLVT cells | at most 25% of cells | slice 16.6%; top __TOPSLVT__ | `slice_closure`, __TOPRUN__ |
+| static IR drop per rail, at SS | at most 3% (1.5% slice, 1.5% top) | slice 1.22% (VDD) and 1.19% (VSS) routed, at sign-off; top 1.14% and 1.29% at TT with the new mesh built into the last routed top (estimate) | `slice_closure`, `power_grid` |
+| gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the spine and in the slice | bench |
 | compare and select | the cycle after the registered bank read | asserted in the key table | bench |
 | slice utilization at RTL freeze | 53% | 53.6% (cells, taps and macros over the core, at the floorplan, `make targets`; 53.1% on the first RTL) | `top_route_tree_wires`, `slice_place` |
+| outline (die area) | slice 21,884 um2, top 253,688 um2 | slice 21,883.5 um2, top 253,687.0 um2 | `slice_closure` |
 | plain channels | at most 12 um | 11.52 to 11.56 um | `top_route_tree_wires` |
-| cells | about 190,000; slice 22,000, spine 14,000 | slice 25,703 at synthesis (SORT_BATCH 4), about 30,400 routed; spine 33,910 at synthesis; about 283,000 placed in all | `slice_synthesis`, `slice_route_rob_gap`, `top_route` |
+| cells | about 190,000; slice 22,000, spine 14,000 | slice 25,703 at synthesis (SORT_BATCH 4); spine 33,447 at synthesis | `slice_synthesis`, `join_out_synthesis` |
 
 The RTL is frozen at commit 4fc0a89. A later RTL change needs a reason
 from a report, a review finding or a failing test, and the bench's coverage
@@ -88,60 +92,43 @@ um2), and the top's 295.002 x 859.950 um die, whose core is the die
 (253,687.0 um2).
 
 What is open, besides the sign-off itself:
-- The slice's detailed route leaves 2,342 router markers after its first
-  repair pass, where the router is stopped. Spreading the cells between the
-  ROB macros took them from 3,285 (`slice_route_rob_gap`). Of the rest,
-  1,244 stand in the slice's waist east of the merge buffer, peaking around
-  the M5 supply pair at x = 69.6 um, where the cells fill up to 53% of each
-  10 um square; that is where they are, not yet why. The markers give the
-  119 shorts that LVS finds.
-- The slice's ECO stage now keeps the routed wires and routes only the 226
-  nets that its repair changes, and it clears the hold miss (+3.1 ps at
-  FF), but its router pass doubles the markers (5,000, with 479 M5 shorts
-  against old wires), so it stays out of the build (`slice_eco`).
-- IR drop: the slice's M5 pairs now cover the row ends at the ROB macros,
-  the slice's supply pins are the patches under the top's joins, and the
-  top's mesh is denser (M7, M8, spine M5) with every bump over two M9
-  straps of its net. Built into the routed databases, the drop is 0.99% and
-  0.97% in the slice and 1.14% and 1.29% at the top, against 1.5% each;
-  both levels still have to be routed with the new grids (`power_grid`).
-- The top's detailed route runs its first pass only (34 minutes, 19,387
-  markers, most on M2 and M3 in the middle of the register band), which
-  leaves 2,122 shorts at sign-off's routing check and 1,310 at LVS
-  (`top_route_tree_wires`).
-- The top's worst setup path ends on a net into slice 6 that a BUFx24
-  drives over 342 um of M3 (1,557 ps of slew at the pin); the global route
-  had it on M3 too, and why its estimate showed nothing is not found. The
-  next ones start at `m_axis_join_tready`, whose gate enable sits early on
-  the spine tree, and at the output register's read index.
-- The spine's own tree takes 207 to 335 ps from its tap against a budget of
-  150 ps, so the latest spine flop is 714.0 ps from the clock pin flat
-  (DR-22), and the skew is 157.7 ps.
-- The top's IR drop is 8.40% on VDD, worst at slice 3, and its VSS rail is
-  cut off from the bottom and top rows of the die (388 pins), so VSS is not
-  measured; neither is traced yet.
+- The top has to be routed again with the new grid, clock tree, port
+  buffers and slew limit, and the router let run to its end (at 14 threads,
+  `TOP_ROUTE_ITERATIONS`). Its first pass on the old database left 19,387
+  markers; a run of its repair passes on that database was stopped for
+  memory after the first pass. Then come the top's sign-off run, flat
+  timing on both routed levels, and the boundary hold paths per slice.
+- The slice's second tree form, which meets clock slew at TT at the tree
+  stage, puts about 500 ps on the root's wire to the north trunk at global
+  route (`slice_closure`); the first form in the build misses clock slew.
+- The VSS rail of the die's bottom row is cut off from the top's grid.
+  Leaving out the die's edge rows fixed it, but the legalizer's region
+  check then failed band cells in five placement runs, so the rows are back
+  (`power_grid`).
+- Review findings DR-25 to DR-29: both trees are balanced on unrouted
+  wires, the boundary hold margin once routing moves the spine clock, and
+  the banks' early clock (19 to 20 ps, not 30).
+- The ECO stage is still out of the build at both levels.
+- The interleaved-beat throughput (86.89%): the output waits for the
+  oldest row while the memory model still holds its second beat, up to 208
+  cycles; no change of the grant rule, the write buffer, burst caps or
+  pacing reached 95% (`bench_interleaved`).
 - The spine is 2.4 times its estimate (review finding DR-21).
 
 Known weaknesses, besides the misses above:
-- Throughput falls to 86.89% when the memory interleaves the beats of
-  different bursts (bench `+test=workload`, figure `interleaved_throughput_pct`).
-  The output waits for the oldest row while the memory model still holds its
-  second beat, up to 208 cycles, and the write buffer plays almost no part
-  (run `bench_interleaved`).
-- The slice's clock tree contains dummy loads that the tree builder adds to
-  balance its branches (run `slice_route`).
-- The gather-return latency of three cycles is asserted inside the slice only.
-  The spine's return register holds by construction, with no assertion. A
-  bench check that reached into the slices was tried and refused by
-  sign-off's design check, which allows no bench to reach inside the design.
-- One read-port request-entry write is never read (run `bench_mutants`).
+- Three mutants of the top survive, each with its reason in
+  `runs/bench_mutants.rst`; one of them (a counter's low half read a cycle
+  early) shows a read that would come back about 65,535 too high if it met
+  the low half's wrap, which no port test reaches.
+- The slice's tree leaves large piles of leaf buffers in the ROB gap,
+  where the 64 slot gates stand together (`slice_route_markers`).
 
 ## Building and testing
 
 Everything builds from this checkout and the machine's installed tools:
 Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog,
 KLayout, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Rumur for
-the protocol models, and the machine's `signoff` command, which is the
+the protocol models (Debian package `rumur`, which `make model` needs and CI does not), and the machine's `signoff` command, which is the
 project's sign-off. `build/` holds every result.
 
 | command | what it does |
@@ -155,6 +142,8 @@ project's sign-off. `build/` holds every result.
 | `make slice-abstract slice-views` | the slice's LEF abstract and its Liberty views at the slow, typical and fast corners, each written in a session of its own |
 | `make top-place`, `top-htree` | the top through placement, and the scripted H-tree with its tap report |
 | `make reset-sim` | the four-state reset simulation of both levels |
+| `make htree-routed-taps` | the H-tree's tap report on the routed top's own extraction, at SS and FF |
+| `make handoff` | every hand-off view of both levels and the H-tree in `build/handoff`, with `MANIFEST.tsv` naming each file's source, stage, run and commit |
 
 ## Own checks
 
@@ -172,7 +161,7 @@ targets-test` runs each one on a damaged copy of its input (cases in
 | `scripts/check_floorplan.tcl` | utilization, keep-outs, pins, orientation, channels, scan chains and routing layers | a database of either level |
 | `scripts/flat_timing.tcl` | setup and hold WNS, TNS and worst paths, the paths that cross a slice pin, and the clock arrival at every register, in one sta session per mode and corner (`make flat`) | the routed netlists of both levels, with the top's SPEF and the slice's SPEF read into each of the eight instances |
 | `scripts/targets/flat.tcl` | insertion delay and skew (late arrival at SS in the functional mode, SRAM clock pins apart) and the flat setup and hold slack | the summaries of `make flat` |
-| `scripts/targets/taps.tcl` | spread of the nine H-tree tap arrivals at SS and FF | the tap report of `make top-htree` |
+| `scripts/targets/taps.tcl` | spread of the nine H-tree tap arrivals at SS and FF | the tap report of `make htree-routed-taps` in `make signoff`, else that of `make top-htree` |
 | `scripts/targets/cells.tcl` | hold-buffer share of the standard-cell area, and SLVT share of the standard cells (taps and fill not counted) | each level's routed netlist, or its newest database |
 | `scripts/targets/floorplan.tcl` | slice utilization and the widest channel of the top | the floorplan check on the slice floorplan and on the newest top database |
 | `scripts/targets/summary.tcl` | each missed target against its row in `signoff/pending` | the results in `build/targets` |
