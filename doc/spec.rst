@@ -705,9 +705,12 @@ The top's grid is built up from the spine rails:
 It is fed from bump pads of 16 um centred at x = 22 + 50 k um, VDD and VSS
 rows alternating every 25 um. The M9 offset puts two straps of the pad's own
 net under every pad. The top's configuration models each pad by four points
-on each of those straps. The rows of the spine column stop one row short of
-the die's bottom and top edges, since a rail centred on the die edge loses
-its vias to pdngen and is cut off.
+on each of those straps. The rows of the spine column fill the die's
+height, so the rails of the bottom and top rows are centred on the die's
+edge. pdngen drops the vias of the bottom VSS rail as half outside the die,
+which leaves that rail and its cells off the grid. Rows one short of each
+edge would cure it, but the legalizer's region check then failed cells of
+the register band, so the fault stands for now.
 
 A slice's drop adds to the top's, so the specification's 3% per rail is shared
 out:
