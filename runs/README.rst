@@ -325,3 +325,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 2 router markers, 1 DRC marker
      - 5,153.7
+   * - ``top_band_legalizer``
+     - top
+     - placement with the die's edge rows left out, four variants of the band's box; stopped at the placement check each time
+     -
+     -
+     -
+     -
+     -
+     -
