@@ -25,7 +25,7 @@ After the legalizer, ``_31455_`` stood at (139.698, 629.640) to (140.022,
      - result
    * - 629.975
      - rows one short of the die edges
-     - 36 cells (eight threads) and 3 cells (a replay) failed, all in the row below 629.91
+     - 36 cells (six threads) and 3 cells (a replay) failed, all in the row below 629.91
    * - 629.910
      - box on row edges
      - 3 cells in the row below 629.91 failed
