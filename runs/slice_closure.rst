@@ -24,9 +24,13 @@ slew at the tree stage but failed at global route:
 
 The north trunk (``clock_trunk_5`` at 55.1, 161.5 um) drives branches on
 both sides of ROB macro 1, and the global route's estimate put about 500
-ps on the root's wire to it. The same trunk in the first form gave no
-such delay. The cause inside the route was not traced, so the build
-keeps the first form, which misses clock slew at TT.
+ps on the path from the root to it. Its guides do not explain that: the
+root's net reaches the trunk over about 120 um, west on M4 at y = 86 um,
+north on M5 at x = 41 um and east on M4 at y = 161 um, and the whole net
+has 84.8 fF of wire. Two further trials of the global route on this tree
+(a spacing rule on the root and trunk nets, and clock nets on M4 and M5
+only) ended in congestion (GRT-0116). The cause was not found, so the
+build keeps the first form, which misses clock slew at TT.
 
 The router ended after its passes with 2 markers, both shorts at SRAM
 pins on M4, in 9 min 34 s at eight threads.
