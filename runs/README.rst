@@ -334,3 +334,12 @@ area counts standard cells and taps, without the macros.
      -
      -
      -
+   * - ``top_closure``
+     - top
+     - rebuilt from the new spine RTL with the slice of ``slice_closure``, new placement, H-tree risers, spine tree and mesh; global route
+     - -42.9 at global route
+     - -42.9
+     - -6.7 at global route
+     - 0
+     -
+     - 7,920 (standard cells after the clock-tree stage)

@@ -34,20 +34,20 @@ misses setup by 8.7 ps and hold by 4.5 ps at a few port and SRAM-address
 endpoints, clock slew at TT (165.7 ps against 60), 2 router shorts at SRAM
 pins, 1 DRC marker, one slew pin and three port registers' skew. The top
 was rebuilt from the new spine RTL, floorplan, placement and clock trees
-up to its global route __TOPSTAGE__; it has not been routed again, so its
+up to its global route (run `top_closure`), where it misses setup by 42.9 ps at one endpoint and hold by 6.7 ps at FF; it has not been routed again, so its
 routed figures below are still those of the first pass (run
 `top_route_tree_wires`).
 
 | target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured | run |
 |---|---|---|---|
 | throughput, one probe or joined row a cycle | at least 95% | 97.16%; 86.89% with the beats of different bursts interleaved (miss) | bench `+test=workload` |
-| setup at 0.9375 ns | slack at least 0 | slice -8.7 ps at sign-off (10 of 15,054 endpoints); top __TOPSETUP__; flat -27.1 ps (estimate on the CTS databases) | `slice_closure`, __TOPRUN__, `clock_trees` |
-| hold at the fast corner | slack at least 0 | slice -4.5 ps at sign-off (8 endpoints); top __TOPHOLD__; flat -18.5 ps (estimate) | `slice_closure`, __TOPRUN__, `clock_trees` |
+| setup at 0.9375 ns | slack at least 0 | slice -8.7 ps at sign-off (10 of 15,054 endpoints); top -42.9 ps at global route (one endpoint, `m_axis_join_tready` into the output register's clock gate; -200.5 ps routed in the first pass); flat -27.1 ps (estimate on the CTS databases) | `slice_closure`, `top_closure`, `clock_trees` |
+| hold at the fast corner | slack at least 0 | slice -4.5 ps at sign-off (8 endpoints); top -6.7 ps at global route (TNS -22.5 ps; -40.7 ps routed in the first pass); flat -18.5 ps (estimate) | `slice_closure`, `top_closure`, `clock_trees` |
 | H-tree tap arrival spread | at most 20 ps | 9.9 ps (SS) and 10.2 ps (FF) on the routed top's extraction, taps at 331.0 to 341.0 ps at SS | `top_route_tree_wires` (`make htree-routed-taps`) |
 | insertion delay, clock pin to any flop | at most 590 ps | 567.7 ps flat at SS, an estimate on the CTS databases of both levels; 714.0 ps on the last routed top | `clock_trees`, `top_route_tree_wires` |
 | skew across the hierarchy | at most 100 ps | 72.4 ps flat at SS (estimate); 157.7 ps on the last routed top; slice alone 88.2 ps routed | `clock_trees`, `top_route_tree_wires`, `slice_closure` |
-| hold buffers | at most 10% of cell area | slice 7.84%; top __TOPHB__ | `slice_closure`, __TOPRUN__ |
-| SLVT cells | at most 25% of cells | slice 16.6%; top __TOPSLVT__ | `slice_closure`, __TOPRUN__ |
+| hold buffers | at most 10% of cell area | slice 7.84%; top 0.85% after the clock-tree stage, before the 237 of global route | `slice_closure`, `top_closure` |
+| SLVT cells | at most 25% of cells | slice 16.6%; top 17.8% at global route | `slice_closure`, `top_closure` |
 | static IR drop per rail, at SS | at most 3% (1.5% slice, 1.5% top) | slice 1.22% (VDD) and 1.19% (VSS) routed, at sign-off; top 1.14% and 1.29% at TT with the new mesh built into the last routed top (estimate) | `slice_closure`, `power_grid` |
 | gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the spine and in the slice | bench |
 | compare and select | the cycle after the registered bank read | asserted in the key table | bench |
