@@ -158,8 +158,11 @@ place_edge $ahb_bits north M5 [expr {($die_width - $span) / 2.0}] $spine_right 4
 # Clock, reset and scan at the south centre, clk in the middle
 set south_bits [concat [port_bits scan_in*] rst_n scan_en [port_bits scan_out*]]
 set span [expr {([llength $south_bits] + 1) * 4 * 0.048 * 1.2}]
-place_edge $south_bits south M5 [expr {($die_width - $span) / 2.0}] $spine_right 4 $m5_straps
-place_edge clk south M5 [expr {$die_width / 2.0}] $spine_right 1 $m5_straps
+# The centre is kept for clk, which scan_in[6] shared in the routed top,
+# where the router left its only three markers on the two pins (M5 short)
+set clock_x [expr {$die_width / 2.0}]
+place_edge $south_bits south M5 [expr {($die_width - $span) / 2.0}] $spine_right 4 [concat $m5_straps $clock_x]
+place_edge clk south M5 $clock_x $spine_right 1 $m5_straps
 
 # Scan flops, before the groups, which follow the instances
 source [file dirname [info script]]/scan_swap.tcl
