@@ -336,10 +336,10 @@ area counts standard cells and taps, without the macros.
      -
    * - ``top_closure``
      - top
-     - rebuilt from the new spine RTL with the slice of ``slice_closure``, new placement, H-tree risers, spine tree and mesh; global route
-     - -42.9 at global route
-     - -42.9
-     - -6.7 at global route
+     - rebuilt from the new spine RTL with the slice of ``slice_closure``, new placement, H-tree risers, spine tree and mesh; detailed route to its end, flat timing, flat GDS, sign-off of routing, grid, IR, slack, clocks and electrical
+     - -42.9 at global route, -95.4 routed at sign-off, -104.8 flat
+     - -12,874 flat
+     - -6.7 at global route, -69.8 routed at sign-off, -106.5 flat
      - 0
-     -
-     - 7,920 (standard cells after the clock-tree stage)
+     - 3 router markers, 5 routing violations
+     - 7,947 (standard cells, routed netlist)

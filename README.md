@@ -10,13 +10,13 @@ rate divided by eight) in ASAP7: eight copies of one hardened slice
 (`hj_slice`, seven SRAM macros each) around a spine (`hj_gather`), 56 macros
 in all.
 
-<img src="runs/top_route_tree_wires.png" alt="routed top level" height="320">
+<img src="runs/top_closure.png" alt="routed top level" height="320">
 
-The picture shows the top level after its first detailed-route pass: the
-eight slice abstracts (grey), placed plain on the west and mirrored on the
-east, crossed by the M6 supply straps every 5.04 um and by the read data
-and joined rows on M6 (red), the long spine wires and supply straps on M7
-(cyan), and the spine column's lower layers in the middle.
+The picture shows the routed top level of the closure pass: the eight
+slice abstracts (grey), placed plain on the west and mirrored on the east,
+the read data and joined rows crossing pairs 1 and 2 straight on M6 (red)
+from the port buffers at the spine column's edge, and the spine column's
+long wires on M7 (cyan).
 
 ## Status
 
@@ -33,22 +33,26 @@ grid, equivalence, the RTL check and gate-level simulation among them. It
 misses setup by 8.7 ps and hold by 4.5 ps at a few port and SRAM-address
 endpoints, clock slew at TT (165.7 ps against 60), 2 router shorts at SRAM
 pins, 1 DRC marker, one slew pin and three port registers' skew. The top
-was rebuilt from the new spine RTL, floorplan, placement and clock trees
-up to its global route (run `top_closure`), where it misses setup by 42.9 ps at one endpoint and hold by 6.7 ps at FF; it has not been routed again, so its
-routed figures below are still those of the first pass (run
-`top_route_tree_wires`).
+was rebuilt from the new spine RTL, placement, spine tree and mesh, and
+routed to its end with 3 router markers (run `top_closure`). Sign-off's
+routing, grid, IR, slack, clocks and electrical checks ran on it, not yet
+DRC, LVS and the rest: it misses setup by 95.4 ps and hold by 69.8 ps,
+port skew, slew (the slice scan outputs at 2.2 ns), 5 routing violations
+and a VSS rail cut off at the die's bottom row. Flat on both routed levels,
+insertion is 685.2 ps and skew 187.9 ps, because routing stretched the
+spine tree that was balanced on placement estimates (DR-25).
 
 | target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured | run |
 |---|---|---|---|
 | throughput, one probe or joined row a cycle | at least 95% | 97.16%; 86.89% with the beats of different bursts interleaved (miss) | bench `+test=workload` |
-| setup at 0.9375 ns | slack at least 0 | slice -8.7 ps at sign-off (10 of 15,054 endpoints); top -42.9 ps at global route (one endpoint, `m_axis_join_tready` into the output register's clock gate; -200.5 ps routed in the first pass); flat -27.1 ps (estimate on the CTS databases) | `slice_closure`, `top_closure`, `clock_trees` |
-| hold at the fast corner | slack at least 0 | slice -4.5 ps at sign-off (8 endpoints); top -6.7 ps at global route (TNS -22.5 ps; -40.7 ps routed in the first pass); flat -18.5 ps (estimate) | `slice_closure`, `top_closure`, `clock_trees` |
-| H-tree tap arrival spread | at most 20 ps | 9.9 ps (SS) and 10.2 ps (FF) on the routed top's extraction, taps at 331.0 to 341.0 ps at SS | `top_route_tree_wires` (`make htree-routed-taps`) |
-| insertion delay, clock pin to any flop | at most 590 ps | 567.7 ps flat at SS, an estimate on the CTS databases of both levels; 714.0 ps on the last routed top | `clock_trees`, `top_route_tree_wires` |
-| skew across the hierarchy | at most 100 ps | 72.4 ps flat at SS (estimate); 157.7 ps on the last routed top; slice alone 88.2 ps routed | `clock_trees`, `top_route_tree_wires`, `slice_closure` |
-| hold buffers | at most 10% of cell area | slice 7.84%; top 0.85% after the clock-tree stage, before the 237 of global route | `slice_closure`, `top_closure` |
-| SLVT cells | at most 25% of cells | slice 16.6%; top 17.8% at global route | `slice_closure`, `top_closure` |
-| static IR drop per rail, at SS | at most 3% (1.5% slice, 1.5% top) | slice 1.22% (VDD) and 1.19% (VSS) routed, at sign-off; top 1.14% and 1.29% at TT with the new mesh built into the last routed top (estimate) | `slice_closure`, `power_grid` |
+| setup at 0.9375 ns | slack at least 0 | slice -8.7 ps at sign-off (10 of 15,054 endpoints); top -95.4 ps routed at sign-off (318 of 21,143), -42.9 ps at global route; flat -104.8 ps in `func` (TNS -12,874 ps), +64.2 ps in `shift` | `slice_closure`, `top_closure` |
+| hold at the fast corner | slack at least 0 | slice -4.5 ps at sign-off (8 endpoints); top -69.8 ps routed at sign-off (581 endpoints, read-data input registers), -21.1 ps at SS; flat -106.5 ps in `func` and -102.9 ps in `shift`, -72.0 ps at SS | `slice_closure`, `top_closure` |
+| H-tree tap arrival spread | at most 20 ps | 13.1 ps (SS) and 10.7 ps (FF) on the routed top's extraction, taps at 339.0 to 352.2 ps at SS | `top_closure` (`make htree-routed-taps`) |
+| insertion delay, clock pin to any flop | at most 590 ps | 685.2 ps flat at SS on both routed levels (spine 565.3 to 685.2 ps, slice 497.3 to 600.9 ps); 567.7 ps estimated at the CTS stage | `top_closure`, `clock_trees` |
+| skew across the hierarchy | at most 100 ps | 187.9 ps flat at SS; 72.4 ps estimated at the CTS stage; slice alone 88.2 ps routed | `top_closure`, `clock_trees`, `slice_closure` |
+| hold buffers | at most 10% of cell area | slice 7.84%; top 1.06% | `slice_closure`, `top_closure` |
+| SLVT cells | at most 25% of cells | slice 16.56%; top 17.79% | `slice_closure`, `top_closure` |
+| static IR drop per rail, at SS | at most 3% (1.5% slice, 1.5% top) | slice 1.22% (VDD) and 1.19% (VSS) at sign-off; top 0.82% on VDD at sign-off, VSS not measured (its bottom-row rail is cut off) | `slice_closure`, `top_closure` |
 | gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the spine and in the slice | bench |
 | compare and select | the cycle after the registered bank read | asserted in the key table | bench |
 | slice utilization at RTL freeze | 53% | 53.6% (cells, taps and macros over the core, at the floorplan, `make targets`; 53.1% on the first RTL) | `top_route_tree_wires`, `slice_place` |
@@ -92,19 +96,25 @@ um2), and the top's 295.002 x 859.950 um die, whose core is the die
 (253,687.0 um2).
 
 What is open, besides the sign-off itself:
-- The top has to be routed again with the new grid, clock tree, port
-  buffers and slew limit, and the router let run to its end (at 14 threads,
-  `TOP_ROUTE_ITERATIONS`). Its first pass on the old database left 19,387
-  markers; a run of its repair passes on that database was stopped for
-  memory after the first pass. Then come the top's sign-off run, flat
-  timing on both routed levels, and the boundary hold paths per slice.
+- The clock trees of both levels are balanced on placement estimates;
+  routing put the spine tree about 85 ps later, so insertion (685.2 ps)
+  and skew (187.9 ps) miss (DR-25). The spine tree's nets need routed
+  balancing or upper layers, and the output register's clock gate, 190 ps
+  early on the tree, needs splitting into leaf-level gates (RTL).
+- Top hold at the read-data input registers (-69.8 ps at FF), setup into
+  the read port's address adder (-95.4 ps), slew at the slice scan outputs,
+  and port skew; the top's DRC, LVS, equivalence and gate-level runs have
+  not been run on the rebuilt top.
+- Two M5 minimum-area markers at the tops of H-tree risers, and the clk and
+  scan_in[6] pin overlap that the floorplan now avoids but the routed top
+  predates.
 - The slice's second tree form, which meets clock slew at TT at the tree
   stage, puts about 500 ps on the root's wire to the north trunk at global
   route (`slice_closure`); the first form in the build misses clock slew.
 - The VSS rail of the die's bottom row is cut off from the top's grid.
   Leaving out the die's edge rows fixed it, but the legalizer's region
   check then failed band cells in five placement runs, so the rows are back
-  (`power_grid`).
+  (`power_grid`, `top_band_legalizer`).
 - Review findings DR-25 to DR-29: both trees are balanced on unrouted
   wires, the boundary hold margin once routing moves the spine clock, and
   the banks' early clock (19 to 20 ps, not 30).
