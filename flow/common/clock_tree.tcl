@@ -1,4 +1,4 @@
-# Clock tree helpers shared by the slice and the top
+# Clock tree procedures shared by the slice and the top
 
 # Late arrival of a clock pin at the slow corner, and the mean over a list (ps)
 proc late_arrival {iterm} {
