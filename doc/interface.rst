@@ -28,27 +28,77 @@ Clocks and resets
      - fabric reset, active low. Asserted asynchronously, released through a
        two-stage synchronizer on ``hclk``.
 
-A core reset alone (``rst_n`` low, ``hresetn`` high) clears the key table, every
-pipeline, the reorder slots, the order queue, the counters and the
-configuration registers. From the first ``clk`` edge after ``rst_n`` falls
-until the slices have left the reset, ``s_axis_probe_tready``, ``m0_axi_arvalid``, ``m1_axi_arvalid``,
-``m0_axi_rready``, ``m1_axi_rready`` and ``m_axis_join_tvalid`` are low. The
-memory controller shares the core reset, so no beat of a read issued before the
-reset arrives after it. On the AHB-Lite side, the access in flight when the core
-reset starts, and every access while the core is in reset, ends with an ERROR
-response and has no effect.
+Either reset may be asserted alone at any time. The clock of its domain must
+run while the pin is low, because the logic behind the synchronizer resets at
+clock edges. Cycles below are counted in rising edges after the pin changes,
+and a synchronizer that resolves late adds one.
 
-A fabric reset alone (``hresetn`` low, ``rst_n`` high) resets only the AHB-Lite
-slave. The core keeps running with its configuration. A register access whose
-request had already reached the core is carried out whole (its address, data
-and direction are held in registers without reset), and an access that had not
-is not carried out. While ``hresetn`` is low, ``ahb_hreadyout`` is high and
-``ahb_hresp`` is OKAY, and no transfer is accepted.
+Core reset
+~~~~~~~~~~
 
-After either reset ends, the first access is accepted in its address phase as
-usual. Its data phase is extended (``ahb_hreadyout`` low) until the crossing is
-ready again, which takes at most about 16 ``hclk`` cycles, and it then completes
-normally.
+A core reset clears the key table, every pipeline, the credits, the reorder
+slots, the order queue, the counters and the configuration registers
+(``GATHER_BASE`` 0, ``BATCH_AGE`` 48). The memory controller shares it, so no
+beat of a read issued before the reset arrives after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - while ``rst_n`` is low
+     - after ``rst_n`` rises
+   * - ``s_axis_probe_tready``, ``m0_axi_rready``, ``m1_axi_rready``
+     - low from the moment ``rst_n`` falls, because they are gated with the
+       synchronizer's output, which falls at once
+     - high from the 11th ``clk`` edge (``tready`` while the input can take a
+       record). The slices leave their reset at the 4th edge.
+   * - ``m0_axi_arvalid``, ``m1_axi_arvalid``, ``m_axis_join_tvalid``
+     - low from the moment ``rst_n`` falls
+     - low until the first burst or row, which needs an accepted probe
+   * - ``araddr``, ``arid``, ``m_axis_join_tdata``, ``m_axis_join_tlast``
+     - not defined
+     - not defined until their valid rises
+   * - ``arlen``, ``arsize``, ``arburst``
+     - constant 1, 5 and 1
+     - constant 1, 5 and 1
+   * - stream and read-port inputs
+     - ignored
+     - ignored until the matching ready rises
+
+On the AHB-Lite side a core reset ends accesses with an ERROR response, and
+ERROR always means that the access had no effect:
+
+* The access whose data phase is running when ``rst_n`` falls ends with
+  ERROR, unless the core had already acknowledged it. Either way the reset
+  undoes what a write set.
+* An access whose address phase comes while ``rst_n`` is low waits seven
+  ``hclk`` cycles and then ends with the two-cycle ERROR. If ``rst_n`` rises
+  within two ``hclk`` cycles after its address phase, it waits instead and
+  is carried out after the reset.
+* The first access after ``rst_n`` rises is taken in its address phase, and
+  its data phase ends about 17 ``hclk`` cycles after ``rst_n`` rose.
+
+Fabric reset
+~~~~~~~~~~~~
+
+A fabric reset resets only the AHB-Lite slave and the ``hclk`` side of the
+register crossing. The core keeps running with its configuration, and no
+port on ``clk`` sees it.
+
+* From the first ``hclk`` edge after ``hresetn`` falls until the second edge
+  after it rises, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and
+  ``ahb_hrdata`` is zero, provided that the master selects no transfer.
+* A transfer that is selected in that time, in particular in the first cycle
+  after ``hresetn`` rises, is taken. Its data phase is held (``ahb_hreadyout``
+  low) until the crossing is ready, about 15 ``hclk`` cycles after
+  ``hresetn`` rose, and it then completes normally.
+* The slave drops the access in flight when ``hresetn`` falls, since the
+  master is reset with it. The access is carried out whole if its request
+  had already reached the core (address, data and direction are held in
+  registers without reset), and not at all otherwise.
+
+With both resets low the ports behave as for a core reset, and the first
+access completes after the later of the two times above.
 
 Top-level ports
 ---------------
@@ -99,13 +149,16 @@ Every port has a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
      - 
      - AHB-Lite slave on ``hclk``: ``hsel haddr[11:0] htrans[1:0] hwrite
        hsize[2:0] hwdata[31:0] hready`` in, ``hreadyout hresp hrdata[31:0]``
-       out
+       out. ``haddr[1:0]``, ``htrans[0]`` and ``hsize`` are not read.
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, in, out
-     - 
-     - scan shift. Chains 0 to 6 hold the ``clk`` flops, chain 7 the ``hclk``
-       flops. The scan flops have an inverting output, so the shifted value
-       is inverted at every flop of a chain.
+     - 1, 8, 8
+     - scan shift with ``scan_en`` high and both clocks at 10 ns. Chains 0 to
+       6 hold the ``clk`` flops of the spine and the slices, chain 7 the
+       ``hclk`` flops. The scan flops have an inverting output, so the shifted
+       value is inverted at every flop, and a chain of odd length returns it
+       inverted. The specification gives the chains and their lengths in its
+       section Scan.
 
 Records
 -------
@@ -127,8 +180,8 @@ in ``KIND_DROP_COUNT``. Its ``tlast`` still closes the batches.
 
 ``s_axis_probe_tready`` is low while the head record's slice lacks credits (a
 probe needs four free reorder slots and four free pair credits, a build record
-none), during a core reset, and for one cycle when a table clear is placed in
-the record stream.
+none), during a core reset and the ten cycles after it, and for one cycle
+when a table clear is placed in the record stream.
 
 Joined rows
 -----------
@@ -188,7 +241,7 @@ its slice:
    * - ``arlen``, ``arsize``, ``arburst``
      - constant 1, 5 and 1 (INCR): the burst shape never changes
    * - ``rready``
-     - high whenever the core is out of reset
+     - high from the 11th ``clk`` edge after ``rst_n`` rises
 
 ``arvalid`` stays high with the request unchanged until ``arready``. Bursts may
 return in any order and their beats may interleave. The beat with ``rlast`` low
@@ -201,10 +254,15 @@ counted in ``RESP_ERROR_COUNT``, and the row carries the response.
 Registers
 ---------
 
-The AHB-Lite slave decodes ``haddr[11:2]``. Every access reads or writes the
-whole 32-bit word, whatever ``hsize`` says. An address that is not listed reads
-zero and ignores writes, with an OKAY response. All registers live in the core
-domain, so every access takes some wait states for the crossing.
+The AHB-Lite slave decodes all of ``haddr[11:2]``, so the map is not repeated
+in the 4 KiB window (0x408 reads zero). Every access reads or writes the whole
+32-bit word, whatever ``hsize`` says. An address that is not listed reads zero
+and ignores writes, with an OKAY response, and writes to the read-only
+registers are ignored. All registers live in the core domain, so the data
+phase of every access waits for the crossing, about eight ``hclk`` cycles at
+the nominal clocks: one to raise the request, two to three ``clk`` cycles to
+synchronize it, two to do the access and two to three ``hclk`` cycles to
+synchronize the acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -229,23 +287,24 @@ domain, so every access takes some wait states for the crossing.
      - ``GATHER_BASE_LO``
      - RW
      - 0
-     - bits 31:6 of ``GATHER_BASE``. Bits 5:0 read as 0.
+     - bits 31:6 of ``GATHER_BASE``. Bits 5:0 are not stored and read as 0.
    * - 0x00C
      - ``GATHER_BASE_HI``
      - RW
      - 0
-     - bits 7:0 are bits 39:32 of ``GATHER_BASE``
+     - bits 7:0 are bits 39:32 of ``GATHER_BASE``. Bits 31:8 read as 0.
    * - 0x010
      - ``BATCH_AGE``
      - RW
-     - 48
+     - 48 (0x30)
      - bits 7:0: cycles that the oldest pair of an open batch may wait before
-       the batch closes. A write of 0 is ignored.
+       the batch closes. A write whose bits 7:0 are 0 is ignored.
    * - 0x014
      - ``STATUS``
      - R
      - 0
-     - bit 0 ``BUSY``: a record, pair, gather or row is in flight
+     - bit 0 ``BUSY``: a record, pair, gather or row is in flight, sampled
+       one ``clk`` cycle before the read
    * - 0x020
      - ``PROBE_COUNT``
      - R
@@ -283,8 +342,8 @@ domain, so every access takes some wait states for the crossing.
      - joined rows sent
 
 Bits that the table does not name read as zero. Counters are 32 bits wide and
-wrap. ``ahb_hreadyout`` is high while no access
-is pending. A selected transfer (``hsel``, ``htrans[1]`` and ``hready`` high) is
+wrap, and a read returns all 32 bits of one count. ``ahb_hreadyout`` is high
+while no access is pending. A selected transfer (``hsel``, ``htrans[1]`` and ``hready`` high) is
 always captured in its address phase, and its data phase lasts until the core
 has done it. An ERROR response takes two cycles, the first with
 ``ahb_hreadyout`` low.
@@ -328,22 +387,30 @@ Where requests meet
      - bursts issued after the write's OKAY use the new base. For bursts issued
        before it the order is free.
    * - an AHB access while the core is in reset
-     - ERROR response, no effect
+     - ERROR response, no effect, unless ``rst_n`` rises within two ``hclk``
+       cycles of its address phase. Then it is carried out after the reset.
    * - an AHB access in flight when the core reset starts
-     - ERROR response, no effect
+     - ERROR response, or OKAY if the core had already acknowledged it. The
+       reset undoes its effect either way.
    * - a fabric reset during an access
      - the access is either carried out whole or not at all
 
 Slice ports
 -----------
 
-The slice (``hj_slice``) has ``clk`` only. Its reset input ``rst_n`` is
-synchronous, driven by a reset pipeline in the spine that has the same depth for
-all eight slices. Every input goes straight into a flop and every output comes
-from a flop. The outputs are zero when not valid, because the spine ORs the
-release buses of the slices. Every slice input but ``rst_n`` must be low while
-``rst_n`` is low, and the spine starts to drive them six cycles after the
-slice's ``rst_n`` rises.
+The slice (``hj_slice``) has ``clk`` only. Every input goes straight into a
+flop and every output comes from a flop. The outputs are zero when not valid,
+because the spine ORs the release buses of the slices.
+
+The slice's ``rst_n`` is synchronous. It comes from a reset pipeline in the
+spine with the same depth for all eight slices, two ``clk`` stages behind the
+core reset synchronizer, so it rises at the 4th edge after the top's ``rst_n``
+rises. The slice registers it once more, and its output valids and pulses are
+low from the second edge after its ``rst_n`` falls. While ``rst_n`` is low the
+spine holds every valid, flush, clear, credit and pull input low, and
+``cfg_batch_age`` carries the reset value 48. The slice takes inputs from the
+first cycle after its ``rst_n`` rises, and the spine starts to drive them six
+cycles later.
 
 .. list-table::
    :header-rows: 1
