@@ -343,10 +343,10 @@ synchronize the acknowledge.
 
 Bits that the table does not name read as zero. Counters are 32 bits wide and
 wrap, and a read returns all 32 bits of one count. ``ahb_hreadyout`` is high
-while no access is pending. A selected transfer (``hsel``, ``htrans[1]`` and ``hready`` high) is
-always captured in its address phase, and its data phase lasts until the core
-has done it. An ERROR response takes two cycles, the first with
-``ahb_hreadyout`` low.
+while no access is pending. A selected transfer (``hsel``, ``htrans[1]`` and
+``hready`` high) is always captured in its address phase, and its data phase
+lasts until the core has done it. An ERROR response takes two cycles, the
+first with ``ahb_hreadyout`` low.
 
 Where requests meet
 -------------------
