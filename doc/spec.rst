@@ -266,10 +266,10 @@ the first synthesis figures.
 
 The slice rows add up to 23,000 against the specification's 22,000 a slice,
 and the spine rows to 16,500 against its 14,000. Synthesis gave more: the
-slice has 25,710 cells at a sort batch of 4 (run ``slice_synthesis``) and the
-spine 33,910 (run ``top_place``), mostly in the order queue and the output
-buffer, which hold two thirds of the spine's flops. Placed, the eight slices
-and the spine come to about 257,000 cells.
+slice has 25,710 cells and 7,054 flops at a sort batch of 4 (run
+``slice_synthesis``) and the spine 33,447 cells (run ``join_out_synthesis``),
+mostly in the order queue and the output buffer, which hold two thirds of the
+spine's flops.
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``hj_sram_256x64``
 (on ``fakeram_256x64``), ``hj_sram_64x256`` (on ``fakeram7_64x256``),
@@ -278,8 +278,8 @@ banks, one merge buffer and two ROB macros, which makes 56 macros in all and
 none in the spine.
 
 ``SORT_BATCH`` is the sizing parameter (8 planned, 4 to 16 accepted). It is
-set after the first synthesis to bring the slice nearest 22,000 cells, which
-gave 25,719 cells at 4, 33,198 at 8 and 50,827 at 16 (run
+set after the first synthesis to bring the slice nearest 22,000 cells. Trial
+syntheses gave 25,719 cells at 4, 33,198 at 8 and 50,827 at 16 (run
 ``slice_synthesis``), so it is 4. The sorter grows quickly with it:
 
 .. list-table::
@@ -525,16 +525,67 @@ a pull holds the macro.
 Clocking
 --------
 
-A scripted H-tree on M6 and M7 carries ``clk`` from the south pin up the spine
-to a root at mid-height. It splits to the quarter heights, then to each pair's
-latitude, and ends in stubs to the two slice clock pins. The spine's one tap
-comes off a branch at the root whose delay is matched to the slice branches,
-in the middle of the spine's register band. The script places large SLVT
-buffers in the spine column and writes a report of the nine tap arrivals. The
-wires have double spacing at minimum width, because the kit allows M6 and M7
-only at 32 nm or at 160 nm and wider (DR-23). The farthest tap is about 750 um of wire from the pin.
-Below each tap the tree is built level by level by our own scripts, as
-described after the table.
+A scripted H-tree on M6 and M7 carries ``clk`` from its pin at the south
+centre (x = 147.5 um, on M5) up the middle of the spine column to a root at
+y = 437.2 um, midway between the clock pins of pairs 0 and 3. Three trunk
+buffers, the first 1 um above the pin, cut the climb into equal segments of
+about 146 um. From the root the tree splits to the quarter heights, then to
+each pair's latitude, 100.8 um above and below each quarter point, and ends
+in stubs of 32.6 um to the two slice clock pins. The spine's one tap comes
+off the root through three stages on folded wires of a slice branch's
+lengths, and its last stub is tuned until the tap meets the slice taps. The
+script places 16 SLVT buffers in the spine column, all BUFx16f except the
+spine branch's second and third stages (BUFx10 and BUFx6f), which drive one
+tap where a pair buffer drives two slices, and writes a report of the nine
+tap arrivals. The wires have double spacing at minimum width, because the
+kit allows M6 and M7 only at 32 nm or at 160 nm and wider (DR-23). The
+farthest tap is about 770 um of wire from the pin. Below each tap the tree
+is built level by level by our own scripts, as described after the tap
+tables.
+
+The taps follow from the slice clock pin, which stands 102.25 um above the
+slice's south edge on its spine-facing edge, and from the spine's register
+band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - x (um)
+     - y (um)
+   * - ``u_slice0/clk``, ``u_slice1/clk``
+     - 114.94, 180.07
+     - 739.60
+   * - ``u_slice2/clk``, ``u_slice3/clk``
+     - 114.94, 180.07
+     - 538.00
+   * - ``u_slice4/clk``, ``u_slice5/clk``
+     - 114.94, 180.07
+     - 336.40
+   * - ``u_slice6/clk``, ``u_slice7/clk``
+     - 114.94, 180.07
+     - 134.80
+   * - ``htree_spine_tap`` (the buffer's centre)
+     - 147.5
+     - 429.8, the middle of the register band
+
+The tap report of run ``top_closure`` gives these arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extraction
+     - slice taps at SS (ps)
+     - spine tap at SS (ps)
+     - spread SS / FF (ps)
+   * - the tree's own, at the H-tree stage
+     - 315.1 to 317.8
+     - 316.2
+     - 2.7 / 2.4
+   * - the routed top's
+     - 343.0 to 349.5
+     - 356.1
+     - 13.1 / 10.7
 
 The script draws every wire of the tree itself, down to the pins. A buffer
 pin is entered on the tallest rectangle of its M1 shape, and from there the
@@ -546,20 +597,22 @@ to M4 in the channel and enters the slice pin on M4, because the slice
 keeps M5 to itself up to its edge. The layers inside a via stack get a
 patch each, since the via pads alone are under the minimum area.
 
-The trees below the taps are not left to the tool's tree builder. It put
-the clock gates on a tree of their own, padded the register tree with delay
+The trees below the taps are not left to the tool's tree builder. It put the
+clock gates on a tree of their own, padded the register tree with delay
 buffers to match it and built a full tree again below every gate, so the
-latest flops stood about 280 ps below the slice pin and 335 ps below the
-spine tap. Our scripts group the loads of each level by k-means on their
-positions and put an SLVT buffer at the centre of each group. A clock gate
-passes the clock in about the time of a leaf buffer once it is an SLVT
-ICGx8DC (slice) or ICGx2 (the spine's five-flop gates), so a gate of up to
-40 flops stands with the leaves. A larger gate drives leaves of its own and
-goes in one level higher, on the net that brings its flops nearest the mean
-of the others. Early branches (slice) and early mains and trunks (spine)
-then get slower LVT or RVT flavours of their own buffer until their latest
-flop nears that of nine in ten, which took the spread of the spine's flops
-from 86 to 53 ps without a cell more.
+latest flops stood about 280 ps below the slice pin and 335 ps below the spine
+tap (run ``top_route_tree_wires``). Our scripts group the loads of each level
+by k-means on their positions and put an SLVT buffer at the centre of each
+group. A clock gate passes the clock in about the time of a leaf buffer once
+it is an SLVT ICGx8DC (slice) or ICGx2 (the spine's five-flop gates), so a
+gate of up to 40 flops stands with the leaves. A larger gate drives leaves of
+its own and goes in higher up, on the root or trunk net (slice) or the tap or
+main net (spine) that brings its flops nearest the mean of the others. In the
+spine, early mains and trunks then get slower LVT or RVT flavours of their own
+buffer until their latest flop nears that of nine in ten, which narrows the
+spread of the spine's flops without a cell more. The slice tree has no such
+trim, because its second form, with the trim and smaller leaves under widely
+spread gates, failed at global route (run ``slice_closure``).
 
 .. list-table::
    :header-rows: 1
@@ -569,9 +622,8 @@ from 86 to 53 ps without a cell more.
      - slice
      - spine
    * - leaf
-     - 30 flops (a gate's own leaves of 30, or of 16 where its flops spread
-       over more than 40 um)
-     - 30 flops
+     - 30 flops, ungated or of one large gate
+     - 30 flops, ungated or of one large gate
    * - branch
      - 8 leaves or small gates
      - 10 leaves or small gates
@@ -585,7 +637,7 @@ from 86 to 53 ps without a cell more.
 
 The four key banks of a slice share a small H of their own (a buffer
 between banks 1 and 2, one between each pair, one beside each bank), so all
-four see the clock within 1.2 ps of each other. The bank H and the buffers
+four see the clock at nearly the same time. The bank H and the buffers
 of the other three SRAMs are each hung on the tree net that brings them
 nearest 30 ps ahead of the flops' mean. Every level costs about 30 to 40 ps
 at SS on M4 and M5 wire, and four levels below a tap are the fewest that
@@ -600,83 +652,91 @@ reach 7,000 flops at these fan-outs.
      - measured
    * - clock pin to every tap
      - 300 ps
-     - 327 to 337 ps (routed, run ``top_route_tree_wires``)
+     - 343.0 to 356.1 ps routed (run ``top_closure``)
    * - spread of the nine tap arrivals
      - 20 ps
-     - 10.0 ps (routed)
+     - 13.1 ps routed (run ``top_closure``)
    * - slice tree, pin to flop
      - 150 ps
-     - 141 to 220 ps (slice view of the CTS stage)
+     - 121.8 to 210.0 ps, routed slice (run ``slice_closure``)
    * - spine tree, tap to flop
      - 150 ps
-     - 188 to 236 ps (flat estimate)
+     - 160.3 to 233.7 ps at the CTS stage, about 85 ps later and 50 ps
+       wider routed (run ``top_closure``)
    * - mean of slice flops against spine flops
      - within 30 ps
-     - 10.9 ps (flat estimate)
+     - 63.7 ps flat routed, slice 554.9 ps and spine 618.6 ps (run
+       ``top_closure``); 10.9 ps at the CTS stage (run ``clock_trees``)
    * - 5% late derate on the whole path
      - 23 ps
      - included in every figure above
    * - insertion delay, clock pin to any flop
      - 473 ps, against 590 ps
-     - 567.7 ps (flat estimate)
+     - 685.2 ps flat routed (run ``top_closure``); 567.7 ps at the CTS stage
+       (run ``clock_trees``)
    * - skew across the hierarchy
      - 100 ps
-     - 72.4 ps (flat estimate)
+     - 187.9 ps flat routed (run ``top_closure``); 72.4 ps at the CTS stage
+       (run ``clock_trees``)
 
-The flat estimate comes from run ``clock_trees``: both levels at their CTS
-stage, placement-estimated wires, with the H-tree's own extraction read over
-the estimate. The totals meet their limits, but each tree takes 70 to 90 ps
-more than its budget, which the skew limit can carry because both trees
-take about the same time. Routing will add to these figures, and in run
-``top_route_tree_wires`` it added up to 100 ps to the spine tree.
+The CTS-stage figures time both levels flat on placement-estimated wires, with
+the H-tree's own extraction read over the estimate. There the totals met their
+limits, though each tree took 70 to 90 ps more than its budget, which the skew
+limit could carry because both trees took about the same time. Both trees are
+balanced on those estimates, and the spine tree's nets are routed on M2 and M3
+like any signal. Routing made the spine tree about 85 ps later, so the routed
+insertion and skew miss their limits (DR-25).
 
 Boundary registers of spine and slice share the clock only up to the root, so
 about 300 ps of each clock path is not common. With 5% early and late derates
 that costs about 30 ps of hold (2 x 5% x 300 ps) at the slow corner. The spine
-keeps its registers in a band about 200 um tall around the root, so most
-slice-to-spine paths cross about 100 um of wire. The half of the pin edge of
-slices 2 to 5 that faces the band has no such wire, and since all eight slices
-share one abstract, every slice port gets a minimum-delay budget that assumes
-no wire at all. At the fast corner a port path needs about 66 ps of data delay
-against 43 to 53 ps of clock-to-Q, so the budget asks for about 30 ps between
-port and flop, including about 6 ps of margin for the difference between block
-and flat timing. It is met by delay cells inside the slice, placed before the
-abstract is frozen.
+keeps its registers in a band 400 um tall around the root. Paths to pairs 0
+and 3 run along the spine from the band's ends, but the pin edges of slices
+2 to 5 face the band across the channel with almost no wire, and since all
+eight slices share one abstract, every slice port gets a minimum-delay
+budget that assumes no wire at all. At the fast corner a port path needs
+about 66 ps of data delay against 43 to 53 ps of clock-to-Q, so the budget
+asks for about 30 ps between port and flop, including about 6 ps of margin
+for the difference between block and flat timing. It is met by delay cells
+inside the slice, placed before the abstract is frozen.
 
 The SRAM clock pins are hung on the slice tree about 30 ps early. This takes
 most of the SRAMs' 50 ps hold off their input paths, at the cost of 30 ps of
 setup on the I1 paths into the banks and the ROB macros. At the CTS stage
-the merge buffer is 38 ps ahead of the flops' mean, the ROB macros 21 and
-23 ps, and the four banks 19 to 20 ps, because the bank H has three buffers
-and even the root's net is too late for more.
+the four banks are only 19 to 20 ps ahead of the flops' mean (run
+``clock_trees``), because the bank H has three buffers and even the root's
+net is too late for more.
 
-The ``hclk`` tree is local to the north end of the spine. In ``shift`` both
-trees run at 10 ns.
+The ``hclk`` tree is local to the north end of the spine, where ``hclk``
+enters beside the AHB-Lite pins. In ``shift`` both trees run at 10 ns.
 
 Power and IR drop
 -----------------
 
 Each slice has its own grid: M1 and M2 rails under every row, and pairs of
 0.12 um M5 straps (VSS, then VDD 0.192 um east) every 10.7 um from x = 2.36
-um. The sixth pair runs over the ends of the rows that stop at the ROB
-macros' halo (x = 56.4 um), and the last stands 3.4 um from the core's east edge (5.6 um from the spine-facing die edge),
-so no row end is more than about 5 um of rail from a strap of each net. The
-top crosses every slice strap with its M6 straps every 10.08 um (the limit
-is 25 um), and the M6 bus bands over the slices leave gaps for those vias.
-The pairs stand 201.6 um apart, 20 pitches of the M6 straps, so every slice
+um, eleven pairs in all. The sixth pair runs over the ends of the rows
+that stop at the ROB macros' halo (x = 56.4 um), and the last stands 3.4 um
+from the core's east edge (5.6 um from the spine-facing die edge), so no row
+end is more than about 5 um of rail from a strap of each net. The top
+crosses every slice strap with its M6 straps every 10.08 um (the limit is
+25 um), and the M6 bus bands over the slices leave gaps for those vias. The
+pairs stand 201.6 um apart, 20 pitches of the M6 straps, so every slice
 sees its joins at the same heights: VSS at 2.52 + 10.08 k um and VDD 5.04 um
-above, in slice coordinates.
+above, in slice coordinates, 19 of each. In the build of run
+``top_closure`` all 3,344 patches of the eight slices are joined, and no
+step between joins along a strap is longer than 10.08 um.
 
-The slice's supply pins are only the M5 patches under those M6 straps
-(0.12 x 0.544 um, 209 for each net), and the straps between them stay
-under the abstract's M5 blockage. Note that a drop analysis of the top
-feeds a block pin at the centre of each of its shapes. With pins as long as
-the straps it drew the whole slice current at mid-height, up to 7 um of M5
-from a join, and read 58.8 mV at every slice. The slice's sign-off lists the
-same join points as its supply sources, so the drop along M5 between joins
-is counted in the slice's figure and the top's figure ends at the joins.
-The grid stage of the top stops if a patch has no join, so the two lists
-must be changed together.
+The slice's supply pins are only the M5 patches under those M6 straps (0.12 x
+0.544 um, 209 for each net), and the straps between them stay under the
+abstract's M5 blockage. Note that a drop analysis of the top feeds a block pin
+at the centre of each of its shapes. With pins as long as the straps it drew
+the whole slice current at mid-height, up to 7 um of M5 from a join, and read
+58.8 mV at every slice (run ``power_grid``). The slice's sign-off lists the
+same join points as its supply sources, so the drop along M5 between joins is
+counted in the slice's figure and the top's figure ends at the joins. The grid
+stage of the top stops if a patch has no join, so the two lists must be
+changed together.
 
 The top's grid is built up from the spine rails:
 
@@ -687,29 +747,32 @@ The top's grid is built up from the spine rails:
      - straps
      - pitch for each net
    * - M5 (spine column)
-     - 0.312 um, VSS and VDD alternating
+     - 0.312 um, VSS at x = 0.3 + 5.4 k um, VDD 2.7 um east
      - 5.4 um
    * - M6
-     - 0.544 um, over the whole die
+     - 0.544 um over the whole die, VSS at y = 4.824 + 10.08 k um, VDD
+       5.04 um above
      - 10.08 um
    * - M7
-     - 0.544 um
+     - 0.544 um, VSS at x = 3.0 + 10.8 k um, VDD 5.4 um east
      - 10.8 um
    * - M8
-     - 1.6 um
+     - 1.6 um, VSS at y = 2 + 10 k um, VDD 5 um above
      - 10 um
    * - M9
      - 1.6 um, VSS at x = 4.5 + 10 k um, VDD 5 um east
      - 10 um
 
-It is fed from bump pads of 16 um centred at x = 22 + 50 k um, VDD and VSS
-rows alternating every 25 um. The M9 offset puts two straps of the pad's own
-net under every pad. The top's configuration models each pad by four points
-on each of those straps. The rows of the spine column fill the die's
-height, so the rails of the bottom and top rows are centred on the die's
-edge. pdngen drops the vias of the bottom VSS rail as half outside the die,
-which leaves that rail and its cells off the grid. Rows one short of each
-edge would cure it, but the legalizer's region check then failed cells of
+It is fed from bump pads of 16 um in six columns centred at x = 22 + 50 k um.
+VDD pads stand in 17 rows at y = 30 + 50 k um and VSS pads in 16 rows at y =
+55 + 50 k um, 102 and 96 pads. The M9 offset puts two straps of the pad's own
+net under every pad. The top's sign-off configuration models each pad by four
+points on each of those straps, 2 and 6 um either side of the pad's centre,
+which makes 816 VDD and 768 VSS source points. The rows of the spine column
+fill the die's height, so the rails of the bottom and top rows are centred on
+the die's edge. pdngen drops the vias of the bottom VSS rail as half outside
+the die, which leaves that rail and its cells off the grid. Rows one short of
+each edge would cure it, but the legalizer's region check then failed cells of
 the register band, so the fault stands for now.
 
 A slice's drop adds to the top's, so the specification's 3% per rail is shared
@@ -739,12 +802,17 @@ the figures that the limit judges.
 Every SRAM macro is counted at 5 mW, which is 35 mW per slice and 280 mW for
 the block.
 
+At SS the slice drops 1.22% on VDD and 1.19% on VSS in its sign-off run
+(run ``slice_closure``). The top drops 0.82% on VDD in the sign-off checks
+of run ``top_closure``, and VSS is not measured there, because the cut-off
+bottom rail leaves its net in more than one piece.
+
 Floorplan
 ---------
 
 The die is near 295 x 860 um (2.9:1), long axis north-south, between the
 memory controller column on the west and the scan-filter engine on the east.
-Four pairs of slices stand along a spine column about 40 um wide. Pair *p* (0
+Four pairs of slices stand along a spine column 41.7 um wide. Pair *p* (0
 at the north, 3 at the south) has ``u_slice{2p}`` on the west, placed R0 with
 its pins on its east edge, and ``u_slice{2p+1}`` on the east, placed MY, so the
 two ends of a signal sit at the same height across the spine.
@@ -755,16 +823,16 @@ two ends of a signal sit at the same height across the spine.
           +-------------------------------------------+
           |               north end band              |
           |  +---------+   +-------+   +---------+    |
-     m0 ->|  | slice 0 |   |       |   | slice 1 |    |
+          |  | slice 0 |   |       |   | slice 1 |    |
+          |  +---------+   |-------|   +---------+    |
           |  +---------+   |       |   +---------+    |
-          |  +---------+   |       |   +---------+    |
-     m0 ->|  | slice 2 |   |-------|   | slice 3 |    |
+     m0 ->|  | slice 2 |   |       |   | slice 3 |    |
           |  +---------+   | reg.  |   +---------+    |<- streams
           |  +---------+   | band  |   +---------+    |
-     m1 ->|  | slice 4 |   |-------|   | slice 5 |    |
+     m1 ->|  | slice 4 |   |       |   | slice 5 |    |
+          |  +---------+   |-------|   +---------+    |
           |  +---------+   |       |   +---------+    |
-          |  +---------+   |       |   +---------+    |
-     m1 ->|  | slice 6 |   |       |   | slice 7 |    |
+          |  | slice 6 |   |       |   | slice 7 |    |
           |  +---------+   +-------+   +---------+    |
           |               south end band              |
           +-------------------------------------------+
@@ -792,28 +860,83 @@ utilization:
    * - die height
      - 4 x 190 + 3 x 12 = 796 um of slices and channels, plus end bands of
        about 32 um at the north and south, about 860 um
+   * - as placed
+     - slice 115.128 x 190.080 um, channels 11.52 um, spine column 41.7 um,
+       die 295.002 x 859.950 um with end bands of 32.5 um
 
-Every channel, between slices and between a slice and the spine, is at most
-12 um. The north end band holds the AHB-Lite slave, the register crossing and
-the ``hclk`` tree next to their pins. The south end band holds the clock entry,
-the reset synchronizers and the scan pins.
+Every channel, between slices and between a slice and the spine, is 11.52 um,
+within the limit of 12 um. The top 40 um of the spine column hold the
+AHB-Lite slave, the ``hclk`` side of the register crossing and the fabric
+reset synchronizer, next to their pins, with the short ``hclk`` tree. The
+core side of the crossing and the core reset synchronizer stand in the
+register band. The south end band holds only the H-tree's first trunk buffer
+and repeaters on the wires from the south pins.
 
-The spine's ``clk`` registers stand in a band around mid-height, at the
-H-tree root. The band was first sized at 200 um, but the spine at its synthesized size fills
-the column only in a band of 400 um (DR-21), so the ports of pairs 1 and 2
-face the band across the channel and rely on the slice's minimum-delay budget
-for hold. Along the rest of the spine there are only
-repeaters, the per-pair OR gates of the release bus and clock buffers. Every
-spine-to-slice path fits in one cycle, the longest (to pair 0 or 3) being near
-330 um.
+The spine's ``clk`` registers stand in a band around mid-height, at the H-tree
+root. The band was first sized at 200 um, but the spine at its synthesized
+size fills the column only in a band of 400 um (DR-21), from y = 230.0 to
+630.0 um, so the ports of pairs 1 and 2 face the band across the channel and
+rely on the slice's minimum-delay budget for hold. Along the rest of the spine
+there are only repeaters, the per-pair OR gates of the release bus and clock
+buffers. Every spine-to-slice path fits in one cycle, the longest (to pair 0
+or 3) being near 330 um.
 
 Inside a slice (in its own frame, with the spine to the east) the four key
-banks stand in a column along the outer edge, 168 um tall, mirrored so that
+banks stand in a column along the outer edge, 171.6 um tall, mirrored so that
 their pins face inward, with the key-table logic beside them. The merge buffer
 sits in the middle band with the sorter and merger. The two ROB macros stand
 near the spine edge, pins toward it, with gaps for the record and gather wires.
 The port registers line the spine edge, where the slice has 948 pins on 190 um
-of M4, about one pin every four tracks.
+of M4, one every four tracks (0.192 um).
+
+The slice's pins are grouped by interface from south to north. Each half of
+the release data is centred on the ROB macro that it is read from, and the
+other groups share the edge between them with equal gaps (0.54 um in the
+build of run ``slice_closure``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, south to north
+     - pins
+     - from y (um)
+   * - ``rel_data[255:0]``, beside ROB macro 0
+     - 256
+     - 0.97
+   * - ``rd_*``
+     - 266
+     - 50.65
+   * - ``clk``, ``rst_n``
+     - 2
+     - 102.25
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 9
+     - 103.16
+   * - ``rec_*``
+     - 71
+     - 105.42
+   * - ``cfg_*``
+     - 9
+     - 119.58
+   * - ``res_*``
+     - 4
+     - 121.84
+   * - ``gat_*``
+     - 36
+     - 123.13
+   * - ``crd_pair``, ``evt_*``
+     - 3
+     - 130.57
+   * - the other ``rel_*``
+     - 36
+     - 131.68
+   * - ``rel_data[511:256]``, beside ROB macro 1
+     - 256
+     - 139.21
+
+Within a group the pins follow the dictionary order of their names. The
+east slices are mirrored, so their pins stand at the same heights on their
+west edge.
 
 .. list-table::
    :header-rows: 1
@@ -826,11 +949,11 @@ of M4, about one pin every four tracks.
    * - west
      - ``m0_axi_*`` (334)
      - M6
-     - beside pairs 0 and 1
+     - beside pair 1, from the middle channel north
    * - west
      - ``m1_axi_*`` (334)
      - M6
-     - beside pairs 2 and 3
+     - beside pair 2, from the middle channel south
    * - east
      - ``s_axis_probe_*`` (67), ``m_axis_join_*`` (547)
      - M6
@@ -842,11 +965,11 @@ of M4, about one pin every four tracks.
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - M5
-     - centre
+     - centre, ``clk`` on the die's centre line
    * - slice, spine-facing edge
      - every slice port
      - M4
-     - whole edge
+     - whole edge, in the groups above
 
 .. list-table::
    :header-rows: 1
@@ -855,11 +978,11 @@ of M4, about one pin every four tracks.
      - signal and clock layers
      - supply layers
    * - ``hj_slice``
-     - M1 to M5
-     - M1 to M5, pins on M5
+     - M1 to M5, pins on M4
+     - M1, M2 and M5, pins on M5
    * - ``hj_gather``
      - M1 to M7 (buses over the slices on M6, H-tree on M6 and M7)
-     - M6 joins, mesh on M8 and M9
+     - M1, M2 and M5 in the spine column, M6 joins, M7, mesh on M8 and M9
 
 The read data from the west pins crosses the west slices on M6 and the joined
 rows cross the east slices on M6 to the east pins.
@@ -871,42 +994,35 @@ Resets
 released through a two-stage synchronizer in the spine. Flops behind the
 synchronizers that need a reset use a synchronous one, because no ASAP7 scan
 flop has an asynchronous reset, so the logic enters reset at the first clock
-edge after the reset pin falls. The slices get a synchronous ``rst_n``
-through a reset pipeline of the same depth for all eight.
+edge after the reset pin falls. The handshake outputs of the core ports are
+also gated with the core synchronizer's output, which drops them at once.
 
-No port takes a transfer while the logic behind it is in reset.
-``s_axis_probe_tready``, ``m0_axi_arvalid``, ``m1_axi_arvalid``,
-``m0_axi_rready``, ``m1_axi_rready`` and ``m_axis_join_tvalid`` stay low
-during a core reset and until the last slice has left it. The spine sends
-nothing on a slice port in that time. AHB-Lite cannot refuse an address phase,
-so during a core reset the slave answers every transfer with ERROR and does
-nothing. During a fabric reset it takes no transfer and shows ``hreadyout``
-high with OKAY.
+The slices get a synchronous ``rst_n`` through a reset pipeline of two
+``clk`` stages, the second in each pair's port registers, so all eight leave
+reset at the same edge. A start counter in the spine then holds the slice
+ports, the credits, the read ports' ``rready`` and the slice event counting
+for six more cycles, which lets a slice register its ``rst_n`` more than once
+before use. What each port does during and after each reset is given in
+*Interface*, section Clocks and resets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 80
 
    * - reset
-     - seen at the ports
      - inside
    * - core alone
-     - as in *Interface*: streams and read ports idle, the access in flight
-       and every access during the reset end with ERROR and no effect
-     - key table, pipelines, credits, slots, order queue, counters and
+     - The key table, pipelines, credits, slots, order queue, counters and
        configuration (``GATHER_BASE`` 0, ``BATCH_AGE`` 48) are cleared. The
        crossing's core side leaves reset waiting for the request to be low.
-       The ``hclk`` side's abort flag is set asynchronously and stays set until
-       the crossing is idle again.
+       The ``hclk`` side's abort flag is set at once by ``rst_n`` and clears
+       four ``hclk`` edges after ``rst_n`` rises.
    * - fabric alone
-     - as in *Interface*: an access whose request had reached the core is
-       done whole, one that had not is not done
-     - only the ``hclk`` side of the crossing and the AHB-Lite slave reset. The
-       core keeps running with its configuration and records in flight
+     - Only the ``hclk`` side of the crossing and the AHB-Lite slave reset.
+       The core keeps running with its configuration, and records in flight
        complete.
    * - both
-     - as for a core reset
-     - every flop with a reset is cleared and the crossing starts idle
+     - Every flop with a reset is cleared and the crossing starts idle.
 
 The memory controller shares the core reset, so no beat of a read issued before
 a core reset arrives after it.
@@ -920,9 +1036,10 @@ access across by a four-phase handshake:
 1. The AHB-Lite slave captures a selected transfer (``hsel``, ``htrans[1]`` and
    ``hready`` high) in its address phase, and its write data in the data
    phase.
-2. The ``hclk`` side loads the address, write data and write flag into the
-   crossing registers and raises the request. These registers have no reset
-   and hold their values until the next request is raised.
+2. Once the crossing is ready, the ``hclk`` side loads the address, write
+   data and write flag into the crossing registers and raises the request.
+   These registers have no reset and hold their values until the next
+   request is raised.
 3. The core side sees the request through a synchronizer, takes address, data
    and direction, does the access, and raises the acknowledge with the read
    data held beside it.
@@ -943,9 +1060,13 @@ Abort rules
 ~~~~~~~~~~~
 
 * A core reset sets the ``hclk`` side's abort flag asynchronously. The access
-  in flight ends with ERROR (two cycles, the first with ``ahb_hreadyout``
-  low), the request drops, and every access while the flag is set ends with
-  ERROR. ERROR therefore always means that the access was not done.
+  waiting for its acknowledge ends with ERROR (two cycles, the first with
+  ``ahb_hreadyout`` low) once the flag is seen, and the request drops. A
+  transfer taken while the flag is set waits six ``hclk`` cycles and then
+  ends with ERROR. The wait lets an access that comes as the core leaves
+  reset go through, since the flag clears only four ``hclk`` edges after
+  ``rst_n`` rises. ERROR therefore always means that the access was not
+  done, or that the reset undid it.
 * The core side comes out of reset waiting for the request to be low, so it
   never acts on a request raised before its reset.
 * After an abort, or after its own reset, the ``hclk`` side raises no request
@@ -959,9 +1080,12 @@ Abort rules
 * Because the crossing registers have no reset, a fabric reset during a
   request leaves the address and data that the core may still be reading
   intact.
-
-The first access after either reset is accepted in its address phase and
-completes after at most about 16 ``hclk`` cycles.
+* A transfer is captured even while the fabric reset synchronizer still
+  releases, because the master may start one in the first cycle after
+  ``hresetn`` rises. The capture is held for one more edge in reset, and the
+  flag that holds it does not hold itself, so a flop that powers up set
+  cannot keep ``ahb_hreadyout`` low through the whole reset (run
+  ``gatesim_power_up``).
 
 Scan
 ----
@@ -969,21 +1093,83 @@ Scan
 Every flop except those in ``hj_sync`` (the synchronizers, the reset
 synchronizers and the abort flag) is replaced by a mux-D scan flop after
 synthesis. Chains do not mix clocks. Clock gates take ``scan_en`` on their test
-enable, so every scan flop shifts.
+enable, so every scan flop shifts. The scan flops' output is inverted, so a
+value shifted through a chain of odd length comes out inverted.
+
+The slice has four chains, ``scan_in[k]`` to ``scan_out[k]``. Its flops are
+cut into four bands of equal count from south to north, one chain a band.
+Each chain starts and ends near the spine-facing edge, running west through
+the lower half of its band and back east through the upper half in columns of
+5 um. After the clock tree it is stitched again leaf by leaf, so that
+neighbours share their clock. In the build of run ``slice_closure`` the 7,054
+flops make chains of 1,763, 1,764, 1,763 and 1,764 flops.
+
+At the top, slice chain *k* of ``u_slice{s}`` is chain number 4 *s* + *k*
+of 32, and it joins top chain (7 x (4 *s* + *k*)) / 32, so chains 0 to 6
+each pass four or five slice chains in order and differ by at most one slice
+chain. The RTL wires the slice chains in series, and the stitching after
+placement puts a group of the spine's ``clk`` flops at the head of each
+chain, between ``scan_in`` and its first slice. The spine's flops are cut
+into seven groups by height, chain 0 taking the southernmost, and after the
+clock tree each group is threaded again leaf by leaf. Chain 7 holds the
+``hclk`` flops of the north end alone. The routed netlists of run
+``top_closure`` give these lengths, which the scan shift simulation of that
+run passed:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - chains
-   * - ``hj_slice``
-     - four, ``scan_in[3:0]`` to ``scan_out[3:0]``
-   * - ``hj_gather``
-     - chains 0 to 6 join the 32 slice chains and the spine's ``clk`` flops,
-       balanced to within one slice chain. Chain 7 holds the ``hclk`` flops.
+   * - chain
+     - clock
+     - spine flops
+     - slice chains, in shift order
+     - flops
+   * - 0
+     - ``clk``
+     - 1,257
+     - ``u_slice0`` 0 to 3, ``u_slice1`` 0
+     - 10,074
+   * - 1
+     - ``clk``
+     - 1,257
+     - ``u_slice1`` 1 to 3, ``u_slice2`` 0 and 1
+     - 10,075
+   * - 2
+     - ``clk``
+     - 1,257
+     - ``u_slice2`` 2 and 3, ``u_slice3`` 0 and 1
+     - 8,311
+   * - 3
+     - ``clk``
+     - 1,258
+     - ``u_slice3`` 2 and 3, ``u_slice4`` 0 to 2
+     - 10,075
+   * - 4
+     - ``clk``
+     - 1,257
+     - ``u_slice4`` 3, ``u_slice5`` 0 to 2
+     - 8,311
+   * - 5
+     - ``clk``
+     - 1,257
+     - ``u_slice5`` 3, ``u_slice6`` 0 to 3
+     - 10,075
+   * - 6
+     - ``clk``
+     - 1,258
+     - ``u_slice7`` 0 to 3
+     - 8,312
+   * - 7
+     - ``hclk``
+     - 99
+     - none
+     - 99
 
-A chain that passes from one slice to another crosses taps that split at the
-root, and it is covered by the same port hold budgets as the functional paths.
+Where a chain passes from the spine to a slice, or from one pair to the
+next, its two ends are clocked from taps that split at the root (the spine's
+groups and chain 3 from pair 1 to pair 2) or at a quarter point (chains 1
+and 5). These hops are covered by the same port hold budgets as the
+functional paths.
 
 Protocol check
 --------------
