@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Sungazer-HJ (``hj_gather``) is one hardened block of about 295 x 860 um per
+Sungazer-HJ (``hj_gather``) is one hardened block of 295.002 x 859.950 um per
 DDR5-8533 channel, placed with its long axis north-south between the memory
 controller column (west) and the scan-filter engine (east). It contains eight
 copies of the slice ``hj_slice`` and a spine, and is delivered as a finished
@@ -11,8 +11,10 @@ ports and registers in *Interface*.
 Deliverables
 ------------
 
-Every view is built by make from this repository into ``build/``. None of
-them is signed off yet; the README lists what the sign-off runs still find.
+Every view is built by make from this repository into ``build/``, and
+``make handoff`` collects them in ``build/handoff`` with a manifest that names
+each file's source, stage, run and commit. No view has passed sign-off yet.
+Section Status of *Sungazer-HJ* lists what the sign-off runs still find.
 
 .. list-table::
    :header-rows: 1
@@ -45,10 +47,13 @@ them is signed off yet; the README lists what the sign-off runs still find.
    * - slice port budgets
      - input and output delays of every slice port in both modes
      - ``constraints/hj_slice_func.sdc``, ``constraints/hj_slice_shift.sdc``
-   * - H-tree script and tap report
-     - the script that builds the ``clk`` tree, and the nine tap arrivals at
-       the slow and fast corners
-     - ``top-htree``: ``flow/clock/htree.tcl``, ``build/htree/tap_report.txt``
+   * - H-tree scripts and tap reports
+     - the scripts that build and wire the ``clk`` tree, and the nine tap
+       arrivals at the slow and fast corners, on the tree's own extraction
+       and on the routed top's
+     - ``top-htree``, ``htree-routed-taps``: ``flow/clock/htree.tcl``,
+       ``flow/clock/wires.tcl``, ``build/htree/tap_report.txt``,
+       ``build/htree/routed/tap_report.txt``
    * - LEF and Liberty of ``hj_gather``
      - abstract and timing model of the whole block
      - not built yet
@@ -56,30 +61,54 @@ them is signed off yet; the README lists what the sign-off runs still find.
 Pins
 ----
 
+Every top pin stands at the die edge, 0.2 um deep and of the layer's minimum
+width. Within each interface the pins follow the dictionary order of their
+names (for example ``m0_axi_araddr[0]``, ``[1]``, and so on, then
+``m0_axi_arburst``), spread from one end of the span at a fixed number of
+tracks a pin. A track within 0.6 um of a supply strap of the same layer is
+skipped, so the pitch is not quite even. The spans below are those of the
+routed top of run ``top_closure``, except on the south edge, where the
+floorplan now keeps the centre for ``clk`` and the other pins move aside.
+
 .. list-table::
    :header-rows: 1
+   :widths: 28 8 16 48
 
-   * - edge
-     - pins
+   * - pins
      - layer
-   * - west
-     - ``m0_axi_*`` beside the northern half, ``m1_axi_*`` beside the southern
-       half
+     - pitch
+     - span and order
+   * - ``m0_axi_*``
      - M6
-   * - east
-     - ``s_axis_probe_*`` and ``m_axis_join_*``, around mid-height
+     - 3 tracks (0.192 um)
+     - west edge, from y = 436.8 um (just north of the channel between
+       pairs 1 and 2) north to 521.0 um, ``m0_axi_araddr[0]`` first
+   * - ``m1_axi_*``
      - M6
-   * - north
-     - ``ahb_*``, ``hclk``, ``hresetn``, centred
+     - 3 tracks
+     - west edge, from y = 422.5 um south to 339.3 um, the mirror image of
+       port 0
+   * - ``s_axis_probe_*``, then ``m_axis_join_*``
+     - M6
+     - 4 tracks (0.256 um)
+     - east edge, from y = 540.0 um south to 334.0 um,
+       ``s_axis_probe_tdata[0]`` first and ``m_axis_join_tvalid`` last
+   * - ``hclk``, ``hresetn``, then ``ahb_*``
      - M5
-   * - south
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
-       centred
+     - 4 tracks (0.192 um)
+     - north edge over the spine column, from x = 137.3 um east to 166.8 um
+   * - ``scan_in[7:0]``, ``rst_n``, ``scan_en``, ``scan_out[7:0]``, and ``clk``
      - M5
+     - 4 tracks
+     - south edge, from x = 145.3 um east to 153.1 um. ``clk`` stands on the
+       die's centre line (x = 147.5 um), between ``scan_in[2]`` and
+       ``scan_in[3]``.
 
-The pin counts are in the specification, section Floorplan. The block uses M1
-to M7 for signals and clock and M8 and M9 for its power mesh, so no chip wiring
-may cross it.
+The west and east pins are packed toward mid-height, because the port
+registers stand in the spine's register band there and the port budgets
+leave no time for a wire to a far pair. The pin counts are in the
+specification, section Floorplan. The block uses M1 to M7 for signals and
+clock and M8 and M9 for its power mesh, so no chip wiring may cross it.
 
 Clocks and resets
 -----------------
@@ -92,9 +121,10 @@ Clocks and resets
      - notes
    * - ``clk``
      - 1.067 GHz (0.9375 ns)
-     - the DDR5 channel's 8,533 MT/s divided by eight. It drives an H-tree
-       with about 450 ps of insertion to the registers (estimate, at most
-       590 ps).
+     - the DDR5 channel's 8,533 MT/s divided by eight. It enters an H-tree
+       whose nine taps see it 343.0 to 356.1 ps after the pin, and the
+       flops 497.3 to 685.2 ps after it, at SS on both routed levels (run
+       ``top_closure``). The limit for any flop is 590 ps.
    * - ``hclk``
      - 533 MHz (1.875 ns)
      - AHB-Lite fabric clock, asynchronous to ``clk``
@@ -108,19 +138,44 @@ Clocks and resets
        a synchronizer
 
 Either reset may be asserted alone at any time, and *Interface* gives what
-each does. A clock must run while its reset is asserted, because the logic
-resets synchronously at the first edge after the pin falls. In scan shift
-(``scan_en`` high) both clocks run at 100 MHz.
+each does, cycle by cycle. A clock must run while its reset is asserted,
+because the logic resets synchronously at the first edge after the pin falls.
+Each reset pin's wire to its synchronizer is held within 900 ps, and the core
+synchronizer stands in the register band at mid-height, about 625 um from
+``rst_n`` in the build of run ``top_closure``.
 
 Power
 -----
 
-The block takes its supply from a mesh on M8 and M9 fed by the bumps listed in
-its sign-off configuration, each modelled by its pad footprint. The chip must
-place those bumps as listed. The block's static drop stays within 3% per rail,
-shared as 2.25% in the top level and 0.75% inside each slice. The SRAMs are
-counted at 5 mW each, 280 mW for the 56 macros. The total power will be
-measured on the sustained workload and is not known yet.
+The block takes its supply from a mesh on M8 and M9, fed from bump pads of
+16 um in six columns at x = 22 + 50 k um (k = 0 to 5). VDD pads stand in 17
+rows at y = 30 + 50 k um and VSS pads in 16 rows at y = 55 + 50 k um, so the
+rails alternate every 25 um. Each pad covers two M9 straps of its own net,
+and the sign-off configuration models it by four points on each of them.
+The chip must place its bumps at exactly these positions, or the drop
+figures below do not hold. The grid's layers, offsets and the joins into the
+slices are given in the specification, section Power and IR drop.
+
+The static drop is limited to 3% per rail at SS (18.9 mV at 0.63 V), 1.5%
+inside each slice and 1.5% in the top from the bumps to the slice joins. The
+drop in the package and bumps belongs to the chip. The analyses count each
+SRAM at 5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - run
+   * - ``hj_slice``
+     - 1.22%
+     - 1.19%
+     - ``slice_closure``
+   * - ``hj_gather``
+     - 0.82%
+     - not measured, the bottom row's VSS rail is cut off from the grid
+     - ``top_closure``
 
 Port budgets
 ------------
@@ -160,8 +215,9 @@ The read ports are AXI4 read-only masters without write channels.
   a 4 KiB boundary.
 * ``arid`` is {slice, slot}, unique among the port's outstanding bursts.
   Bursts may return in any order and their beats may interleave.
-* ``rready`` is high whenever the core is out of reset, and the memory
-  controller must not send a beat of a burst issued before a core reset.
+* ``rready`` is high from the 11th ``clk`` edge after ``rst_n`` rises, and
+  the memory controller must not send a beat of a burst issued before a core
+  reset.
 * A non-OKAY ``rresp`` is counted and passed on in bits 543:542 of the joined
   row. The block does not retry.
 
@@ -194,10 +250,24 @@ Software sequence
 6. Read the counters at any time. They are final once ``STATUS.BUSY`` is low,
    they wrap at 32 bits, and ``CONTROL.COUNTER_CLEAR`` zeroes them all.
 
+Scan
+----
+
+The block has eight scan chains between ``scan_in[k]`` and ``scan_out[k]``,
+shifted with ``scan_en`` high and both clocks at 10 ns. Chains 0 to 6 run on
+``clk`` and pass the spine's flops and then the slices' chains. Chain 7 runs
+on ``hclk`` and holds the 99 flops of the AHB-Lite side. The longest chain
+has 10,075 flops (run ``top_closure``), so a full load takes 10,075 shift
+cycles, about 101 us. Every scan flop inverts, and chains 1 to 5 and 7 have
+an odd length, so they return the shifted value inverted. The specification,
+section Scan, gives each chain. ``scan_en`` must be low in functional mode.
+
 Not yet delivered
 -----------------
 
-The RTL, the testbench, the constraints of the ``shift`` mode and the whole
-physical flow are in progress. No layout, timing model, SPEF, power or IR
-figure exists yet, and the insertion, budget and power figures above are
+The LEF abstract and the Liberty model of ``hj_gather`` are not built. The
+routed top of run ``top_closure`` misses setup, hold, insertion delay and
+skew, and its DRC, LVS, equivalence and gate-level simulation have not been
+run. The bench runs read latencies of 10 to 80 cycles, so the read latency of
+about 200 cycles that the reorder slots cover at the full rate is one of the
 estimates from the specification.
