@@ -208,8 +208,8 @@ write (the kit's model ORs it in) and drive X on ``rd_out`` after a cycle with
 Units and cell estimates
 ------------------------
 
-The cell counts are estimates made before synthesis and will be replaced by
-the first synthesis figures.
+The cell counts are estimates made before synthesis. The synthesized counts
+follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -445,8 +445,8 @@ Output buffer
 ~~~~~~~~~~~~~
 
 Let *P* be the cycles from the spine's pull decision to the row's arrival in
-the output register. At the planned registers (the spine's pull register, the
-slice's three cycles and the output register) *P* is 5. The join merger pulls
+the output register. With the spine's pull register, the slice's three cycles
+and the output register, *P* is 5. The join merger pulls
 only while fewer than *P* + 1 rows are pulled and not yet sent. A continuous
 stream has *P* such rows, one in the output register and the rest in flight,
 so it still pulls every cycle.
@@ -666,17 +666,17 @@ reach 7,000 flops at these fan-outs.
    * - mean of slice flops against spine flops
      - within 30 ps
      - 63.7 ps flat routed, slice 554.9 ps and spine 618.6 ps (run
-       ``top_closure``); 10.9 ps at the CTS stage (run ``clock_trees``)
+       ``top_closure``), 10.9 ps at the CTS stage (run ``clock_trees``)
    * - 5% late derate on the whole path
      - 23 ps
      - included in every figure above
    * - insertion delay, clock pin to any flop
      - 473 ps, against 590 ps
-     - 685.2 ps flat routed (run ``top_closure``); 567.7 ps at the CTS stage
+     - 685.2 ps flat routed (run ``top_closure``), 567.7 ps at the CTS stage
        (run ``clock_trees``)
    * - skew across the hierarchy
      - 100 ps
-     - 187.9 ps flat routed (run ``top_closure``); 72.4 ps at the CTS stage
+     - 187.9 ps flat routed (run ``top_closure``), 72.4 ps at the CTS stage
        (run ``clock_trees``)
 
 The CTS-stage figures time both levels flat on placement-estimated wires, with
