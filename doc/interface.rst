@@ -71,10 +71,10 @@ ERROR always means that the access had no effect:
 * The access whose data phase is running when ``rst_n`` falls ends with
   ERROR, unless the core had already acknowledged it. Either way the reset
   undoes what a write set.
-* An access whose address phase comes while ``rst_n`` is low waits seven
-  ``hclk`` cycles and then ends with the two-cycle ERROR. If ``rst_n`` rises
-  within two ``hclk`` cycles after its address phase, it waits instead and
-  is carried out after the reset.
+* An access whose address phase comes while ``rst_n`` is low waits about
+  seven ``hclk`` cycles and then ends with the two-cycle ERROR. If ``rst_n``
+  rises within two ``hclk`` cycles after its address phase, it waits instead
+  and is carried out after the reset.
 * The first access after ``rst_n`` rises is taken in its address phase, and
   its data phase ends about 17 ``hclk`` cycles after ``rst_n`` rose.
 
@@ -87,11 +87,12 @@ port on ``clk`` sees it.
 
 * From the first ``hclk`` edge after ``hresetn`` falls until the second edge
   after it rises, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and
-  ``ahb_hrdata`` is zero, provided that the master selects no transfer.
-* A transfer that is selected in that time, in particular in the first cycle
-  after ``hresetn`` rises, is taken. Its data phase is held (``ahb_hreadyout``
-  low) until the crossing is ready, about 15 ``hclk`` cycles after
-  ``hresetn`` rose, and it then completes normally.
+  ``ahb_hrdata`` is zero. The master is reset by ``hresetn`` as well and must
+  select no transfer while it is low.
+* A transfer selected in the first cycle after ``hresetn`` rises is taken,
+  although the synchronizer is still releasing. Its data phase is held
+  (``ahb_hreadyout`` low) until the crossing is ready, about 15 ``hclk``
+  cycles after ``hresetn`` rose, and it then completes normally.
 * The slave drops the access in flight when ``hresetn`` falls, since the
   master is reset with it. The access is carried out whole if its request
   had already reached the core (address, data and direction are held in
