@@ -64,6 +64,16 @@ flat-development-inputs:
 	  $(TARGET_OPENROAD) scripts/targets/development_inputs.tcl > $(FLAT_DEVELOPMENT_DIR)/slice.log 2>&1
 	echo "flat-development-inputs: $(FLAT_DEVELOPMENT_TOP) and $(FLAT_DEVELOPMENT_SLICE), placement estimates"
 
+# Port budgets
+# The tables in the integration notes name the runs of the two levels,
+# which have to be given.
+PORT_BUDGETS_TOP_RUN ?=
+PORT_BUDGETS_SLICE_RUN ?= $(PORT_BUDGETS_TOP_RUN)
+
+.PHONY: port-budgets
+port-budgets:
+	python3 scripts/port_budgets.py $(FLAT_DIR) "$(PORT_BUDGETS_TOP_RUN)" "$(PORT_BUDGETS_SLICE_RUN)" doc/integration.rst
+
 # Targets
 # Each check writes TARGET_DIR/KEY.txt. What it reads is the current build:
 # the routed netlist of a level once it exists, else its newest database.
@@ -130,7 +140,8 @@ expect_failure = if grep -q "^verdict FAIL" $(TARGET_TEST_RESULTS)/$(1).txt && \
     cat $(TARGET_TEST_RESULTS)/$(1).txt 2>/dev/null; failed=1; \
   fi
 
-TARGET_TEST_PARTS := targets-test-taps targets-test-flat targets-test-cells targets-test-floorplan targets-test-summary
+TARGET_TEST_PARTS := targets-test-taps targets-test-flat targets-test-cells targets-test-floorplan targets-test-summary \
+  targets-test-port-budgets
 .PHONY: $(TARGET_TEST_PARTS)
 
 targets-test-taps:
@@ -199,6 +210,32 @@ targets-test-summary:
 	fi
 	cat $(TARGET_TEST_DIR)/summary/summary.log
 
+# A session whose rd_ hold figure of u_slice7 is missing, and copies of it
+# without a session and with a line that is no figure. The notes must stay
+# as they were.
+TARGET_TEST_BUDGETS := $(TARGET_TEST_DIR)/port_budgets
+TARGET_TEST_DAMAGED := tests/cases/port_groups_damaged
+
+# $(call expect_budgets_failure,CASE,FLAT_DIR,MESSAGE) passes only when port_budgets.py fails on MESSAGE
+expect_budgets_failure = if python3 scripts/port_budgets.py $(2) test test $(TARGET_TEST_BUDGETS)/integration.rst \
+    > $(TARGET_TEST_BUDGETS)/$(1).log 2>&1; then \
+    echo "targets-test: the port budgets were written from the $(1) case"; exit 1; \
+  fi; \
+  grep "^port budgets: FAIL, $(3)" $(TARGET_TEST_BUDGETS)/$(1).log
+
+targets-test-port-budgets:
+	rm -rf $(TARGET_TEST_BUDGETS)
+	mkdir -p $(TARGET_TEST_BUDGETS)
+	cp doc/integration.rst $(TARGET_TEST_BUDGETS)/integration.rst
+	$(call expect_budgets_failure,missing_group,$(TARGET_TEST_DAMAGED),no hold figure of group rd_ on u_slice7)
+	cp -r $(TARGET_TEST_DAMAGED) $(TARGET_TEST_BUDGETS)/missing_session
+	rm -r $(TARGET_TEST_BUDGETS)/missing_session/func_slow
+	$(call expect_budgets_failure,missing_session,$(TARGET_TEST_BUDGETS)/missing_session,no session func_slow)
+	cp -r $(TARGET_TEST_DAMAGED) $(TARGET_TEST_BUDGETS)/unparsed
+	echo "group u_slice3 rec setup" >> $(TARGET_TEST_BUDGETS)/unparsed/func_slow/port_groups.txt
+	$(call expect_budgets_failure,unparsed,$(TARGET_TEST_BUDGETS)/unparsed,unparsed line)
+	cmp doc/integration.rst $(TARGET_TEST_BUDGETS)/integration.rst
+
 targets-test: $(TARGET_TEST_PARTS)
 	@failed=0; \
 	$(call expect_failure,hj_gather_tap_spread); \
@@ -215,5 +252,10 @@ targets-test: $(TARGET_TEST_PARTS)
 	  echo "targets-test: the summary fails on a stale row and a missing one, as it should"; \
 	else \
 	  echo "targets-test: FAIL, the summary did not flag the stale and the missing row"; failed=1; \
+	fi; \
+	if [ $$(cat $(TARGET_TEST_BUDGETS)/*.log | grep -c "^port budgets: FAIL") -eq 3 ]; then \
+	  echo "targets-test: the port budgets fail on a missing group, a missing session and an unparsed line, as they should"; \
+	else \
+	  echo "targets-test: FAIL, the port budgets did not fail on each damaged input"; failed=1; \
 	fi; \
 	[ $$failed -eq 0 ]

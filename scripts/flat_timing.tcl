@@ -195,6 +195,91 @@ foreach {check side} {setup max hold min} {
     -fields {fanout capacitance slew} -digits 1 > $out_dir/boundary_$check.txt
 }
 
+# Worst hold path across the boundary with both clock paths pin by pin, to
+# find where they split
+report_checks -through $boundary_pins -path_delay min -group_path_count 1 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {input_pin} -digits 1 > $out_dir/boundary_hold_clock.txt
+
+# Port groups
+# Every slice pin but the clock falls in exactly one group, by its prefix.
+# Each group of each instance is its own -through query, so that a path
+# counts for every group it crosses and not only for the worst one at its
+# endpoint. A group without a path is written as none.
+set port_groups {rec res gat rd rel crd cfg evt scan rst}
+proc through_paths {pins side} {
+  set worst ""
+  set failing 0
+  set paths [find_timing_paths -through $pins -path_delay $side -sort_by_slack \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      incr failing
+    }
+  }
+  return [list [expr {$worst eq "" ? "none" : [format %.1f $worst]}] [llength $paths] $failing]
+}
+
+set started [clock seconds]
+set channel [open $out_dir/port_groups.txt w]
+puts $channel "# Paths through the slice port groups, written by scripts/flat_timing.tcl"
+puts $channel "# pins INSTANCE GROUP INPUTS OUTPUTS"
+puts $channel "# group INSTANCE GROUP CHECK WORST_PS ENDPOINTS FAILING"
+puts $channel "# boundary INSTANCE DIRECTION CHECK WORST_PS ENDPOINTS FAILING"
+puts $channel "mode $mode"
+puts $channel "corner $corner"
+puts $channel "inputs $inputs"
+foreach slice $slices {
+  set pins [lmap pin [get_pins $slice/*] {expr {[string match */clk [get_full_name $pin]] ? [continue] : $pin}}]
+  set grouped {}
+  foreach group $port_groups {
+    set members [lmap pin $pins {expr {[string match $slice/${group}_* [get_full_name $pin]] ? $pin : [continue]}}]
+    if {![llength $members]} {
+      fail "no ${group}_ pin on $slice"
+    }
+    set input_count 0
+    foreach pin $members {
+      dict set grouped [get_full_name $pin] $group
+      if {[get_property $pin direction] eq "input"} {
+        incr input_count
+      }
+    }
+    puts $channel [join [list pins $slice $group $input_count [expr {[llength $members] - $input_count}]]]
+    foreach {check side} {setup max hold min} {
+      puts $channel [join [concat group $slice $group $check [through_paths $members $side]]]
+    }
+  }
+  set ungrouped [lmap pin $pins {expr {[dict exists $grouped [get_full_name $pin]] ? [continue] : [get_full_name $pin]}}]
+  if {[llength $ungrouped]} {
+    fail "slice pins in no port group: $ungrouped"
+  }
+
+  # Hold across this instance's pins by direction. A scan path from one
+  # slice into the next counts at both.
+  set directions {slice_to_spine {} spine_to_slice {} slice_to_slice {}}
+  foreach path [find_timing_paths -through $pins -path_delay min -sort_by_slack \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    set from [expr {[inside_slice [get_property $path startpoint]] ? "slice" : "spine"}]
+    set to [expr {[inside_slice [get_property $path endpoint]] ? "slice" : "spine"}]
+    dict lappend directions ${from}_to_$to [get_property $path slack]
+  }
+  dict for {direction slacks} $directions {
+    set worst [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
+    set failing 0
+    foreach slack $slacks {
+      if {$slack < 0} {
+        incr failing
+      }
+    }
+    puts $channel [join [list boundary $slice $direction hold $worst [llength $slacks] $failing]]
+  }
+}
+close $channel
+puts "flat timing: port groups in $out_dir/port_groups.txt, [expr {[clock seconds] - $started}] s"
+
 # Clock arrivals
 # Late arrival of the rising edge at every register of clk, counted from the
 # clk port. Clock gates are not sinks. The SRAMs are kept apart, since the
