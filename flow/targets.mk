@@ -64,15 +64,41 @@ flat-development-inputs:
 	  $(TARGET_OPENROAD) scripts/targets/development_inputs.tcl > $(FLAT_DEVELOPMENT_DIR)/slice.log 2>&1
 	echo "flat-development-inputs: $(FLAT_DEVELOPMENT_TOP) and $(FLAT_DEVELOPMENT_SLICE), placement estimates"
 
-# Port budgets
-# The tables in the integration notes name the runs of the two levels,
-# which have to be given.
+# Before repair
+# The top's tree without any repair and the slice's clock-tree database, on
+# placement estimates. The slice repairs hold in the session that builds
+# its tree, so no slice database has a tree and no hold buffers. With
+# FLAT_WITHOUT_SLICE_HOLD=1 the hold buffers are taken out of a copy of it.
+FLAT_BEFORE_REPAIR_DIR ?= build/flat/before_repair
+FLAT_BEFORE_REPAIR_TOP ?= build/top/cts_tree.odb
+FLAT_BEFORE_REPAIR_SLICE ?= build/slice/cts.odb
+FLAT_WITHOUT_SLICE_HOLD ?=
+FLAT_BEFORE_REPAIR_SLICE_INPUT := $(if $(FLAT_WITHOUT_SLICE_HOLD),$(FLAT_BEFORE_REPAIR_DIR)/slice_without_hold.odb,$(FLAT_BEFORE_REPAIR_SLICE))
+
+.PHONY: flat-before-repair
+flat-before-repair:
+	mkdir -p $(FLAT_BEFORE_REPAIR_DIR)
+	$(if $(FLAT_WITHOUT_SLICE_HOLD),IN_ODB=$(FLAT_BEFORE_REPAIR_SLICE) OUT_ODB=$(FLAT_BEFORE_REPAIR_SLICE_INPUT) \
+	  $(TARGET_OPENROAD) scripts/targets/without_hold_buffers.tcl > $(FLAT_BEFORE_REPAIR_DIR)/without_hold.log 2>&1 \
+	  && tail -1 $(FLAT_BEFORE_REPAIR_DIR)/without_hold.log)
+	$(MAKE) --no-print-directory flat-development-inputs FLAT_DEVELOPMENT_DIR=$(FLAT_BEFORE_REPAIR_DIR)/inputs \
+	  FLAT_DEVELOPMENT_TOP=$(FLAT_BEFORE_REPAIR_TOP) FLAT_DEVELOPMENT_SLICE=$(FLAT_BEFORE_REPAIR_SLICE_INPUT)
+	$(MAKE) --no-print-directory flat FLAT_INPUTS=development FLAT_DEVELOPMENT_DIR=$(FLAT_BEFORE_REPAIR_DIR)/inputs \
+	  FLAT_DIR=$(FLAT_BEFORE_REPAIR_DIR)
+
+# Port budgets and boundary hold
+# Both read the port groups of the four flat sessions. The tables in the
+# integration notes name the runs of the two levels, which have to be given.
 PORT_BUDGETS_TOP_RUN ?=
 PORT_BUDGETS_SLICE_RUN ?= $(PORT_BUDGETS_TOP_RUN)
+BOUNDARY_HOLD_INPUTS ?= before_repair=$(FLAT_BEFORE_REPAIR_DIR) routed=$(FLAT_DIR)
 
-.PHONY: port-budgets
+.PHONY: port-budgets boundary-hold
 port-budgets:
 	python3 scripts/port_budgets.py $(FLAT_DIR) "$(PORT_BUDGETS_TOP_RUN)" "$(PORT_BUDGETS_SLICE_RUN)" doc/integration.rst
+
+boundary-hold:
+	python3 scripts/boundary_hold.py $(BOUNDARY_HOLD_INPUTS)
 
 # Targets
 # Each check writes TARGET_DIR/KEY.txt. What it reads is the current build:

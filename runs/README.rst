@@ -343,3 +343,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 3 router markers, 5 routing violations
      - 7,947 (standard cells, routed netlist)
+   * - ``boundary_hold``
+     - both
+     - flat timing of hold across the slice pins per instance: the routed design, the databases before repair, and the slice without its hold buffers
+     -
+     -
+     - -42.1 at FF routed (61 slice-to-spine paths), +12.1 before repair
+     -
+     -
+     -
