@@ -56,7 +56,8 @@ def read_session(directory, session):
                 continue
             worst = None if fields[3] == 'none' else float(fields[3])
             paths, failing = int(fields[4]), int(fields[5])
-            if (worst is None) != (paths == 0) or failing > paths:
+            wrong = (worst is None) != (paths == 0) or failing > paths
+            if wrong or (worst is not None and (worst < 0) != (failing > 0)):
                 raise Failure('inconsistent figures on line %d in %s: %s' % (number, name, line))
             (groups if kind == 'group' else boundary)[fields[:3]] = (worst, paths, failing)
 
