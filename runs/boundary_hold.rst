@@ -46,6 +46,11 @@ third set stands in for it. The top's hold is repaired after its tree
 (``cts.odb``) and again at global route, so ``cts_tree.odb`` is the top
 before any repair.
 
+Each of the twelve sessions ran at four threads, two at a time. A routed
+session took 143 to 194 s and one on the estimates 103 to 158 s, of which
+the port groups took 38 to 68 s (a routed functional session alone took
+190 s, against 127 s before the port groups were added).
+
 Results
 -------
 
