@@ -64,6 +64,42 @@ flat-development-inputs:
 	  $(TARGET_OPENROAD) scripts/targets/development_inputs.tcl > $(FLAT_DEVELOPMENT_DIR)/slice.log 2>&1
 	echo "flat-development-inputs: $(FLAT_DEVELOPMENT_TOP) and $(FLAT_DEVELOPMENT_SLICE), placement estimates"
 
+# Before repair
+# The top's tree without any repair and the slice's clock-tree database, on
+# placement estimates. The slice repairs hold in the session that builds
+# its tree, so no slice database has a tree and no hold buffers. With
+# FLAT_WITHOUT_SLICE_HOLD=1 the hold buffers are taken out of a copy of it.
+FLAT_BEFORE_REPAIR_DIR ?= build/flat/before_repair
+FLAT_BEFORE_REPAIR_TOP ?= build/top/cts_tree.odb
+FLAT_BEFORE_REPAIR_SLICE ?= build/slice/cts.odb
+FLAT_WITHOUT_SLICE_HOLD ?=
+FLAT_BEFORE_REPAIR_SLICE_INPUT := $(if $(FLAT_WITHOUT_SLICE_HOLD),$(FLAT_BEFORE_REPAIR_DIR)/slice_without_hold.odb,$(FLAT_BEFORE_REPAIR_SLICE))
+
+.PHONY: flat-before-repair
+flat-before-repair:
+	mkdir -p $(FLAT_BEFORE_REPAIR_DIR)
+	$(if $(FLAT_WITHOUT_SLICE_HOLD),IN_ODB=$(FLAT_BEFORE_REPAIR_SLICE) OUT_ODB=$(FLAT_BEFORE_REPAIR_SLICE_INPUT) \
+	  $(TARGET_OPENROAD) scripts/targets/without_hold_buffers.tcl > $(FLAT_BEFORE_REPAIR_DIR)/without_hold.log 2>&1 \
+	  && tail -1 $(FLAT_BEFORE_REPAIR_DIR)/without_hold.log)
+	$(MAKE) --no-print-directory flat-development-inputs FLAT_DEVELOPMENT_DIR=$(FLAT_BEFORE_REPAIR_DIR)/inputs \
+	  FLAT_DEVELOPMENT_TOP=$(FLAT_BEFORE_REPAIR_TOP) FLAT_DEVELOPMENT_SLICE=$(FLAT_BEFORE_REPAIR_SLICE_INPUT)
+	$(MAKE) --no-print-directory flat FLAT_INPUTS=development FLAT_DEVELOPMENT_DIR=$(FLAT_BEFORE_REPAIR_DIR)/inputs \
+	  FLAT_DIR=$(FLAT_BEFORE_REPAIR_DIR)
+
+# Port budgets and boundary hold
+# Both read the port groups of the four flat sessions. The tables in the
+# integration notes name the runs of the two levels, which have to be given.
+PORT_BUDGETS_TOP_RUN ?=
+PORT_BUDGETS_SLICE_RUN ?= $(PORT_BUDGETS_TOP_RUN)
+BOUNDARY_HOLD_INPUTS ?= before_repair=$(FLAT_BEFORE_REPAIR_DIR) routed=$(FLAT_DIR)
+
+.PHONY: port-budgets boundary-hold
+port-budgets:
+	python3 scripts/port_budgets.py $(FLAT_DIR) "$(PORT_BUDGETS_TOP_RUN)" "$(PORT_BUDGETS_SLICE_RUN)" doc/integration.rst
+
+boundary-hold:
+	python3 scripts/boundary_hold.py $(BOUNDARY_HOLD_INPUTS)
+
 # Targets
 # Each check writes TARGET_DIR/KEY.txt. What it reads is the current build:
 # the routed netlist of a level once it exists, else its newest database.
@@ -130,7 +166,8 @@ expect_failure = if grep -q "^verdict FAIL" $(TARGET_TEST_RESULTS)/$(1).txt && \
     cat $(TARGET_TEST_RESULTS)/$(1).txt 2>/dev/null; failed=1; \
   fi
 
-TARGET_TEST_PARTS := targets-test-taps targets-test-flat targets-test-cells targets-test-floorplan targets-test-summary
+TARGET_TEST_PARTS := targets-test-taps targets-test-flat targets-test-cells targets-test-floorplan targets-test-summary \
+  targets-test-port-budgets
 .PHONY: $(TARGET_TEST_PARTS)
 
 targets-test-taps:
@@ -199,6 +236,32 @@ targets-test-summary:
 	fi
 	cat $(TARGET_TEST_DIR)/summary/summary.log
 
+# A session whose rd_ hold figure of u_slice7 is missing, and copies of it
+# without a session and with a line that is no figure. The notes must stay
+# as they were.
+TARGET_TEST_BUDGETS := $(TARGET_TEST_DIR)/port_budgets
+TARGET_TEST_DAMAGED := tests/cases/port_groups_damaged
+
+# $(call expect_budgets_failure,CASE,FLAT_DIR,MESSAGE) passes only when port_budgets.py fails on MESSAGE
+expect_budgets_failure = if python3 scripts/port_budgets.py $(2) test test $(TARGET_TEST_BUDGETS)/integration.rst \
+    > $(TARGET_TEST_BUDGETS)/$(1).log 2>&1; then \
+    echo "targets-test: the port budgets were written from the $(1) case"; exit 1; \
+  fi; \
+  grep "^port budgets: FAIL, $(3)" $(TARGET_TEST_BUDGETS)/$(1).log
+
+targets-test-port-budgets:
+	rm -rf $(TARGET_TEST_BUDGETS)
+	mkdir -p $(TARGET_TEST_BUDGETS)
+	cp doc/integration.rst $(TARGET_TEST_BUDGETS)/integration.rst
+	$(call expect_budgets_failure,missing_group,$(TARGET_TEST_DAMAGED),no hold figure of group rd_ on u_slice7)
+	cp -r $(TARGET_TEST_DAMAGED) $(TARGET_TEST_BUDGETS)/missing_session
+	rm -r $(TARGET_TEST_BUDGETS)/missing_session/func_slow
+	$(call expect_budgets_failure,missing_session,$(TARGET_TEST_BUDGETS)/missing_session,no session func_slow)
+	cp -r $(TARGET_TEST_DAMAGED) $(TARGET_TEST_BUDGETS)/unparsed
+	echo "group u_slice3 rec setup" >> $(TARGET_TEST_BUDGETS)/unparsed/func_slow/port_groups.txt
+	$(call expect_budgets_failure,unparsed,$(TARGET_TEST_BUDGETS)/unparsed,unparsed line)
+	cmp doc/integration.rst $(TARGET_TEST_BUDGETS)/integration.rst
+
 targets-test: $(TARGET_TEST_PARTS)
 	@failed=0; \
 	$(call expect_failure,hj_gather_tap_spread); \
@@ -215,5 +278,10 @@ targets-test: $(TARGET_TEST_PARTS)
 	  echo "targets-test: the summary fails on a stale row and a missing one, as it should"; \
 	else \
 	  echo "targets-test: FAIL, the summary did not flag the stale and the missing row"; failed=1; \
+	fi; \
+	if [ $$(cat $(TARGET_TEST_BUDGETS)/*.log | grep -c "^port budgets: FAIL") -eq 3 ]; then \
+	  echo "targets-test: the port budgets fail on a missing group, a missing session and an unparsed line, as they should"; \
+	else \
+	  echo "targets-test: FAIL, the port budgets did not fail on each damaged input"; failed=1; \
 	fi; \
 	[ $$failed -eq 0 ]
