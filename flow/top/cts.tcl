@@ -40,8 +40,11 @@ set spine_net [[$tap findITerm Y] getNet]
 # The order queue has 512 gates of five flops each, which pass the clock in
 # about the time of a leaf buffer once they are SLVT ICGx2 (the RTL's ICGx1
 # in RVT takes about twice as long), and stand with the leaves. The output
-# register and the four FIFO entries of the join merger have a gate of 545
-# flops each, spread over 260 um of the band. Each becomes an SLVT ICGx8DC
+# register's 16 gates of up to 35 flops stand with the leaves too, as
+# ICGx8DC. As ICGx2 they drove their flops late, and the trunks were
+# trimmed towards 567.1 ps in place of 515.0 ps. The skid entry and the
+# four FIFO entries of the join merger have a gate of 545 flops each,
+# spread over 260 um of the band. Each becomes an SLVT ICGx8DC
 # with leaves and a level of mid buffers of its own below it, and stays
 # on the tap's net until it is placed (below).
 set small_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
@@ -60,7 +63,7 @@ foreach iterm [$spine_net getITerms] {
   set gated_net [[$inst findITerm GCLK] getNet]
   set sinks [lmap load [$gated_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
   if {[llength $sinks] <= $gate_limit} {
-    $inst swapMaster $small_gate
+    $inst swapMaster [expr {[llength $sinks] > 10 ? $large_gate : $small_gate}]
     lappend small_gates $iterm
     continue
   }

@@ -275,35 +275,51 @@ module hj_join_out
   end
 
   // Output register. It must hold its row in a cycle with m_tready low, so
-  // m_tready reaches its gate enable through one OR. Besides that, m_tready
+  // m_tready reaches its gate enables through one OR. Besides that, m_tready
   // reaches only out_valid, skid_valid, bypass and sent. The register takes
   // the bus (bypass) while the skid entry and the FIFO are empty.
+  //
+  // The register has one gate per OUT_GATE_BITS bits, not one for the whole
+  // row. A single gate stood at the top of its own 545-flop tree, about
+  // 190 ps ahead of the other flops, and m_tready missed its enable setup.
+  // Gates this small are placed with the leaf buffers and see the clock
+  // near the mean.
+  localparam int OUT_GATE_BITS = 35;
+  localparam int OUT_GATES = ($bits(row_t) + OUT_GATE_BITS - 1) / OUT_GATE_BITS;
+
   logic out_valid;
   logic out_load;
   logic row_ready;
   logic skid_next;
   logic bypass;
-  logic out_clk;
+  row_t out_row_next;
   row_t out_row_inverted;
   row_t out_row;
 
   assign out_load = m_tready || !out_valid;
   assign row_ready = skid_valid || head_valid;
   assign skid_next = row_ready && out_valid && !m_tready;
+  assign out_row_next = bypass ? ~bus_row : (skid_valid ? skid_inverted : entries_inverted);
 
-  hj_clock_gate u_out_gate (
-    .clk      (clk),
-    .enable   (out_load),
-    .scan_en  (scan_en),
-    .gated_clk(out_clk)
-  );
+  for (genvar g = 0; g < OUT_GATES; g++) begin : g_out
+    localparam int LOW = g * OUT_GATE_BITS;
+    localparam int HIGH = (LOW + OUT_GATE_BITS < $bits(row_t) ? LOW + OUT_GATE_BITS : $bits(row_t)) - 1;
 
-  always_ff @(posedge out_clk) begin
-    if (bypass) begin
-      out_row_inverted <= ~bus_row;
-    end else begin
-      out_row_inverted <= skid_valid ? skid_inverted : entries_inverted;
+    logic              gated_clk;
+    logic [HIGH:LOW]   stored;
+
+    hj_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (out_load),
+      .scan_en  (scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored <= out_row_next[HIGH:LOW];
     end
+
+    assign out_row_inverted[HIGH:LOW] = stored;
   end
 
   always_ff @(posedge clk) begin
