@@ -47,21 +47,47 @@ buffer_ports -inputs -outputs -buffer_cell $port_driver_cell
 # registers, up to 200 um from the pin, and the router took the wires
 # through the channels between pairs on M2, where the first detailed route
 # left over 2,500 markers (run top_route_tree_wires).
+#
+# The north and south ports get the same, in the end row nearest their pin.
+# Left free, the scan_out buffers stood up to 550 um from their south pins
+# and drove the whole wire themselves (2.2 ns of slew, run top_closure).
+# The constant outputs (arlen, arsize, arburst and the low araddr bits)
+# have synthesis buffers on a tie net in place of port buffers, and those
+# are held the same way.
 set rows [$block getRows]
 set column_left [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
 set column_right [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMax}]]
+set bottom_row [lindex [lsort -integer -index 0 [lmap row $rows {list [[$row getBBox] yMin] $row}]] 0 1]
+set top_row [lindex [lsort -integer -index 0 [lmap row $rows {list [[$row getBBox] yMin] $row}]] end 1]
 set edge_margin [ord::microns_to_dbu 1.0]
 set next_free {}
 set anchored {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set pin [$bterm getBBox]
-  if {[$pin xMin] > $column_left && [$pin xMax] < $column_right} continue
   set iterms [$net getITerms]
   if {[llength $iterms] != 1} continue
   set buffer [[lindex $iterms 0] getInst]
-  if {[[$buffer getMaster] getName] ne $port_driver_cell} continue
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set pin [$bterm getBBox]
+  set width [[$buffer getMaster] getWidth]
+
+  # North and south
+  if {[$pin xMin] > $column_left && [$pin xMax] < $column_right} {
+    set south [expr {[$pin yMax] < [[$bottom_row getBBox] yMax]}]
+    set row [expr {$south ? $bottom_row : $top_row}]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+    set x [expr {[$box xMin] + (min(max($pin_x, [$box xMin]), [$box xMax] - $width) - [$box xMin]) / $site * $site}]
+    $buffer setLocation $x [$box yMin]
+    $buffer setOrient [$row getOrient]
+    $buffer setPlacementStatus FIRM
+    lappend anchored $buffer
+    continue
+  }
+
+  # East and west
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set east [expr {[$pin xMin] >= $column_right}]
   foreach row $rows {
@@ -69,7 +95,6 @@ foreach bterm [$block getBTerms] {
     if {$pin_y >= [$box yMin] && $pin_y < [$box yMax] && [$box xMin] <= $column_left + $edge_margin \
         && [$box xMax] >= $column_right - $edge_margin} {
       set key "[$box yMin] $east"
-      set width [[$buffer getMaster] getWidth]
       set site [[$row getSite] getWidth]
       set offset [expr {[dict exists $next_free $key] ? [dict get $next_free $key] : $edge_margin}]
       if {$east} {
@@ -87,7 +112,15 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "place: [llength $anchored] port buffers held at the spine column's edge"
+puts "place: [llength $anchored] port buffers held at the spine column's edge and end rows"
+
+# Tie cells
+# Synthesis leaves one tie cell of each value for the whole spine, so a
+# constant net crossed the column to every load. Each load gets its own.
+foreach {cell port} [list $tie_low_cell L $tie_high_cell H] {
+  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
 adopt_new_cells
 global_connect
 
