@@ -131,7 +131,9 @@ TOP_VIEWS_TAG := $(shell printf '%s' '$(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB
 TOP_BACK_ENV = $(TOP_ENV) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
 
 # Hold margin over the SDC's uncertainty, for the small gap between the
-# slice views and flat timing at sign-off (ps)
+# slice views and flat timing at sign-off (ps). A margin of 30 ps found
+# 10,025 endpoints short at the clock tree stage and ran out of buffers
+# (RSZ-0060).
 TOP_HOLD_MARGIN := 5
 
 # Detailed routing runs to its end (the router's 64 passes at most, and it

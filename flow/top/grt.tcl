@@ -15,7 +15,11 @@ file mkdir $report_dir
 
 # M1 holds the cell pins and rails, M8 and M9 the mesh. The slices are
 # blocked up to M5 by their own obstructions.
-set_routing_layers -signal M2-M7 -clock M2-M7
+#
+# The spine tree is built on an M4 and M5 estimate. Routed like any signal,
+# the tap's net to the mains took 81 um of M3 and 107.3 ps against the
+# estimate's 53.0 ps (run top_closure), so clock nets stay on M4 and up.
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # M2 and M3 are derated as in the slice, to keep room for pin access in the
 # spine column, where the first detailed route left most of its markers.
