@@ -62,7 +62,7 @@ spine tree that was balanced on placement estimates (DR-25).
 
 The RTL is frozen at commit 4fc0a89. A later RTL change needs a reason
 from a report, a review finding or a failing test, and the bench's coverage
-is part of the landing checks from then on. Three sets of changes have followed.
+is part of the landing checks from then on. Four sets of changes have followed.
 
 The AHB-Lite slave's flag for a transfer taken while its reset synchronizer
 releases no longer holds itself in reset, because the gate-level runs from a
@@ -89,6 +89,14 @@ of the gather return (simulation only). Interleaved beats were measured
 before any change, and no change of the grant rule or the write buffer
 brought their throughput to 95% (run `bench_interleaved`), so the slice's
 RTL is unchanged.
+
+The fourth change is also in the join merger. Its output register has
+sixteen clock gates of up to 35 flops in place of one, because the single
+gate of 545 flops stood 190 ps ahead of the other flops on the spine tree,
+and the routed top still missed setup by 103.8 ps from `m_axis_join_tready`
+into that gate's enable (run `top_closure`). The gates stand with the leaf
+buffers and see the clock near the mean. The bench, mutants and coverage
+give the same figures as before.
 
 The outline that 53% slice utilization gave is the slice's 115.128 x
 190.080 um die (21,883.5 um2) with a 110.808 x 185.760 um core (20,583.7
