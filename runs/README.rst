@@ -352,3 +352,12 @@ area counts standard cells and taps, without the macros.
      -
      -
      -
+   * - ``top_grt_trial``
+     - top
+     - global route with the output register's 16 gates, end-row port buffers, tie cells per load and clock nets on M4 to M7 (a hold margin of 30 ps stopped at the clock tree stage)
+     - -6.8 at global route
+     - -11.7 at global route
+     - -6.5 at global route
+     - 0
+     -
+     -
