@@ -14,6 +14,7 @@ include flow/common.mk
 -include flow/top.mk
 -include model/model.mk
 -include tb/bench.mk
+-include flow/power.mk
 -include tests/reset.mk
 -include flow/clock.mk
 -include flow/targets.mk
