@@ -1,5 +1,6 @@
-# Switching activity of the bench's workload for power reports: make power-activity
+# Power of both levels at TT and SS from the bench's workload activity: make power-activity, make power
 
+POWER_DIR := build/power
 ACTIVITY_DIR := build/activity
 ACTIVITY_THREADS := 4
 
@@ -34,3 +35,61 @@ $(ACTIVITY_VCD): $(ACTIVITY_DIR)/obj/activity
 	grep "^ACTIVITY" $(ACTIVITY_DIR)/run.log
 	ls -l $@
 
+# Power
+# Both levels at TT and SS from the routed netlists and extractions under
+# POWER_BUILD, which can name another build's results. There is no TT
+# extraction, so TT reads the SS SPEF. The slice takes its activity from
+# u_slice0, and the top is flat, with the slice netlist and SPEF in all eight
+# slice instances and each instance's own activity.
+POWER_BUILD ?= build
+POWER_SLICE_NETLIST := $(POWER_BUILD)/slice/hj_slice.v
+POWER_SLICE_SPEF := $(POWER_BUILD)/slice/hj_slice_slow.spef
+POWER_TOP_NETLIST := $(POWER_BUILD)/top/hj_gather.v
+POWER_TOP_SPEF := $(POWER_BUILD)/top/hj_gather_slow.spef
+POWER_SLICE_SCOPE := hj_activity_tb.bench.dut.u_slice0
+POWER_TOP_SCOPE := hj_activity_tb.bench.dut
+POWER_SRAM_MW := 5
+POWER_STA := sta -no_init -no_splash -exit -threads 4
+POWER_SESSIONS := slice_typical slice_slow top_typical top_slow
+
+.PHONY: power $(addprefix power-,$(POWER_SESSIONS))
+
+$(POWER_DIR)/slice_activity.txt: $(ACTIVITY_VCD) scripts/vcd_activity.py
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/vcd_activity.py --vcd $(ACTIVITY_VCD) --scope $(POWER_SLICE_SCOPE) \
+	  --netlist $(POWER_SLICE_NETLIST) --out $@ > $(POWER_DIR)/slice_activity.log \
+	  || { cat $(POWER_DIR)/slice_activity.log; rm -f $@; exit 1; }
+
+$(POWER_DIR)/top_activity.txt: $(ACTIVITY_VCD) scripts/vcd_activity.py
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/vcd_activity.py --vcd $(ACTIVITY_VCD) --scope $(POWER_TOP_SCOPE) \
+	  --netlist $(POWER_TOP_NETLIST) --block hj_slice=$(POWER_SLICE_NETLIST) --out $@ > $(POWER_DIR)/top_activity.log \
+	  || { cat $(POWER_DIR)/top_activity.log; rm -f $@; exit 1; }
+
+# The activity files are made again on every run, since the netlists they
+# map to can come from another build
+$(addprefix power-,$(POWER_SESSIONS)): power-%:
+	rm -rf $(POWER_DIR)/$* $(POWER_DIR)/$(word 1,$(subst _, ,$*))_activity.txt
+	$(MAKE) --no-print-directory $(POWER_DIR)/$(word 1,$(subst _, ,$*))_activity.txt
+	POWER_LEVEL=$(word 1,$(subst _, ,$*)) POWER_CORNER=$(word 2,$(subst _, ,$*)) POWER_OUT=$(POWER_DIR)/$* \
+	  POWER_NETLIST=$(if $(filter slice_%,$*),$(POWER_SLICE_NETLIST),$(POWER_TOP_NETLIST)) \
+	  POWER_SPEF=$(if $(filter slice_%,$*),$(POWER_SLICE_SPEF),$(POWER_TOP_SPEF)) \
+	  POWER_SLICE_NETLIST=$(POWER_SLICE_NETLIST) POWER_SLICE_SPEF=$(POWER_SLICE_SPEF) \
+	  POWER_ACTIVITY=$(POWER_DIR)/$(word 1,$(subst _, ,$*))_activity.txt POWER_SRAM_MW=$(POWER_SRAM_MW) \
+	  /usr/bin/time -f "power: %e s, %M kB" $(POWER_STA) scripts/power_report.tcl > $(POWER_DIR)/$*.log 2>&1 \
+	  || { grep -v "^Warning" $(POWER_DIR)/$*.log | tail -5; exit 1; }
+	grep -E "power: (total_|macro_total|sram_budget|drivers_annotated|dropped_switching|[0-9.]+ s)" $(POWER_DIR)/$*.log
+
+# Every session's figures in one file, each name led by its session
+power: $(ACTIVITY_VCD)
+	rm -f $(POWER_DIR)/summary.txt
+	for session in $(POWER_SESSIONS); do \
+	  $(MAKE) --no-print-directory power-$$session || exit 1; \
+	  sed "s/^/$${session}_/" $(POWER_DIR)/$$session/summary.txt >> $(POWER_DIR)/summary.txt; \
+	  sed -n "s/^power: \([0-9.]*\) s, \([0-9]*\) kB/$${session}_seconds \1\n$${session}_peak_kb \2/p" \
+	    $(POWER_DIR)/$$session.log >> $(POWER_DIR)/summary.txt; \
+	done
+	for level in slice top; do \
+	  sed -n "s/^activity /$${level}_activity_/p" $(POWER_DIR)/$${level}_activity.log >> $(POWER_DIR)/summary.txt; \
+	done
+	echo "power: figures in $(POWER_DIR)/summary.txt"

@@ -147,6 +147,8 @@ project's sign-off. `build/` holds every result.
 | `make all` | both levels to GDS: the slice with its abstract and timing views, the top, and the flat GDS with the slice merged in |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` on the slice and the top, and the project's own checks (hours; `make -k signoff` runs every part) |
 | `make bench` | the top-level testbench on Verilator, all twelve runs |
+| `make power-activity` | the workload run in a trace build of its own, with a VCD of the design over 2,000 cycles of its first throughput window |
+| `make power` | power of the slice and of the flat top at TT and SS from the routed netlists, SPEF and that activity, in `build/power` (`POWER_BUILD=DIR` reads another build's results; run `power`) |
 | `make model` | the Murphi protocol models (outside CI, about 16 minutes) |
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-finish`, `slice-gds` | the slice stage by stage, each from the database of the one before |
 | `make slice-abstract slice-views` | the slice's LEF abstract and its Liberty views at the slow, typical and fast corners, each written in a session of its own |
