@@ -343,3 +343,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 3 router markers, 5 routing violations
      - 7,947 (standard cells, routed netlist)
+   * - ``power``
+     - both
+     - power at TT and SS of the routed slice of ``slice_closure`` and the flat routed top of ``top_closure``, with the workload's activity: slice 33.17 and 31.82 mW, top 319.44 and 300.09 mW (431.26 and 411.91 mW with every SRAM at 5 mW)
+     -
+     -
+     -
+     -
+     -
+     -
