@@ -10,19 +10,9 @@ set slice_netlist $::env(FLAT_SLICE_NETLIST)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}
 file mkdir $out_dir
 
-proc fail {message} {
-  puts "flat timing: $message"
-  puts "flat timing: FAIL"
-  exit 1
-}
-
-# Figures go to summary.txt as "name value", in ps
-set summary {}
-proc figure {name value} {
-  global summary
-  lappend summary [list $name $value]
-  puts [format "flat timing: %-32s %s" $name $value]
-}
+# Figures go to summary.txt, in ps
+set figure_tag "flat timing"
+source [file dirname [info script]]/figures.tcl
 proc ps {seconds} {
   return [format %.1f [sta::time_sta_ui $seconds]]
 }
@@ -338,9 +328,5 @@ figure clock_skew [format %.1f [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mat
 figure clock_latest_flop [lindex $latest 0]
 report_clock_latency -clock clk > $out_dir/latency.txt
 
-set channel [open $out_dir/summary.txt w]
-foreach line $summary {
-  puts $channel [join $line " "]
-}
-close $channel
+write_summary $out_dir/summary.txt
 puts "flat timing: figures in $out_dir/summary.txt"

@@ -2,19 +2,9 @@
 
 source [file dirname [info script]]/../flow/common/platform.tcl
 
-proc fail {message} {
-  puts "power: $message"
-  puts "power: FAIL"
-  exit 1
-}
-
-# Figures go to summary.txt as "name value", power in mW
-set summary {}
-proc figure {name value} {
-  global summary
-  lappend summary [list $name $value]
-  puts [format "power: %-36s %s" $name $value]
-}
+# Figures go to summary.txt, power in mW
+set figure_tag power
+source [file dirname [info script]]/figures.tcl
 
 # Inputs
 foreach name {POWER_LEVEL POWER_CORNER POWER_OUT POWER_NETLIST POWER_SPEF POWER_ACTIVITY POWER_SRAM_MW} {
@@ -270,9 +260,5 @@ figure voltage [format %.3f $voltage]
 figure activity_dropped_pins $dropped
 figure dropped_switching_estimate_mw [format %.4f [expr {$dropped_power * 1e3}]]
 
-set channel [open $out_dir/summary.txt w]
-foreach line $summary {
-  puts $channel [join $line " "]
-}
-close $channel
+write_summary $out_dir/summary.txt
 puts "power: figures in $out_dir/summary.txt"
