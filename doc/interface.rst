@@ -501,8 +501,9 @@ Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
 The budgets count from the mean clock arrival at the slice's registers. A
-spine register reaches a slice pin over up to about 330 um of wire in one
-cycle, which leaves 500 ps for the wire in each direction. The minimum delays
+spine register in the band reaches a pin of pair 0 or 3 over about 200 um of
+spine and channel in one cycle, which leaves 500 ps for the wire in each
+direction. The minimum delays
 count no wire, so a slice meets hold at its own pins even where a spine
 register faces it across a channel.
 

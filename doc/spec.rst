@@ -515,7 +515,8 @@ more.
      - 3
 
 The two spare cycles of the gather return allow a pipeline register in the
-spine if the wire to pair 0 or pair 3 (about 330 um) does not fit in one cycle.
+spine if the wire to pair 0 or pair 3 (about 200 um beyond the band) does not
+fit in one cycle.
 Simulation checks cover both halves of the gather return. The spine checks
 that every beat taken at the west pins is at its slice's ``rd_`` pins one
 cycle later with the same slot, beat, response and data, and the slice checks
@@ -569,7 +570,7 @@ band:
      - 147.5
      - 429.8, the middle of the register band
 
-The tap report of run ``top_closure`` gives these arrivals:
+The tap reports of release 1.0 (run ``release_1_0``) give these arrivals:
 
 .. list-table::
    :header-rows: 1
@@ -582,10 +583,10 @@ The tap report of run ``top_closure`` gives these arrivals:
      - 315.1 to 317.8
      - 316.2
      - 2.7 / 2.4
-   * - the routed top's
-     - 343.0 to 349.5
-     - 356.1
-     - 13.1 / 10.7
+   * - the routed top's (``make htree-routed-taps``)
+     - 337.9 to 342.6
+     - 352.1
+     - 14.3 / 12.0
 
 The script draws every wire of the tree itself, down to the pins. A buffer
 pin is entered on the tallest rectangle of its M1 shape, and from there the
@@ -652,31 +653,32 @@ reach 7,000 flops at these fan-outs.
      - measured
    * - clock pin to every tap
      - 300 ps
-     - 343.0 to 356.1 ps routed (run ``top_closure``)
+     - 337.9 to 352.1 ps routed (run ``release_1_0``)
    * - spread of the nine tap arrivals
      - 20 ps
-     - 13.1 ps routed (run ``top_closure``)
+     - 14.3 ps routed (run ``release_1_0``)
    * - slice tree, pin to flop
      - 150 ps
-     - 121.8 to 210.0 ps, routed slice (run ``slice_closure``)
+     - 121.8 to 210.0 ps, routed slice (runs ``slice_closure`` and
+       ``release_1_0``, which built the same slice)
    * - spine tree, tap to flop
      - 150 ps
-     - 160.3 to 233.7 ps at the CTS stage, about 85 ps later and 50 ps
-       wider routed (run ``top_closure``)
+     - 155.8 to 215.1 ps at the CTS stage, 175.9 to 282.2 ps routed (run
+       ``release_1_0``, flow's extraction)
    * - mean of slice flops against spine flops
      - within 30 ps
-     - 63.7 ps flat routed, slice 554.9 ps and spine 618.6 ps (run
-       ``top_closure``), 10.9 ps at the CTS stage (run ``clock_trees``)
+     - 56.5 ps flat routed, slice 549.1 ps and spine 605.6 ps (run
+       ``release_1_0``), 10.9 ps at the CTS stage (run ``clock_trees``)
    * - 5% late derate on the whole path
      - 23 ps
      - included in every figure above
    * - insertion delay, clock pin to any flop
      - 473 ps, against 590 ps
-     - 685.2 ps flat routed (run ``top_closure``), 567.7 ps at the CTS stage
+     - 674.8 ps flat routed (run ``release_1_0``), 567.7 ps at the CTS stage
        (run ``clock_trees``)
    * - skew across the hierarchy
      - 100 ps
-     - 187.9 ps flat routed (run ``top_closure``), 72.4 ps at the CTS stage
+     - 183.5 ps flat routed (run ``release_1_0``), 72.4 ps at the CTS stage
        (run ``clock_trees``)
 
 The CTS-stage figures time both levels flat on placement-estimated wires, with
@@ -684,8 +686,8 @@ the H-tree's own extraction read over the estimate. There the totals met their
 limits, though each tree took 70 to 90 ps more than its budget, which the skew
 limit could carry because both trees took about the same time. Both trees are
 balanced on those estimates, and the spine tree's nets are routed on M2 and M3
-like any signal. Routing made the spine tree about 85 ps later, so the routed
-insertion and skew miss their limits (DR-25).
+like any signal, now on M4 to M7. Routing made the spine tree about 90 to 110
+ps later, so the routed insertion and skew miss their limits (DR-25).
 
 Boundary registers of spine and slice share the clock only up to the root, so
 about 300 ps of each clock path is not common. With 5% early and late derates
@@ -724,7 +726,7 @@ crosses every slice strap with its M6 straps every 10.08 um (the limit is
 pairs stand 201.6 um apart, 20 pitches of the M6 straps, so every slice
 sees its joins at the same heights: VSS at 2.52 + 10.08 k um and VDD 5.04 um
 above, in slice coordinates, 19 of each. In the build of run
-``top_closure`` all 3,344 patches of the eight slices are joined, and no
+``release_1_0`` all 3,344 patches of the eight slices are joined, and no
 step between joins along a strap is longer than 10.08 um.
 
 The slice's supply pins are only the M5 patches under those M6 straps (0.12 x
@@ -803,8 +805,9 @@ Every SRAM macro is counted at 5 mW, which is 35 mW per slice and 280 mW for
 the block.
 
 At SS the slice drops 1.22% on VDD and 1.19% on VSS in its sign-off run
-(run ``slice_closure``). The top drops 0.82% on VDD in the sign-off checks
-of run ``top_closure``, and VSS is not measured there, because the cut-off
+(runs ``slice_closure`` and ``release_1_0``). The top drops 1.21% on VDD in
+the sign-off run of release 1.0 (run ``release_1_0``), and VSS is not
+measured there, because the cut-off
 bottom rail leaves its net in more than one piece.
 
 Floorplan
@@ -878,8 +881,9 @@ size fills the column only in a band of 400 um (DR-21), from y = 230.0 to
 630.0 um, so the ports of pairs 1 and 2 face the band across the channel and
 rely on the slice's minimum-delay budget for hold. Along the rest of the spine
 there are only repeaters, the per-pair OR gates of the release bus and clock
-buffers. Every spine-to-slice path fits in one cycle, the longest (to pair 0
-or 3) being near 330 um.
+buffers. Pair 0 spans y = 637.3 to 827.4 um and pair 3 y = 32.5 to 222.6 um,
+so the farthest slice pin lies about 200 um along the spine from the band's
+end, and each spine-to-slice path has one cycle for that distance.
 
 Inside a slice (in its own frame, with the spine to the east) the four key
 banks stand in a column along the outer edge, 171.6 um tall, mirrored so that
@@ -1113,7 +1117,7 @@ chain, between ``scan_in`` and its first slice. The spine's flops are cut
 into seven groups by height, chain 0 taking the southernmost, and after the
 clock tree each group is threaded again leaf by leaf. Chain 7 holds the
 ``hclk`` flops of the north end alone. The routed netlists of run
-``top_closure`` give these lengths, which the scan shift simulation of that
+``release_1_0`` give these lengths, which the scan shift simulation of that
 run passed:
 
 .. list-table::

@@ -295,3 +295,84 @@ was balanced on an estimate. The before-repair figures rest on placement
 estimates, and the third set is a slice database edited for this
 measurement, not one that the flow writes. Scan shift paths behind clock
 gates are not timed in flat timing.
+
+Release 1.0
+-----------
+
+The same script on the flat sessions of run ``release_1_0`` (``make
+boundary-hold`` with the routed sessions of the own checks and ``make
+flat-before-repair``, with and without the slice's hold buffers, on that
+build's databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - worst boundary hold at FF, func
+     - failing paths, FF func / FF shift
+     - at SS
+   * - slice hold buffers out
+     - +3.1 ps (``u_slice5``, slice to spine)
+     - 0 / 0
+     - +32.4 ps, none failing
+   * - before repair
+     - +36.3 ps (``u_slice3``, slice to spine)
+     - 0 / 0
+     - +72.7 ps, none failing
+   * - routed
+     - -9.8 ps (``u_slice4``, slice to spine)
+     - 24 / 12
+     - +19.2 ps, none failing
+
+The routed misses are fewer and smaller than in run ``top_closure`` (61
+paths, -42.1 ps), although the capture clock still takes about 150 ps more
+than the launch clock on its uncommon part at FF; we have not traced which
+change moved them. They are still all from a slice into the spine, at FF, in ``u_slice2`` to
+``u_slice5``, the pairs whose pins face the spine's register band. The
+routed table, as the script prints it:
+
+.. code-block:: text
+
+    ========  ==============  ==================  ==========  =========  ==========  =========
+    instance  direction       paths func / shift  FF func     SS func    FF shift    SS shift
+    ========  ==============  ==================  ==========  =========  ==========  =========
+    u_slice0  slice to spine  3313 / 43           +71.7       +99.1      +71.7       +99.1
+    u_slice0  spine to slice  350 / 350           +184.2      +312.5     +184.2      +312.5
+    u_slice0  slice to slice  4 / 1               +225.4      +441.0     +225.4      +480.0
+    u_slice1  slice to spine  3314 / 43           +108.4      +136.0     +108.4      +136.6
+    u_slice1  spine to slice  350 / 349           +191.2      +307.7     +191.2      +307.7
+    u_slice1  slice to slice  4 / 2               +225.4      +440.8     +225.4      +480.0
+    u_slice2  slice to spine  3314 / 43           -0.4 (1)    +33.0      -0.4 (1)    +33.0
+    u_slice2  spine to slice  350 / 349           +108.3      +223.3     +108.3      +223.3
+    u_slice2  slice to slice  4 / 2               +227.7      +451.1     +234.9      +493.6
+    u_slice3  slice to spine  3314 / 43           -2.9 (4)    +19.2      -2.9 (4)    +19.2
+    u_slice3  spine to slice  350 / 349           +101.8      +234.8     +101.8      +234.8
+    u_slice3  slice to slice  4 / 2               +227.9      +451.3     +234.9      +493.6
+    u_slice4  slice to spine  3314 / 43           -9.8 (18)   +33.3      -6.2 (6)    +33.3
+    u_slice4  spine to slice  350 / 349           +118.1      +218.3     +118.1      +218.3
+    u_slice4  slice to slice  4 / 2               +229.5      +440.6     +247.5      +511.2
+    u_slice5  slice to spine  3314 / 43           -7.7 (1)    +54.5      -7.7 (1)    +54.5
+    u_slice5  spine to slice  350 / 349           +125.0      +225.2     +125.0      +225.2
+    u_slice5  slice to slice  4 / 2               +229.5      +440.6     +247.5      +511.2
+    u_slice6  slice to spine  3314 / 44           +41.7       +76.5      +41.7       +76.5
+    u_slice6  spine to slice  349 / 349           +165.4      +266.4     +165.4      +266.4
+    u_slice6  slice to slice  4 / 1               +227.8      +440.8     +331.9      +632.7
+    u_slice7  slice to spine  3314 / 44           +31.6       +74.1      +31.6       +74.1
+    u_slice7  spine to slice  350 / 350           +164.7      +281.1     +164.7      +281.1
+    u_slice7  slice to slice  3 / 0               +228.1      +441.1     no path     no path
+    all                                           24 failing  0 failing  12 failing  0 failing
+    ========  ==============  ==================  ==========  =========  ==========  =========
+
+Where the worst routed path's clock paths split, and what the derates cost
+on the uncommon parts (ps):
+
+.. code-block:: text
+
+    ========  =====  ============  ======  =======  =========  ===========
+    session   slack  split at      launch  capture  pessimism  derate cost
+    ========  =====  ============  ======  =======  =========  ===========
+    SS func   +19.2  htree_root/Y  291.7   418.8    24.9       35.3
+    FF func   -9.8   htree_root/Y  205.1   356.4    18.5       27.8
+    SS shift  +19.2  htree_root/Y  291.7   418.8    24.9       35.3
+    FF shift  -7.7   htree_root/Y  206.6   303.4    18.5       25.3
+    ========  =====  ============  ======  =======  =========  ===========

@@ -6,9 +6,9 @@ the slow corner (SS, 0.63 V, 100 C) with the switching activity of the
 bench's sustained workload. The inputs are the routed slice of run
 ``slice_closure`` and the routed top of run ``top_closure``, with their SS
 extractions. There is no TT extraction, so the TT sessions read the SS SPEF
-as well. A later release run gives its own figures with the same target
-(``make power``, or ``make power POWER_BUILD=DIR`` on another build's
-results).
+as well. The same target (``make power``, or ``make power POWER_BUILD=DIR``
+on another build's results) gave the figures of release 1.0, at the end of
+this record.
 
 What was run
 ------------
@@ -216,3 +216,47 @@ Not measured
   register traffic on the AHB side and scan shift.
 - The SRAMs' real power, for which the kit has no view.
 - IR drop with these figures. Sign-off was not run.
+
+Release 1.0
+-----------
+
+``make power`` on the build of run ``release_1_0`` took 20 minutes. The
+slice is the same as in ``slice_closure`` and gives the same figures. The
+top moved by less than 0.1 mW:
+
+.. list-table:: Power in mW of release 1.0, workload of seed 1
+   :header-rows: 1
+
+   * - level, corner
+     - internal
+     - switching
+     - leakage
+     - total
+     - total with SRAMs at 5 mW
+   * - slice, TT
+     - 27.54
+     - 4.62
+     - 1.01
+     - 33.17
+     - 47.15
+   * - slice, SS
+     - 26.55
+     - 3.62
+     - 1.65
+     - 31.82
+     - 45.80
+   * - top (flat), TT
+     - 245.09
+     - 66.24
+     - 8.21
+     - 319.53
+     - 431.35
+   * - top (flat), SS
+     - 233.50
+     - 52.30
+     - 14.27
+     - 300.06
+     - 411.88
+
+The activity covers 29.01% of the slice's drivers and 28.88% of the top's
+from the dump, and the rest is propagated, as above.
