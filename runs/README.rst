@@ -370,3 +370,12 @@ area counts standard cells and taps, without the macros.
      -
      -
      -
+   * - ``release_1_0``
+     - both
+     - release 1.0 from a clean clone of fbd2efb: both levels routed to GDS with no router marker at the top, sign-off of both (slice OPEN, top FAIL on its stale record only), own checks on the first build
+     - slice -8.7, top -72.5, flat -78.2
+     - slice -57.8, top -963.0
+     - slice -4.5, top -42.8, flat -70.4
+     - 0
+     - slice 1, top 2 (the slice's own marker)
+     - slice 5,154, top 8,023

@@ -10,55 +10,94 @@ rate divided by eight) in ASAP7: eight copies of one hardened slice
 (`hj_slice`, seven SRAM macros each) around a spine (`hj_gather`), 56 macros
 in all.
 
-<img src="runs/top_closure.png" alt="routed top level" height="320">
+<img src="runs/release_1_0.png" alt="routed top level of release 1.0" height="320">
 
-The picture shows the routed top level of the closure pass: the eight
-slice abstracts (grey), placed plain on the west and mirrored on the east,
-the read data and joined rows crossing pairs 1 and 2 straight on M6 (red)
-from the port buffers at the spine column's edge, and the spine column's
-long wires on M7 (cyan).
+The picture shows the routed top of release 1.0: the eight slice
+abstracts (grey), placed plain on the west and mirrored on the east, the
+read data and joined rows crossing pairs 1 and 2 on M6 (red) from the port
+buffers at the spine column's edge, and the spine column's long wires on M7
+(cyan).
 
-## Status
+## Release 1.0
 
-This is the second pass, the closure work. It is not signed off: that takes
-SIGNOFF PASS from the machine's `signoff` command at both levels. Every
-miss stands in `signoff/pending` with its figure and cause, and the table
-gives each target against what has been measured, with the run that gave
-it (records in `runs/`).
+Release 1.0 is commit fbd2efb, tagged `v1.0`. One `make signoff` from a
+clean clone of it built both levels to GDS and ran the sign-off command on
+each (run `release_1_0`). **Neither level is signed off.** The slice reads
+SIGNOFF OPEN: every check that fails has its row in `signoff/pending`, and
+24 checks pass, among them equivalence, LVS, the power grid, IR drop,
+gate-level simulation, coverage and mutants. The top reads SIGNOFF FAIL
+with 19 checks passed. Its one failed check is the record, whose figures
+were those of an earlier top, and every other failing check is open on a
+row of `signoff/pending`. Of the project's own checks, the scan shift
+simulations and the reset simulation pass on both levels, and flat timing
+on both levels' extracted parasitics misses setup, hold, insertion delay
+and skew. A fault of the build made the own checks' `make` start the top
+again, so they ran by hand on the same build (see Other weaknesses). Every figure below comes from that run unless
+its row names another, and every miss is listed under Open items.
 
-The slice was rebuilt with its own level-by-level clock tree, a new grid
-and the router let run to its end (run `slice_closure`), and has a
-recorded full sign-off run: SIGNOFF FAIL with 21 checks passed, LVS, the
-grid, equivalence, the RTL check and gate-level simulation among them. It
-misses setup by 8.7 ps and hold by 4.5 ps at a few port and SRAM-address
-endpoints, clock slew at TT (165.7 ps against 60), 2 router shorts at SRAM
-pins, 1 DRC marker, one slew pin and three port registers' skew. The top
-was rebuilt from the new spine RTL, placement, spine tree and mesh, and
-routed to its end with 3 router markers (run `top_closure`). Sign-off's
-routing, grid, IR, slack, clocks and electrical checks ran on it, not yet
-DRC, LVS and the rest: it misses setup by 95.4 ps and hold by 69.8 ps,
-port skew, slew (the slice scan outputs at 2.2 ns), 5 routing violations
-and a VSS rail cut off at the die's bottom row. Flat on both routed levels,
-insertion is 685.2 ps and skew 187.9 ps, because routing stretched the
-spine tree that was balanced on placement estimates (DR-25).
-
-| target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured | run |
+| target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured in release 1.0 (commit fbd2efb) | run |
 |---|---|---|---|
-| throughput, one probe or joined row a cycle | at least 95% | 97.16%; 86.89% with the beats of different bursts interleaved (miss) | bench `+test=workload` |
-| setup at 0.9375 ns | slack at least 0 | slice -8.7 ps at sign-off (10 of 15,054 endpoints); top -95.4 ps routed at sign-off (318 of 21,143), -42.9 ps at global route; flat -104.8 ps in `func` (TNS -12,874 ps), +64.2 ps in `shift` | `slice_closure`, `top_closure` |
-| hold at the fast corner | slack at least 0 | slice -4.5 ps at sign-off (8 endpoints); top -69.8 ps routed at sign-off (581 endpoints, read-data input registers), -21.1 ps at SS; flat -106.5 ps in `func` and -102.9 ps in `shift`, -72.0 ps at SS | `slice_closure`, `top_closure` |
-| H-tree tap arrival spread | at most 20 ps | 13.1 ps (SS) and 10.7 ps (FF) on the routed top's extraction, taps at 339.0 to 352.2 ps at SS | `top_closure` (`make htree-routed-taps`) |
-| insertion delay, clock pin to any flop | at most 590 ps | 685.2 ps flat at SS on both routed levels (spine 565.3 to 685.2 ps, slice 497.3 to 600.9 ps); 567.7 ps estimated at the CTS stage | `top_closure`, `clock_trees` |
-| skew across the hierarchy | at most 100 ps | 187.9 ps flat at SS; 72.4 ps estimated at the CTS stage; slice alone 88.2 ps routed | `top_closure`, `clock_trees`, `slice_closure` |
-| hold buffers | at most 10% of cell area | slice 7.84%; top 1.06% | `slice_closure`, `top_closure` |
-| SLVT cells | at most 25% of cells | slice 16.56%; top 17.79% | `slice_closure`, `top_closure` |
-| static IR drop per rail, at SS | at most 3% (1.5% slice, 1.5% top) | slice 1.22% (VDD) and 1.19% (VSS) at sign-off; top 0.82% on VDD at sign-off, VSS not measured (its bottom-row rail is cut off) | `slice_closure`, `top_closure` |
-| gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the spine and in the slice | bench |
-| compare and select | the cycle after the registered bank read | asserted in the key table | bench |
-| slice utilization at RTL freeze | 53% | 53.6% (cells, taps and macros over the core, at the floorplan, `make targets`; 53.1% on the first RTL) | `top_route_tree_wires`, `slice_place` |
-| outline (die area) | slice 21,884 um2, top 253,688 um2 | slice 21,883.5 um2, top 253,687.0 um2 | `slice_closure` |
-| plain channels | at most 12 um | 11.52 to 11.56 um | `top_route_tree_wires` |
-| cells | about 190,000; slice 22,000, spine 14,000 | slice 25,703 at synthesis (SORT_BATCH 4); spine 33,447 at synthesis | `slice_synthesis`, `join_out_synthesis` |
+| throughput, one probe or joined row a cycle | at least 95% | 97.16%; 86.89% with the beats of different bursts interleaved (miss) | sign-off bench, `+test=workload` |
+| setup at 0.9375 ns | slack at least 0 | slice -8.7 ps (10 of 15,054 endpoints, TNS -57.8 ps); top -72.5 ps (51 of 21,158, TNS -963.0 ps), output ports -16.3 ps; flat -78.2 ps in `func` (TNS -2,754.8 ps), -10.0 ps in `shift` | `release_1_0` |
+| hold at the fast corner, and at SS | slack at least 0 | slice -4.5 ps at FF (8 endpoints), +16.9 ps at SS; top -42.8 ps at FF (578 endpoints), -20.9 ps at SS; flat -70.4 ps at FF and -65.5 ps at SS in `func`, -68.4 and -66.0 ps in `shift`; slice-to-spine boundary paths -9.8 ps at FF (24 paths) | `release_1_0` |
+| H-tree tap arrival spread | at most 20 ps | 14.3 ps (SS) and 12.0 ps (FF) on the routed top's extraction, taps at 337.9 to 352.1 ps at SS | `release_1_0` (`make htree-routed-taps`) |
+| insertion delay, clock pin to any flop | at most 590 ps | 674.8 ps (spine flops 559.5 to 674.8 ps, slice flops 491.3 to 593.5 ps) flat at SS on both routed levels (miss) | `release_1_0` |
+| skew across the hierarchy | at most 100 ps | 183.5 ps flat at SS (miss); slice alone 88.2 ps | `release_1_0` |
+| hold buffers | at most 10% of cell area | slice 7.84%; top 1.11% | `release_1_0` |
+| SLVT cells | at most 25% of cells | slice 16.56%; top 17.41% | `release_1_0` |
+| static IR drop per rail, at SS | at most 3% (1.5% slice, 1.5% top) | slice 1.22% (VDD) and 1.19% (VSS); top 1.21% on VDD, VSS not measured (its bottom-row rail is cut off) | `release_1_0` |
+| gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the spine and in the slice | sign-off bench |
+| compare and select | the cycle after the registered bank read | asserted in the key table | sign-off bench |
+| slice utilization at RTL freeze | 53% | 53.6% (cells, taps and macros over the core, at the floorplan) | `release_1_0` |
+| outline (die area) | slice 21,884 um2, top 253,688 um2 | slice 21,883.5 um2, top 253,687.0 um2 | `release_1_0` |
+| plain channels | at most 12 um | 11.52 to 11.56 um | `release_1_0` |
+| router markers, DRC, LVS | none beyond a stock block's | slice 2 router shorts, 1 DRC marker, LVS clean; top 0 router markers, 2 M5 minimum-area violations, DRC 2 markers, both the slice's own V1.S.2 marker, in the 516 windows drawn, LVS with VSS open at the bottom row | `release_1_0` |
+| cells | about 190,000; slice 22,000, spine 14,000 | slice 25,703 at synthesis (SORT_BATCH 4), 33,098 placed cells; top (spine) 34,836 at synthesis | `release_1_0` |
+| power at TT with the workload's activity | (reported, no limit) | slice 33.17 mW, flat top 319.53 mW (431.35 mW with every SRAM at 5 mW) | `release_1_0`, `power` |
+
+## Open items
+
+These are the rows of `signoff/pending` after release 1.0, each with the
+reason that it is open. The file itself has the full figures.
+
+| item | figure and reason |
+|---|---|
+| `hj_slice:slack` setup | -8.7 ps at SS on 10 input-port paths into their port registers (rd_data[60] and others), where the ports' minimum-delay budget and setup budget meet within a few ps |
+| `hj_slice:slack` hold | -4.5 ps at FF on 8 paths from the ROB head into ROB macro 1's address, whose clock pin is hung early by design |
+| `hj_slice:electrical` | one pin over the 320 ps slew limit at SS (323.6 ps); the ECO stage that would repair it is out of the build |
+| `hj_slice:clocks` slew | 165.7 ps at TT against 60 ps on 1,979 clock pins: the slice tree's first form, whose gates drive flops spread over the ROB gap; the second form broke at global route |
+| `hj_slice:clocks` port skew | 3 of 944 port registers more than 5% of the period from the mean, worst 48.0 ps against 46.9 ps |
+| `hj_slice:routing` | 2 M4 shorts at SRAM pins, where a net runs into the macro's own obstruction |
+| `hj_slice:drc` | 1 V1.S.2 corner-to-corner spacing marker east of the merge buffer |
+| `hj_gather:grid` | 359 VSS pins and shapes cut off: the bottom row's rail lies on the die edge and pdngen removes its vias (PDN-0195); removing the edge rows broke the legalizer's region check |
+| `hj_gather:routing` | 2 M5 minimum-area violations at the tops of H-tree risers; the router itself left no marker |
+| `hj_gather:ir` | VSS not measured, because its rail is not in one piece; VDD passes with 1.21% |
+| `hj_gather:drc` | 2 V1.S.2 markers, both the slice's own marker seen in two slice instances; nothing from the top's own wiring in the windows drawn |
+| `hj_gather:lvs` | VSS open at the die's bottom row, the same cut-off rail; no short |
+| `hj_gather:slack` | setup -72.5 ps at SS into the read port's address sum, outputs -16.3 ps, shift -10.0 ps; hold -42.8 ps at FF and -20.9 ps at SS at the read ports' data registers, whose clock arrives late against the ports' minimum input delay of 0 |
+| `hj_gather:clocks` | port skew, 16 of 1,312 port registers over 46.9 ps at SS (worst 57.5 ps), and clock slew 242.7 ps at TT on the output register's flops below its sixteen gates |
+| `hj_gather:electrical` | 175 pins over the 320 ps slew limit at SS, worst 490.2 ps in the release OR of pair 1 |
+| `hj_gather:levels` | the slice's own run is OPEN, not signed off |
+| `hj_gather_insertion_delay` | 674.8 ps flat against 590 ps: both trees were balanced on placement estimates, and routing made the spine tree 90 to 110 ps later (DR-25) |
+| `hj_gather_skew` | 183.5 ps flat against 100 ps, for the same reason |
+| `hj_flat_setup` | -78.2 ps flat at SS in `func`, a pair port register of pair 1 into a slice 7 scan input, and -10.0 ps in `shift` |
+| `hj_flat_hold` | -70.4 ps flat at FF, the read ports' input registers; boundary paths -9.8 ps, slice to spine, 24 paths |
+| `hj_gather:goals` interleaved throughput | 86.89% against 95% with the beats of different bursts interleaved: the memory model holds a second beat up to 208 cycles, and no change of the grant rule, write buffer, burst caps or pacing reached 95% |
+
+Other weaknesses, known but not a sign-off item:
+- In a clean build the top's stages hash the slice's views before those
+  views exist, so the own checks' second `make` builds the top a second
+  time (run `release_1_0`). Release 1.0's own checks were therefore run by
+  hand, with the same targets, on its first build.
+- Three mutants of the top survive, each with its reason in
+  `runs/bench_mutants.rst`; one of them (a counter's low half read a cycle
+  early) shows a read that would come back about 65,535 too high if it met
+  the low half's wrap, which no port test reaches.
+- The slice's tree leaves large piles of leaf buffers in the ROB gap,
+  where the 64 slot gates stand together (`slice_route_markers`).
+- The spine is 2.4 times its estimate (review finding DR-21).
+
+## RTL freeze
 
 The RTL is frozen at commit 4fc0a89. A later RTL change needs a reason
 from a report, a review finding or a failing test, and the bench's coverage
@@ -103,44 +142,6 @@ The outline that 53% slice utilization gave is the slice's 115.128 x
 um2), and the top's 295.002 x 859.950 um die, whose core is the die
 (253,687.0 um2).
 
-What is open, besides the sign-off itself:
-- The clock trees of both levels are balanced on placement estimates;
-  routing put the spine tree about 85 ps later, so insertion (685.2 ps)
-  and skew (187.9 ps) miss (DR-25). The spine tree's nets need routed
-  balancing or upper layers, and the output register's clock gate, 190 ps
-  early on the tree, needs splitting into leaf-level gates (RTL).
-- Top hold at the read-data input registers (-69.8 ps at FF), setup into
-  the read port's address adder (-95.4 ps), slew at the slice scan outputs,
-  and port skew; the top's DRC, LVS, equivalence and gate-level runs have
-  not been run on the rebuilt top.
-- Two M5 minimum-area markers at the tops of H-tree risers, and the clk and
-  scan_in[6] pin overlap that the floorplan now avoids but the routed top
-  predates.
-- The slice's second tree form, which meets clock slew at TT at the tree
-  stage, puts about 500 ps on the root's wire to the north trunk at global
-  route (`slice_closure`); the first form in the build misses clock slew.
-- The VSS rail of the die's bottom row is cut off from the top's grid.
-  Leaving out the die's edge rows fixed it, but the legalizer's region
-  check then failed band cells in five placement runs, so the rows are back
-  (`power_grid`, `top_band_legalizer`).
-- Review findings DR-25 to DR-29: both trees are balanced on unrouted
-  wires, the boundary hold margin once routing moves the spine clock, and
-  the banks' early clock (19 to 20 ps, not 30).
-- The ECO stage is still out of the build at both levels.
-- The interleaved-beat throughput (86.89%): the output waits for the
-  oldest row while the memory model still holds its second beat, up to 208
-  cycles; no change of the grant rule, the write buffer, burst caps or
-  pacing reached 95% (`bench_interleaved`).
-- The spine is 2.4 times its estimate (review finding DR-21).
-
-Known weaknesses, besides the misses above:
-- Three mutants of the top survive, each with its reason in
-  `runs/bench_mutants.rst`; one of them (a counter's low half read a cycle
-  early) shows a read that would come back about 65,535 too high if it met
-  the low half's wrap, which no port test reaches.
-- The slice's tree leaves large piles of leaf buffers in the ROB gap,
-  where the 64 slot gates stand together (`slice_route_markers`).
-
 ## Building and testing
 
 Everything builds from this checkout and the machine's installed tools:
@@ -164,6 +165,9 @@ project's sign-off. `build/` holds every result.
 | `make reset-sim` | the four-state reset simulation of both levels |
 | `make htree-routed-taps` | the H-tree's tap report on the routed top's own extraction, at SS and FF |
 | `make handoff` | every hand-off view of both levels and the H-tree in `build/handoff`, with `MANIFEST.tsv` naming each file's source, stage, run and commit |
+| `make port-budgets PORT_BUDGETS_TOP_RUN=RUN` | the per-instance slice port budget tables of `doc/integration.rst`, from the sessions of `make flat` (`scripts/port_budgets.py`) |
+| `make flat-before-repair`, `make boundary-hold` | flat timing of the top's tree before any repair with the slice's clock-tree database (`FLAT_WITHOUT_SLICE_HOLD=1` takes its hold buffers out), and the boundary hold tables of `runs/boundary_hold.rst` (`scripts/boundary_hold.py`) |
+| `make top-route-picture` | the small layout picture of the routed top, from its GDS |
 
 ## Own checks
 
