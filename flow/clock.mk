@@ -31,7 +31,7 @@ htree_taps = $(HTREE_ENV) BUILD_DIR=$(2) REPORT_DIR=$(2) IN_ODB=$(1) IN_SPEF=$(b
 .PHONY: top-htree htree-test
 
 top-htree: $(HTREE_ODB)
-$(HTREE_ODB): $(HTREE_IN) $(call content,top_htree-$(HTREE_VIEWS_TAG),$(HTREE_FLOW) $(HTREE_SDC) $(HTREE_SLICE_LIB_SLOW) $(HTREE_SLICE_LIB_FAST))
+$(HTREE_ODB): $(HTREE_IN) $(HTREE_SLICE_LIB_SLOW) $(HTREE_SLICE_LIB_FAST) $(call content,top_htree-$(HTREE_VIEWS_TAG),$(HTREE_FLOW) $(HTREE_SDC))
 	rm -f $(HTREE_DIR)/tap_report.txt $(HTREE_DIR)/taps_*.txt
 	$(call htree_build,$(HTREE_IN),$(basename $@).tmp.odb,$(HTREE_DIR))
 	mv $(basename $@).tmp.spef $(basename $@).spef

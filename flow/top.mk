@@ -64,7 +64,7 @@ $(TOP_DIR)/synth/netlist.v: $(call content,top_synth,$(TOP_RTL) $(TOP_RTL_FILES)
 # Floorplan and power grid
 top-floorplan: $(TOP_DIR)/pdn.odb
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/netlist.v $(SLICE_LEF) \
-    $(call content,top_floorplan,flow/top/floorplan.tcl flow/top/grid.tcl flow/top/scan_swap.tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE_LEF)) \
+    $(call content,top_floorplan,flow/top/floorplan.tcl flow/top/grid.tcl flow/top/scan_swap.tcl $(TOP_FLOW) $(TOP_SDC)) \
     $(call top_settings,top_floorplan_settings,$(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT) $(TOP_CHANNEL) $(TOP_FLOP_BAND) $(TOP_HCLK_BAND) $(TOP_HCLK_GROUPS))
 	$(TOP_ENV) TOP_NETLIST=$(TOP_DIR)/synth/netlist.v OUT_ODB=$@ \
 	  DIE_WIDTH=$(TOP_DIE_WIDTH) DIE_HEIGHT=$(TOP_DIE_HEIGHT) CHANNEL=$(TOP_CHANNEL) \
@@ -146,12 +146,12 @@ TOP_ROUTE_ITERATIONS := 64
 
 # Spine and hclk trees below the H-tree taps, then repair at both corners
 top-cts: $(TOP_DIR)/cts.odb
-$(TOP_DIR)/cts_tree.odb: $(HTREE_ODB) \
-    $(call content,top_cts_tree-$(TOP_VIEWS_TAG),flow/top/cts.tcl flow/top/scan_leaf.tcl $(TOP_BACK_FLOW) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST))
+$(TOP_DIR)/cts_tree.odb: $(HTREE_ODB) $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+    $(call content,top_cts_tree-$(TOP_VIEWS_TAG),flow/top/cts.tcl flow/top/scan_leaf.tcl $(TOP_BACK_FLOW) $(TOP_SDC))
 	$(TOP_BACK_ENV) IN_ODB=$< OUT_ODB=$@ $(OPENROAD_BATCH) -log $(TOP_DIR)/cts_tree.log flow/top/cts.tcl
 	@grep -E "^cts:" $(TOP_DIR)/cts_tree.log
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_tree.odb \
-    $(call content,top_cts_repair-$(TOP_VIEWS_TAG),flow/top/cts_repair.tcl flow/top/column.tcl $(TOP_BACK_FLOW) $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)) \
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_tree.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+    $(call content,top_cts_repair-$(TOP_VIEWS_TAG),flow/top/cts_repair.tcl flow/top/column.tcl $(TOP_BACK_FLOW) $(TOP_SDC)) \
     $(call top_settings,top_cts_settings,$(TOP_HOLD_MARGIN))
 	$(TOP_BACK_ENV) IN_ODB=$< OUT_ODB=$@ HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  $(OPENROAD_BATCH) -log $(TOP_DIR)/cts_repair.log flow/top/cts_repair.tcl
@@ -159,8 +159,8 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_tree.odb \
 
 # Global route, which also writes the guides
 top-grt: $(TOP_DIR)/grt.odb
-$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb \
-    $(call content,top_grt-$(TOP_VIEWS_TAG),flow/top/grt.tcl flow/top/held_nets.tcl flow/top/column.tcl $(TOP_BACK_FLOW) $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)) \
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+    $(call content,top_grt-$(TOP_VIEWS_TAG),flow/top/grt.tcl flow/top/held_nets.tcl flow/top/column.tcl $(TOP_BACK_FLOW) $(TOP_SDC)) \
     $(call top_settings,top_grt_settings,$(TOP_HOLD_MARGIN))
 	$(TOP_BACK_ENV) IN_ODB=$< OUT_ODB=$@ HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  $(OPENROAD_BATCH) -log $(TOP_DIR)/grt.log flow/top/grt.tcl
@@ -178,8 +178,8 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb \
 # Extraction, SPEF of both corners and the netlist, then routed timing one
 # corner a session
 top-finish: $(TOP_DIR)/hj_gather.v
-$(TOP_DIR)/hj_gather.v: $(TOP_DIR)/route.odb \
-    $(call content,top_finish-$(TOP_VIEWS_TAG),flow/top/finish.tcl flow/top/routed_timing.tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST))
+$(TOP_DIR)/hj_gather.v: $(TOP_DIR)/route.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+    $(call content,top_finish-$(TOP_VIEWS_TAG),flow/top/finish.tcl flow/top/routed_timing.tcl $(TOP_FLOW) $(TOP_SDC))
 	$(TOP_ENV) IN_ODB=$< $(OPENROAD_BATCH) -log $(TOP_DIR)/finish.log flow/top/finish.tcl
 	$(TOP_ENV) IN_ODB=$< CORNER=slow SLICE_LIB=$(SLICE_LIB_SLOW) \
 	  $(OPENROAD_BATCH) -log $(TOP_DIR)/routed_slow.log flow/top/routed_timing.tcl || { rm -f $@; exit 1; }
