@@ -61,9 +61,12 @@ build in its placement, after the routed database, netlist, SPEF and GDS
 of the first build had been read by sign-off, and ran the same own-check
 targets by hand on the first build, with those files marked as old
 (``make -o``), so that nothing was rebuilt. The top's scan shift
-simulations took 62 minutes. The fix is to keep generated
-views out of the content stamps and write them only when their content
-changes; it is not in release 1.0.
+simulations took 62 minutes. The fix, after release 1.0 (commit
+446fe6e), lists the slice views as ordinary prerequisites of the top's
+stages and keeps the content stamps to committed files. We checked it with
+``make -t`` on an empty build and the views then changed in content but not
+in date: ``make -n`` plans no top stage, where before the fix it planned
+the floorplan onward. A full clean build has not run with it yet.
 
 Top level
 ---------
@@ -135,8 +138,12 @@ failed one is the record:
       grid, routing, ir, drc, lvs, slack, clocks, electrical, levels, goals
 
 The recorded figures were those of run ``top_route_tree_wires``, and the
-rebuilt top moved all four, so they are renewed with ``--record`` after
-this run (see below). Equivalence, the RTL check, gate-level simulation
+rebuilt top moved all four. After the run we renewed them on the same
+build with ``signoff run --only size,structure,design,power,slack
+--record`` and ``--only placement --record`` (20 and 4 minutes), which
+wrote cell area 8,022.65 um2, power 555.321 mW, setup -72.5 ps, hold -42.8
+ps and 34,836 synthesized cells into ``runs/signoff.csv``; the other
+recorded top figures were within 2%. Equivalence, the RTL check, gate-level simulation
 (24 of 24), coverage, mutants, crossings, the macros and power pass. What is
 open:
 

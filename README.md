@@ -27,12 +27,12 @@ SIGNOFF OPEN: every check that fails has its row in `signoff/pending`, and
 24 checks pass, among them equivalence, LVS, the power grid, IR drop,
 gate-level simulation, coverage and mutants. The top reads SIGNOFF FAIL
 with 19 checks passed. Its one failed check is the record, whose figures
-were those of an earlier top, and every other failing check is open on a
-row of `signoff/pending`. Of the project's own checks, the scan shift
+were those of an earlier top and are now renewed from this build, and every
+other failing check is open on a row of `signoff/pending`. Of the project's own checks, the scan shift
 simulations and the reset simulation pass on both levels, and flat timing
 on both levels' extracted parasitics misses setup, hold, insertion delay
 and skew. A fault of the build made the own checks' `make` start the top
-again, so they ran by hand on the same build (see Other weaknesses). Every figure below comes from that run unless
+again, so they ran by hand on the same build (see the weaknesses below). Every figure below comes from that run unless
 its row names another, and every miss is listed under Open items.
 
 | target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured in release 1.0 (commit fbd2efb) | run |
@@ -85,10 +85,11 @@ reason that it is open. The file itself has the full figures.
 | `hj_gather:goals` interleaved throughput | 86.89% against 95% with the beats of different bursts interleaved: the memory model holds a second beat up to 208 cycles, and no change of the grant rule, write buffer, burst caps or pacing reached 95% |
 
 Other weaknesses, known but not a sign-off item:
-- In a clean build the top's stages hash the slice's views before those
-  views exist, so the own checks' second `make` builds the top a second
-  time (run `release_1_0`). Release 1.0's own checks were therefore run by
-  hand, with the same targets, on its first build.
+- In release 1.0's clean build the top's stages hashed the slice's views
+  before those views existed, so the own checks' second `make` began to
+  build the top a second time, and the own checks ran by hand, with the
+  same targets, on the first build (run `release_1_0`). Commit 446fe6e
+  fixes the stamps; a full clean build has not run with the fix yet.
 - Three mutants of the top survive, each with its reason in
   `runs/bench_mutants.rst`; one of them (a counter's low half read a cycle
   early) shows a read that would come back about 65,535 too high if it met
