@@ -40,26 +40,28 @@ Time taken
    * - part
      - wall time
    * - slice, synthesis to views (route 17.5 min at 8 threads)
-     - 32 min
+     - 33 min
    * - slice sign-off (in parallel with the top's build)
      - 26 min
    * - top, synthesis to GDS and flat GDS (route 61 min at 14 threads)
-     - 2 h 40 min
+     - 2 h 42 min (13:04 to 15:46, the floorplan waiting for the slice's
+       abstract until 13:35)
    * - top sign-off
      - 2 h 20 min (15:46 to 18:06), 2 h 19 min of it in DRC
    * - own checks
      - 70 min (16:27 to 17:37, by hand on the first build)
 
-A fault of the build changed how the own checks ran. The stages of the top list the slice's abstract and timing
-views among the files whose content they hash, and ``make`` computes those
+A fault of the build changed how the own checks ran. The stages of the
+top listed the slice's abstract and timing views among the files whose content they hash, and ``make`` computes those
 hashes when it reads the makefiles. In a clean build the views did not
 exist yet at that moment, so the stamps held a hash without them. The
 own checks start a second ``make``, which found the views, wrote new
 stamps and began to build the top again from its floorplan, while the
 top's sign-off was running on the first build. We stopped that second
-build in its placement, after the routed database, netlist, SPEF and GDS
-of the first build had been read by sign-off, and ran the same own-check
-targets by hand on the first build, with those files marked as old
+build in its placement, long before it would have written the routed
+database, netlist, SPEF or GDS, so sign-off saw only the first build. Then
+we ran the same own-check targets by hand on the first build, with those
+files marked as old
 (``make -o``), so that nothing was rebuilt. The top's scan shift
 simulations took 62 minutes. The fix, after release 1.0 (commit
 446fe6e), lists the slice views as ordinary prerequisites of the top's
