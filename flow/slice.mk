@@ -12,11 +12,13 @@ SLICE_SDC ?= constraints/hj_slice_func.sdc
 SLICE_RTL := rtl/hj_pkg.sv $(SLICE_FILES) $(shell sed -e 's@//.*@@' -e 's/#.*//' $(SLICE_FILES) 2>/dev/null)
 SLICE_COMMON := flow/common/platform.tcl flow/common/openroad.tcl
 
-# The abstract and the timing views come from the routed database. Any
-# earlier stage (pdn, place, cts) can be named to let the top start before
-# the slice is routed, and eco names the database after the ECO stage.
-SLICE_ABSTRACT_STAGE ?= route
-SLICE_VIEW_STAGE ?= route
+# The abstract, the timing views, the netlist and the GDS come from the
+# database after the ECO stage. Any earlier stage (pdn, place, cts, route)
+# can be named for the abstract and views, to let the top start before the
+# slice is finished.
+SLICE_FINAL_STAGE ?= eco
+SLICE_ABSTRACT_STAGE ?= $(SLICE_FINAL_STAGE)
+SLICE_VIEW_STAGE ?= $(SLICE_FINAL_STAGE)
 
 SLICE_OPENROAD = env BUILD_DIR=$(SLICE_DIR) DESIGN=hj_slice THREADS=$(THREADS) SDC=$(SLICE_SDC) \
   openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -80,17 +82,14 @@ $(SLICE_DIR)/grt.odb: $(SLICE_DIR)/cts.odb \
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/grt.odb $(call content,$(SLICE_STAMP)-route,flow/slice/route.tcl $(SLICE_COMMON))
 	$(call slice_run,route,$(SLICE_ROUTE_OPENROAD) flow/slice/route.tcl)
 
-# Hold and setup repair on the routed database, with the router run again
-# on the changed nets
+# Slew, setup and hold repair on the routed database, then the whole slice
+# routed again on its guides
 $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/route.odb $(call content,$(SLICE_STAMP)-eco,flow/slice/eco.tcl $(SLICE_SDC) $(SLICE_COMMON))
 	$(call slice_run,eco,$(SLICE_ROUTE_OPENROAD) flow/slice/eco.tcl)
 	@grep -E "^eco" $(call slice_log,eco)
 
 # Extraction, routed timing, SPEF for each corner and the netlist, from the
-# routed database. The ECO stage is left out of the build for now: its
-# detailed route laid a second route over the whole slice (run slice_eco).
-# SLICE_FINAL_STAGE=eco takes the database after it.
-SLICE_FINAL_STAGE ?= route
+# final database
 $(SLICE_DIR)/hj_slice.v: $(SLICE_DIR)/$(SLICE_FINAL_STAGE).odb \
   $(call content,$(SLICE_STAMP)-finish-$(SLICE_FINAL_STAGE),flow/slice/finish.tcl $(SLICE_SDC) $(SLICE_COMMON))
 	$(call slice_run,finish,env FINAL_STAGE=$(SLICE_FINAL_STAGE) $(SLICE_OPENROAD) flow/slice/finish.tcl)

@@ -24,7 +24,7 @@ FLAT_TREE_SPEF :=
 
 FLAT_DEVELOPMENT_DIR ?= build/flat/development
 FLAT_DEVELOPMENT_TOP ?= $(firstword $(wildcard $(HTREE_ODB) build/top/place.odb) $(HTREE_ODB))
-FLAT_DEVELOPMENT_SLICE ?= $(firstword $(wildcard build/slice/route.odb build/slice/grt.odb build/slice/cts.odb) build/slice/grt.odb)
+FLAT_DEVELOPMENT_SLICE ?= $(firstword $(wildcard build/slice/eco.odb build/slice/route.odb build/slice/grt.odb build/slice/cts.odb) build/slice/grt.odb)
 FLAT_DEVELOPMENT_SLICE_LIB ?= $(TARGET_SLICE_LIB_SLOW)
 ifeq ($(FLAT_INPUTS),development)
 FLAT_TOP_NETLIST := $(FLAT_DEVELOPMENT_DIR)/hj_gather.v
@@ -106,7 +106,7 @@ boundary-hold:
 TARGET_KEYS := hj_gather_tap_spread hj_gather_insertion_delay hj_gather_skew hj_flat_setup hj_flat_hold \
   hj_slice_hold_buffers hj_gather_hold_buffers hj_slice_slvt hj_gather_slvt hj_slice_utilization hj_gather_channels
 TARGET_TAP_REPORT ?= $(HTREE_DIR)/tap_report.txt
-TARGET_SLICE_DESIGN ?= $(firstword $(wildcard build/slice/hj_slice.v build/slice/route.odb build/slice/grt.odb \
+TARGET_SLICE_DESIGN ?= $(firstword $(wildcard build/slice/hj_slice.v build/slice/eco.odb build/slice/route.odb build/slice/grt.odb \
   build/slice/cts.odb) build/slice/hj_slice.v)
 TARGET_TOP_DESIGN ?= $(firstword $(wildcard build/top/hj_gather.v $(HTREE_ODB) build/top/place.odb) build/top/hj_gather.v)
 TARGET_SLICE_FLOORPLAN ?= build/slice/floorplan.odb
@@ -149,7 +149,7 @@ targets:
 # over its limit and not for want of a figure.
 TARGET_TEST_DIR := $(TARGET_DIR)/test
 TARGET_TEST_RESULTS := $(TARGET_TEST_DIR)/results
-TARGET_TEST_SLICE_ODB ?= $(firstword $(wildcard build/slice/route.odb build/slice/grt.odb) build/slice/grt.odb)
+TARGET_TEST_SLICE_ODB ?= $(firstword $(wildcard build/slice/eco.odb build/slice/route.odb build/slice/grt.odb) build/slice/grt.odb)
 TARGET_TEST_TOP_TREE ?= $(FLAT_DEVELOPMENT_TOP)
 TARGET_TEST_DELAY_CELLS := 100
 TARGET_TREE_ENV = THREADS=4 DESIGN=hj_gather SLICE_LEF=$(HTREE_SLICE_LEF) TOP_SDC=$(HTREE_SDC) \

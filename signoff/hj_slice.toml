@@ -1,9 +1,10 @@
 include = "signoff/hj_slice.limits.toml"
 design = "designs/hj_slice.json"
 
-# The routed database; -D final_stage=eco judges the one after the ECO stage
+# The database after the ECO stage; -D final_stage=route judges the one
+# before it
 [vars]
-final_stage = "route"
+final_stage = "eco"
 
 [files]
 synth = "build/slice/synth/netlist.v"

@@ -15,27 +15,10 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Extracted parasitics
-# Extraction rewrites every wire in its own order and drops the router's
-# patches, which the detailed router then reads as markers all over the
-# slice. Each wire is copied to the net's global wire first and put back
-# afterwards.
-set saved_wires {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set copy [odb::dbWire_create $net 1]
-  $copy append [$net getWire]
-  dict set saved_wires [$net getName] $copy
-}
+# Every wire is routed again below, so extraction may rewrite them here.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_before.spef
-dict for {name copy} $saved_wires {
-  set net [$block findNet $name]
-  odb::dbWire_destroy [$net getWire]
-  set wire [odb::dbWire_create $net]
-  $wire append $copy
-  odb::dbWire_destroy $copy
-}
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/eco_before.spef
 }
@@ -86,11 +69,13 @@ global_route -start_incremental
 # Repair
 # The shift paths and the enable are repaired too, so scan_en is free here
 # as in the clock-tree stage. Slew comes first, because sign-off found a few
-# nets just over the limit once extracted (346.7 ps against 320).
+# nets just over the limit once extracted (346.7 ps against 320). Setup is
+# repaired to 10 ps, the gap between this extraction and sign-off's slack
+# on the routed slice (-0.4 against -8.7 ps, run slice_closure).
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -setup_margin 0
+repair_timing -setup -repair_tns 100 -setup_margin 10
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
@@ -119,46 +104,30 @@ dict for {name pins} [net_signatures $block] {
 }
 puts "eco: [dict size $changed_nets] nets changed by the repair"
 
-# Old wires of the changed nets go, and the router takes them again
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Every net is routed again on its guides, the changed nets on their new
+# ones. Routing only the changed nets laid them over the old wires (5,000
+# markers, run slice_eco_incremental), and with the other nets' guides
+# taken away the router's repair passes stopped on DRT-1231 at pins of nets
+# that they ripped up (run slice_eco_reroute).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-# The router routes every net that has a guide, whether it is wired or not,
-# and the database keeps the guides of the whole slice from global route.
-# Every other net loses its guides here, so its wires stay as they are.
-set kept_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} continue
-  if {[llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr kept_nets
+detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 1 -verbose 1
+set markers 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+  set channel [open $report_dir/eco_drc.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type*" [string trim $line]]} {
+      incr markers
+    }
   }
+  close $channel
 }
-set guided_nets 0
-dict for {name net} $changed_nets {
-  if {[llength [$net getGuides]] > 0} {
-    incr guided_nets
-  }
-}
-puts "eco: $guided_nets changed nets with guides, $kept_nets nets keep their wires"
-
-# Only the router's first pass (iteration 0) is run, because each repair
-# pass rips up the nets next to a marker and the routed slice comes with
-# about 2,300 markers
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 0 -verbose 1
-set category [$block findMarkerCategory DRC]
-set markers [expr {$category eq "NULL" ? "no record of" : [$category getMarkerCount]}]
-set unrouted 0
-dict for {name net} $changed_nets {
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-puts "eco: $markers DRC markers after detailed routing, $unrouted changed nets without wires"
+puts "eco: $markers DRC markers after detailed routing"
 check_antennas -report_file $report_dir/eco_antennas.txt
 
 set fill_cells {}
