@@ -259,8 +259,10 @@ in *Protocol check*.
      - Both levels are judged again on routed parasitics, and the spine tree
        is shortened there if routing moves it. The budget table names the
        stage of each figure.
-     - flat timing on the routed databases of both levels (planned); run
-       ``clock_trees`` for the estimate
+     - flat timing on the routed databases of both levels (run
+       ``release_1_0``: 674.8 ps and 183.5 ps, open); run ``clock_trees``
+       for the estimate, and run ``clock_routed_estimate`` for where routing
+       adds the delay
    * - DR-26
      - serious
      - The slice's minimum-delay budget at its ports leaves about 7 ps of

@@ -13,7 +13,12 @@ Deliverables
 
 Every view is built by make from this repository into ``build/``, and
 ``make handoff`` collects them in ``build/handoff`` with a manifest that names
-each file's source, stage, run and commit. No view has passed sign-off yet.
+each file's source, stage, run and commit. From a clean clone of commit
+29af433 it wrote all 22 files in 3 hours 29 minutes (run ``handoff_1_0``).
+Since commit f5a4125 the slice's netlist, SPEF, GDS, abstract and timing
+views come from the database after its ECO stage, which repairs slew, setup
+and hold on the extracted routed slice and routes it again. That build has
+not been run as a whole. No view has passed sign-off yet.
 Section Status of *Sungazer-HJ* lists what the sign-off runs still find.
 
 .. list-table::

@@ -379,3 +379,30 @@ area counts standard cells and taps, without the macros.
      - 0
      - slice 1, top 2 (the slice's own marker)
      - slice 5,154, top 8,023
+   * - ``clock_routed_estimate``
+     - top
+     - spine clock arrivals of the release build on the tree stage's estimate, a global route and the routed extraction: 476.4 to 536.0, 483.7 to 566.2 and 524.1 to 630.4 ps at SS; the H-tree 20 to 32 ps later routed from coupling on M6 and M7
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``handoff_1_0``
+     - both
+     - ``make handoff`` from a clean clone of 29af433 with an empty HOME: all 22 views and the manifest in 3 h 29 min; the own checks' dry run plans no stage; the top differs a little from the release's from the repair after the tree onward
+     - top -55.3 (flow)
+     - top -2,261.2 (flow)
+     - top -79.7 at FF (flow)
+     - 0
+     - top 0 router markers
+     -
+   * - ``slice_eco_reroute``
+     - slice
+     - ECO on the release's routed slice: repair, then every net routed again on its guides; sign-off on its database (routing and clocks open)
+     - +7.7
+     - 0
+     - +2.0
+     - 0
+     - 2 router markers, DRC clean in the 48 windows drawn
+     - 5,168

@@ -174,3 +174,6 @@ Not checked: slew after the ECO (the stage reports only slack), sign-off,
 LVS and a DEF comparison of the kept wires in this run. The repair runs
 with ``EST-0027`` (no estimated parasitics), so the new nets are judged
 without wire load until the second extraction.
+
+The stage went back into the build later, with the whole slice routed again
+on its guides after the repair (run ``slice_eco_reroute``).

@@ -55,20 +55,42 @@ its row names another, and every miss is listed under Open items.
 | cells | about 190,000; slice 22,000, spine 14,000 | slice 25,703 at synthesis (SORT_BATCH 4), 33,098 placed cells; top (spine) 34,836 at synthesis | `release_1_0` |
 | power at TT with the workload's activity | (reported, no limit) | slice 33.17 mW, flat top 319.53 mW (431.35 mW with every SRAM at 5 mW) | `release_1_0`, `power` |
 
+## Since release 1.0
+
+The slice's ECO stage is back in the build. After its repair, every net of
+the slice is routed again on its guides, and its database is the slice's
+final one. On a copy of the release's routed slice, sign-off then read
+setup +7.7 ps at SS and hold +2.0 ps at FF, with slew and DRC passing and
+the same two router shorts, so the slice is OPEN on routing and clocks only
+(run `slice_eco_reroute`, commit f5a4125). The top has not been built again
+on the slice's new views, so the top and flat figures above are still those
+of the release.
+
+The insertion and skew misses were traced on the release build (run
+`clock_routed_estimate`). Every spine flop moves 50 to 65 ps later from the
+tree stage's estimate to the routed extraction, and those below the large
+gates up to 95 ps. The H-tree is 20 to 32 ps later once the buses beside it
+on M6 and M7 are routed, and the spine tree's nets carry 10 to 35% more
+capacitance than the estimate gives them.
+
+`make handoff` ran from a clean clone of commit 29af433 with an empty HOME
+and built all 22 views and the manifest in 3 hours 29 minutes, with the top
+routed to no marker (run `handoff_1_0`). A dry run of the own checks on
+that build planned no stage of either level, so the stamp fault of the
+release run is gone. The top of that build is not the release's to the bit
+(see the weaknesses below).
+
 ## Open items
 
-These are the rows of `signoff/pending` after release 1.0, each with the
-reason that it is open. The file itself has the full figures.
+These are the rows of `signoff/pending`, each with the reason that it is
+open. The file itself has the full figures. The slice rows come from run
+`slice_eco_reroute`, the others from release 1.0.
 
 | item | figure and reason |
 |---|---|
-| `hj_slice:slack` setup | -8.7 ps at SS on 10 input-port paths into their port registers (rd_data[60] and others), where the ports' minimum-delay budget and setup budget meet within a few ps |
-| `hj_slice:slack` hold | -4.5 ps at FF on 8 paths from the ROB head into ROB macro 1's address, whose clock pin is hung early by design |
-| `hj_slice:electrical` | one pin over the 320 ps slew limit at SS (323.6 ps); the ECO stage that would repair it is out of the build |
-| `hj_slice:clocks` slew | 165.7 ps at TT against 60 ps on 1,979 clock pins: the slice tree's first form, whose gates drive flops spread over the ROB gap; the second form broke at global route |
-| `hj_slice:clocks` port skew | 3 of 944 port registers more than 5% of the period from the mean, worst 48.0 ps against 46.9 ps |
-| `hj_slice:routing` | 2 M4 shorts at SRAM pins, where a net runs into the macro's own obstruction |
-| `hj_slice:drc` | 1 V1.S.2 corner-to-corner spacing marker east of the merge buffer |
+| `hj_slice:clocks` slew | 163.6 ps at TT against 60 ps on 1,974 clock pins: the slice tree's first form, whose gates drive flops spread over the ROB gap; the second form broke at global route |
+| `hj_slice:clocks` port skew | 3 of 944 port registers more than 5% of the period from the mean, worst 47.8 ps against 46.9 ps |
+| `hj_slice:routing` | 2 M4 shorts at SRAM pins, where a net runs into the macro's own obstruction, after the route stage and again after the ECO |
 | `hj_gather:grid` | 359 VSS pins and shapes cut off: the bottom row's rail lies on the die edge and pdngen removes its vias (PDN-0195); removing the edge rows broke the legalizer's region check |
 | `hj_gather:routing` | 2 M5 minimum-area violations at the tops of H-tree risers; the router itself left no marker |
 | `hj_gather:ir` | VSS not measured, because its rail is not in one piece; VDD passes with 1.21% |
@@ -78,7 +100,7 @@ reason that it is open. The file itself has the full figures.
 | `hj_gather:clocks` | port skew, 16 of 1,312 port registers over 46.9 ps at SS (worst 57.5 ps), and clock slew 242.7 ps at TT on the output register's flops below its sixteen gates |
 | `hj_gather:electrical` | 175 pins over the 320 ps slew limit at SS, worst 490.2 ps in the release OR of pair 1 |
 | `hj_gather:levels` | the slice's own run is OPEN, not signed off |
-| `hj_gather_insertion_delay` | 674.8 ps flat against 590 ps: both trees were balanced on placement estimates, and routing made the spine tree 90 to 110 ps later (DR-25) |
+| `hj_gather_insertion_delay` | 674.8 ps flat against 590 ps: both trees were balanced on placement estimates, and routing made the spine tree 90 to 110 ps later (DR-25); the H-tree is 20 to 32 ps later routed from coupling on M6 and M7, and the spine tree's nets carry 10 to 35% more capacitance routed than estimated (run `clock_routed_estimate`) |
 | `hj_gather_skew` | 183.5 ps flat against 100 ps, for the same reason |
 | `hj_flat_setup` | -78.2 ps flat at SS in `func`, a pair port register of pair 1 into a slice 7 scan input, and -10.0 ps in `shift` |
 | `hj_flat_hold` | -70.4 ps flat at FF, the read ports' input registers; boundary paths -9.8 ps, slice to spine, 24 paths |
@@ -89,7 +111,13 @@ Other weaknesses, known but not a sign-off item:
   before those views existed, so the own checks' second `make` began to
   build the top a second time, and the own checks ran by hand, with the
   same targets, on the first build (run `release_1_0`). Commit 446fe6e
-  fixes the stamps; a full clean build has not run with the fix yet.
+  fixes the stamps, and the clean build of run `handoff_1_0` showed it.
+- The top does not repeat exactly. From identical tree databases, the
+  repair stage after the tree mirrored 19,895 cells in one build and 19,896
+  in the other, and the route, timing and tap figures then differ a little
+  (routed setup -55.3 ps in `handoff_1_0` against -72.5 ps in the release,
+  hold at FF -79.7 against -72.4 ps in the flow's own timing, tap spread
+  10.8 against 14.4 ps in the routed timing at SS).
 - Three mutants of the top survive, each with its reason in
   `runs/bench_mutants.rst`; one of them (a counter's low half read a cycle
   early) shows a read that would come back about 65,535 too high if it met
@@ -160,7 +188,7 @@ project's sign-off. `build/` holds every result.
 | `make power-activity` | the workload run in a trace build of its own, with a VCD of the design over 2,000 cycles of its first throughput window |
 | `make power` | power of the slice and of the flat top at TT and SS from the routed netlists, SPEF and that activity, in `build/power` (`POWER_BUILD=DIR` reads another build's results; run `power`) |
 | `make model` | the Murphi protocol models (outside CI, about 16 minutes) |
-| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-finish`, `slice-gds` | the slice stage by stage, each from the database of the one before |
+| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-finish`, `slice-gds` | the slice stage by stage, each from the database of the one before; the finish stage, GDS, abstract and views take the ECO's database (`SLICE_FINAL_STAGE=route` takes the routed one) |
 | `make slice-abstract slice-views` | the slice's LEF abstract and its Liberty views at the slow, typical and fast corners, each written in a session of its own |
 | `make top-place`, `top-htree` | the top through placement, and the scripted H-tree with its tap report |
 | `make reset-sim` | the four-state reset simulation of both levels |
