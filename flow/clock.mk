@@ -57,7 +57,7 @@ htree-routed-taps: build/top/hj_gather.v
 	rm -rf $(HTREE_ROUTED_DIR)
 	mkdir -p $(HTREE_ROUTED_DIR)
 	for corner in slow fast; do \
-	  $(HTREE_ENV) BUILD_DIR=$(HTREE_ROUTED_DIR) REPORT_DIR=$(HTREE_ROUTED_DIR) IN_ODB=build/top/route.odb \
+	  $(HTREE_ENV) BUILD_DIR=$(HTREE_ROUTED_DIR) REPORT_DIR=$(HTREE_ROUTED_DIR) IN_ODB=build/top/$(TOP_FINAL_STAGE).odb \
 	    IN_SPEF=build/top/hj_gather_$$corner.spef CORNER=$$corner \
 	    SLICE_LIB=$$( [ $$corner = slow ] && echo $(HTREE_SLICE_LIB_SLOW) || echo $(HTREE_SLICE_LIB_FAST) ) \
 	    $(HTREE_OPENROAD) -log $(HTREE_ROUTED_DIR)/taps_$$corner.log flow/clock/tap_report.tcl || exit 1; \

@@ -175,11 +175,26 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb \
 	  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(OPENROAD_BATCH) -log $(TOP_DIR)/route.log flow/top/route.tcl
 	@grep -E "^(route|held nets):" $(TOP_DIR)/route.log
 
+# Slew, setup and hold repair on the routed database, then every net but
+# the H-tree's routed again on its guides. TOP_FINAL_STAGE=eco takes the
+# database after it. The default stays route until the stage has been
+# signed off once (run top_eco_trial).
+TOP_FINAL_STAGE ?= route
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/eco.odb
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+    $(call content,top_eco-$(TOP_VIEWS_TAG),flow/top/eco.tcl flow/top/held_nets.tcl flow/top/column.tcl $(TOP_BACK_FLOW) $(TOP_SDC)) \
+    $(call top_settings,top_eco_settings,$(TOP_HOLD_MARGIN) $(TOP_ROUTE_ITERATIONS))
+	$(TOP_BACK_ENV) THREADS=$(TOP_ROUTE_THREADS) IN_ODB=$< IN_GUIDES=$(TOP_DIR)/grt.guide OUT_ODB=$@ \
+	  HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+	  $(OPENROAD_BATCH) -log $(TOP_DIR)/eco.log flow/top/eco.tcl
+	@grep -E "^(eco|held nets)" $(TOP_DIR)/eco.log
+
 # Extraction, SPEF of both corners and the netlist, then routed timing one
 # corner a session
 top-finish: $(TOP_DIR)/hj_gather.v
-$(TOP_DIR)/hj_gather.v: $(TOP_DIR)/route.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
-    $(call content,top_finish-$(TOP_VIEWS_TAG),flow/top/finish.tcl flow/top/routed_timing.tcl $(TOP_FLOW) $(TOP_SDC))
+$(TOP_DIR)/hj_gather.v: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+    $(call content,top_finish-$(TOP_FINAL_STAGE)-$(TOP_VIEWS_TAG),flow/top/finish.tcl flow/top/routed_timing.tcl $(TOP_FLOW) $(TOP_SDC))
 	$(TOP_ENV) IN_ODB=$< $(OPENROAD_BATCH) -log $(TOP_DIR)/finish.log flow/top/finish.tcl
 	$(TOP_ENV) IN_ODB=$< CORNER=slow SLICE_LIB=$(SLICE_LIB_SLOW) \
 	  $(OPENROAD_BATCH) -log $(TOP_DIR)/routed_slow.log flow/top/routed_timing.tcl || { rm -f $@; exit 1; }
@@ -191,8 +206,8 @@ $(TOP_DIR)/hj_gather.v: $(TOP_DIR)/route.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 # slice's own GDS merged in. The slice's GDS is built by its own stream, so
 # the flat rule only checks that it exists.
 top-gds: $(TOP_DIR)/hj_gather.gds
-$(TOP_DIR)/hj_gather.gds: $(TOP_DIR)/route.odb $(SLICE_LEF) flow/top/gds.py
-	klayout -zz -r flow/top/gds.py -rd design=hj_gather -rd def_file=$(TOP_DIR)/route.def \
+$(TOP_DIR)/hj_gather.gds: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb $(SLICE_LEF) flow/top/gds.py
+	klayout -zz -r flow/top/gds.py -rd design=hj_gather -rd def_file=$(TOP_DIR)/$(TOP_FINAL_STAGE).def \
 	  -rd slice_lef=$(SLICE_LEF) -rd out_file=$@
 
 top-gds-flat: $(TOP_DIR)/hj_gather_flat.gds

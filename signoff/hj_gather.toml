@@ -4,14 +4,16 @@ design = "designs/hj_gather.json"
 # Top-level runs are long at about 200,000 cells
 patience = 4
 
-# The slice build writes its views at the slow, typical and fast corners
+# The slice build writes its views at the slow, typical and fast corners.
+# The routed database; -D final_stage=eco judges the one after the ECO stage.
 [vars]
+final_stage = "route"
 slice_build = "build/slice"
 slice_typical = "build/slice/hj_slice_typical.lib"
 
 [files]
 synth = "build/top/synth/netlist.v"
-odb = "build/top/route.odb"
+odb = "build/top/$final_stage.odb"
 gds = "build/top/hj_gather_flat.gds"
 
 # Modes
