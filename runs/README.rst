@@ -406,3 +406,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 2 router markers, DRC clean in the 48 windows drawn
      - 5,168
+   * - ``top_eco_trial``
+     - top
+     - ECO on the release's routed top: slew, setup and hold repair, every net but the H-tree's routed again (0 markers); setup broke from cells moved by the column step, so the stage stays out of the default build
+     - -279.4 (flow)
+     - -22,177.3 (flow)
+     - -70.9 at FF (flow, TNS -3,556.8)
+     - 0
+     - 0 router markers
+     -

@@ -116,10 +116,40 @@ not touch the tree.
    OPEN  routing      5 of 6 items passed, 580 s
    PASS  drc          3 of 3 items passed, 941 s
 
+Flat timing
+-----------
+
+``make flat`` timed the release's routed top with the ECO'd slice's netlist
+and SPEF in every instance (the top was not built again on the new views).
+The worst paths are the top's own, as in the release, and the boundary
+paths barely move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat figure
+     - ``release_1_0``
+     - ECO'd slice
+   * - setup WNS at SS, func / shift (ps)
+     - -78.2 / -10.0
+     - -77.1 / -10.0
+   * - hold WNS at FF, func / shift (ps)
+     - -70.4 / -68.4
+     - -70.9 / -68.4
+   * - hold WNS at SS, func / shift (ps)
+     - -65.5 / -66.0
+     - -65.8 / -66.2
+   * - boundary hold at FF, func (ps)
+     - -9.8 on 24 paths
+     - -9.9 on 23 paths
+   * - insertion delay and skew at SS (ps)
+     - 674.8 and 183.5
+     - 674.8 and 183.3
+
 What was not run
 ----------------
 
-The top was not built again on the ECO'd slice's views, so the top and
-flat figures of the release still rest on the slice before the ECO. Flat
-hold inside a slice runs 4 to 6 ps worse than the slice alone, so the
-slice's +2.0 ps of hold may not hold flat.
+The top was not built again on the ECO'd slice's views, so the README's
+top and flat figures stay those of the release. The flat sessions list the
+worst twenty paths, all in the spine, so whether every path inside a slice
+keeps its hold slack flat was not read from them.

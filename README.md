@@ -66,6 +66,12 @@ the same two router shorts, so the slice is OPEN on routing and clocks only
 on the slice's new views, so the top and flat figures above are still those
 of the release.
 
+The top has an ECO stage too, out of the default build
+(`TOP_FINAL_STAGE=eco`). Its one run on the release's routed top routed to
+no marker and cut the hold TNS at FF from -26,220 to -3,557 ps in the flow's
+own timing, but setup broke to -279.4 ps, because the column step moved
+1,326 cells where 278 were new or resized (run `top_eco_trial`).
+
 The insertion and skew misses were traced on the release build (run
 `clock_routed_estimate`). Every spine flop moves 50 to 65 ps later from the
 tree stage's estimate to the routed extraction, and those below the large
@@ -191,6 +197,7 @@ project's sign-off. `build/` holds every result.
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-finish`, `slice-gds` | the slice stage by stage, each from the database of the one before; the finish stage, GDS, abstract and views take the ECO's database (`SLICE_FINAL_STAGE=route` takes the routed one) |
 | `make slice-abstract slice-views` | the slice's LEF abstract and its Liberty views at the slow, typical and fast corners, each written in a session of its own |
 | `make top-place`, `top-htree` | the top through placement, and the scripted H-tree with its tap report |
+| `make top-eco` | the top's ECO stage on its routed database; `TOP_FINAL_STAGE=eco` makes finish, GDS, the routed tap report and sign-off (`-D final_stage=eco`) take its database |
 | `make reset-sim` | the four-state reset simulation of both levels |
 | `make htree-routed-taps` | the H-tree's tap report on the routed top's own extraction, at SS and FF |
 | `make handoff` | every hand-off view of both levels and the H-tree in `build/handoff`, with `MANIFEST.tsv` naming each file's source, stage, run and commit |
