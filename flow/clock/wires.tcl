@@ -216,6 +216,25 @@ proc write_tree_spef {file nets} {
 # direction, drawn out and back at the layer's width, which keeps pads and
 # stub one rectangle. Stub lengths in um.
 set stack_patches {M2 {0.022 0} M3 {0 0.022} M4 {0.050 0} M5 {0 0.046} M6 {0.030 0}}
+
+# A stack that stops on M5 (the top of a riser, or the foot of a drop from
+# M6) has no stub from the table and relies on the M5 run to its jog. That
+# run is zero where the jog search ends at the pin's own height, and the
+# pads alone (0.024 x 0.054 um) are under the layer's minimum area. So
+# every M5 landing gets a stub that meets the minimum area by itself,
+# sized from the layer's width and area in the technology LEF.
+set landing_layers {M5}
+proc landing_patch {layer_name} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set dbu_per_um [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [$layer getWidth]
+  set length [expr {int(ceil([$layer getArea] * $dbu_per_um * $dbu_per_um / $width - 1e-6)) - $width}]
+  set length [expr {double($length) / $dbu_per_um}]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    return [list 0 $length]
+  }
+  return [list $length 0]
+}
 proc write_wires {nets} {
   global net_paths metal_layers
   set tech [ord::get_db_tech]
@@ -278,13 +297,19 @@ proc write_wires {nets} {
           for {set m $from} {$m != $to} {incr m $step} {
             set low [expr {min($m, $m + $step) + 1}]
             set junction [$encoder addTechVia [$tech findVia VIA$low[expr {$low + 1}]]]
+            set pad_layer [lindex $metal_layers [expr {$m + $step}]]
             if {$m + $step != $to} {
-              lassign [dict get $::stack_patches [lindex $metal_layers [expr {$m + $step}]]] dx dy
-              set x [lindex $previous 1]
-              set y [lindex $previous 2]
-              $encoder addPoint [dbu [expr {$x + $dx}]] [dbu [expr {$y + $dy}]]
-              set junction [$encoder addPoint [dbu $x] [dbu $y]]
+              set patch [dict get $::stack_patches $pad_layer]
+            } elseif {$pad_layer in $::landing_layers} {
+              set patch [landing_patch $pad_layer]
+            } else {
+              continue
             }
+            lassign $patch dx dy
+            set x [lindex $previous 1]
+            set y [lindex $previous 2]
+            $encoder addPoint [dbu [expr {$x + $dx}]] [dbu [expr {$y + $dy}]]
+            set junction [$encoder addPoint [dbu $x] [dbu $y]]
           }
           # The wire that follows on M6 or M7 starts a new path from the
           # via, so that it carries the rule rather than the default width
