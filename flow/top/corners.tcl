@@ -39,3 +39,13 @@ proc adopt_new_cells {} {
   }
   puts "adopt: $adopted new cells joined their region"
 }
+
+# Spine clock wire estimate (kohm/um, fF/um)
+# The release top's routed extraction (run release_1_0) gives the long
+# spine clock nets 22 to 24 ohm/um and 0.22 fF/um, against the M4 and M5
+# average of 19.8 ohm/um and 0.181 fF/um, from vias, coupling and detours.
+# The tree was balanced on the average and came out 50 to 95 ps later routed
+# (run clock_routed_estimate), so the tree and repair stages estimate clock
+# wires 15% and 22% higher.
+set clock_wire_resistance 0.0228
+set clock_wire_capacitance 0.220

@@ -12,7 +12,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # The spine tree runs on M4 across and M5 along the column. The platform's
 # clock estimate (51 ohm/um) would put a buffer every few microns.
-set_wire_rc -clock -layers {M4 M5}
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
@@ -40,17 +40,25 @@ set spine_net [[$tap findITerm Y] getNet]
 # The order queue has 512 gates of five flops each, which pass the clock in
 # about the time of a leaf buffer once they are SLVT ICGx2 (the RTL's ICGx1
 # in RVT takes about twice as long), and stand with the leaves. The output
-# register's 16 gates of up to 35 flops stand with the leaves too, as
-# ICGx8DC. As ICGx2 they drove their flops late, and the trunks were
-# trimmed towards 567.1 ps in place of 515.0 ps. The skid entry and the
+# register's 16 gates of up to 35 flops are ICGx8DC. As ICGx2 they drove
+# their flops late, and the trunks were trimmed towards 567.1 ps in place
+# of 515.0 ps. The skid entry and the
 # four FIFO entries of the join merger have a gate of 545 flops each,
 # spread over 260 um of the band. Each becomes an SLVT ICGx8DC
 # with leaves and a level of mid buffers of its own below it, and stays
 # on the tap's net until it is placed (below).
+#
+# A gate of up to 40 flops drives them alone if they lie within 40 um (half
+# the perimeter of their box). Otherwise it drives them through buffers of
+# its own and stands with the branches, one level up. Driven alone, the
+# output register's gates, whose flops spread along the band, left 242.7 ps
+# of clock slew at TT against 60 ps (run release_1_0).
 set small_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set large_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set gate_limit 40
+set gate_spread 40.0
 set small_gates {}
+set split_gates {}
 set large_gates {}
 set ungated {}
 foreach iterm [$spine_net getITerms] {
@@ -62,6 +70,16 @@ foreach iterm [$spine_net getITerms] {
   }
   set gated_net [[$inst findITerm GCLK] getNet]
   set sinks [lmap load [$gated_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  if {[llength $sinks] <= $gate_limit && [pin_spread $sinks] > $gate_spread} {
+    $inst swapMaster $large_gate
+    set index [llength $split_gates]
+    foreach input [drive_groups [sink_groups $sinks 12] BUFx16f_ASAP7_75t_SL spine_gate_split_$index] {
+      $input connect $gated_net
+    }
+    $inst setLocation {*}[pin_centre $sinks]
+    lappend split_gates $iterm
+    continue
+  }
   if {[llength $sinks] <= $gate_limit} {
     $inst swapMaster [expr {[llength $sinks] > 10 ? $large_gate : $small_gate}]
     lappend small_gates $iterm
@@ -80,14 +98,14 @@ foreach iterm [$spine_net getITerms] {
 
 set leaves [drive_groups [sink_groups $ungated 30] BUFx16f_ASAP7_75t_SL spine_leaf]
 set branches [drive_groups [sink_groups [concat $leaves $small_gates] 10] BUFx16f_ASAP7_75t_SL spine_branch]
-set trunks [drive_groups [sink_groups $branches 5] BUFx16f_ASAP7_75t_SL spine_trunk]
+set trunks [drive_groups [sink_groups [concat $branches $split_gates] 5] BUFx16f_ASAP7_75t_SL spine_trunk]
 set mains [drive_groups [sink_groups $trunks 4] BUFx24_ASAP7_75t_SL spine_main]
 foreach input $mains {
   $input connect $spine_net
 }
-puts [format "cts: %d ungated flops on %d leaves, %d small and %d large gates, %d branches, %d trunks, %d mains" \
-  [llength $ungated] [llength $leaves] [llength $small_gates] [llength $large_gates] [llength $branches] \
-  [llength $trunks] [llength $mains]]
+puts [format "cts: %d ungated flops on %d leaves, %d small, %d split and %d large gates, %d branches, %d trunks, %d mains" \
+  [llength $ungated] [llength $leaves] [llength $small_gates] [llength $split_gates] [llength $large_gates] \
+  [llength $branches] [llength $trunks] [llength $mains]]
 
 # hclk tree
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}

@@ -15,7 +15,7 @@ set_dont_use $dont_use_cells
 # M6's. Placement on M6 left the global route to find 2,277 buffers' worth
 # of slew and capacitance misses on the spine's M2 to M4 wires, and routing
 # each of those again took over three hours (run top_route_spread).
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 set_routing_layers -signal M2-M7 -clock M2-M7
 estimate_parasitics -placement
 

@@ -37,6 +37,19 @@ foreach net [tree_nets] {
   }
 }
 
+# Port nets keep their buffers and wires. A hold buffer that the repair put
+# on a read-data port net was legalized away from the port's own buffer at
+# the column edge, the port net grew from 13.8 to 80.7 fF, and setup at
+# m1_axi_rdata[158] went to -279.4 ps (run top_eco_trial).
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set_dont_touch [get_nets [$net getName]]
+  incr port_nets
+}
+puts "eco: $port_nets port nets held"
+
 # Connections of every signal net, to find the nets the repair touches
 proc net_signatures {block} {
   set signatures {}

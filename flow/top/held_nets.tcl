@@ -131,10 +131,32 @@ proc write_steps {net steps} {
   $encoder end
 }
 
+# Keep-out boxes around a held net's M6 and M7 wires
+# The routers keep only the default spacing to special wiring, so the free
+# track on each side that the tree's rule asks for was lost, and the routed
+# root net carried 13.7 of its 52.2 fF as coupling to bus wires (run
+# clock_routed_estimate). An obstruction one pitch wider on each side holds
+# those tracks free while the nets are held.
+proc keep_out_boxes {net} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      if {[$layer getName] ni {M6 M7}} continue
+      set pitch [$layer getPitch]
+      lappend boxes [list $layer [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] \
+        [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}]]
+    }
+  }
+  return $boxes
+}
+
 # Holding also keeps each wire's steps in memory, because the detailed
 # router drops the ordinary wire of a special net
 proc hold_tree_nets {} {
   set shapes 0
+  set keep_outs 0
   set nets [tree_nets]
   foreach net $nets {
     set wire [$net getWire]
@@ -163,8 +185,12 @@ proc hold_tree_nets {} {
       }
     }
     $net setSpecial
+    foreach box [keep_out_boxes $net] {
+      odb::dbObstruction_create [ord::get_db_block] {*}$box
+      incr keep_outs
+    }
   }
-  puts "held nets: [llength $nets] H-tree nets held as special wiring, $shapes shapes"
+  puts "held nets: [llength $nets] H-tree nets held as special wiring, $shapes shapes, $keep_outs keep-out boxes"
 }
 
 # Each tree net's wire is written again from its kept steps, with its
@@ -181,6 +207,9 @@ proc release_tree_nets {} {
       odb::dbWire_destroy [$net getWire]
     }
     write_steps $net [dict get $::held_wires [$net getName]]
+    foreach box [keep_out_boxes $net] {
+      set keep_out([join [lmap value $box {expr {[string is integer $value] ? $value : [$value getName]}}]]) 1
+    }
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
@@ -189,5 +218,14 @@ proc release_tree_nets {} {
       $iterm clearSpecial
     }
   }
-  puts "held nets: [llength $nets] H-tree nets released"
+  set removed 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    set key [join [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    if {[info exists keep_out($key)]} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  puts "held nets: [llength $nets] H-tree nets released, $removed keep-out boxes removed"
 }
