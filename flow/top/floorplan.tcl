@@ -13,8 +13,14 @@ proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsP
 
 # Die and core
 #
-# The die is rounded to whole sites and rows, because the core fills it and the
-# mirrored slices must stay inside the core.
+# The die is rounded to whole sites and rows, and the core spans its full
+# width, because the mirrored slices must stay inside the core.
+#
+# The core stops one row short of the bottom and top edges. With rows over
+# the full height, the outer rails were centred on the die edge, and pdngen
+# removed the bottom VSS rail's vias as half outside the die (PDN-0195),
+# which left the rail cut off. One row is 0.27 um, the period of the M2
+# tracks, so the cells keep their track alignment.
 foreach lib [[ord::get_db] getLibs] {
   set core_site [$lib findSite $site]
   if {$core_site ne "NULL"} break
@@ -25,8 +31,19 @@ set die_width [expr {round($::env(DIE_WIDTH) / $site_width) * $site_width}]
 set die_height [expr {round($::env(DIE_HEIGHT) / $row_height) * $row_height}]
 set channel $::env(CHANNEL)
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site $site
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site $site
 source $make_tracks_file
+
+# The detailed placer's region check needs the rows to start at the core's
+# origin. With the edge rows removed from a core that filled the die, it
+# failed band cells in the band's top row (DPL-0008) in every run.
+set core [$block getCoreArea]
+set first_row [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+if {$first_row != [$core yMin]} {
+  error "floorplan: first row at [um $first_row] um, core from [um [$core yMin]] um"
+}
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
 
 # Slices
 set slices {}
@@ -177,10 +194,17 @@ source [file dirname [info script]]/scan_swap.tcl
 #
 # The placers treat a region as a fence, so every cell that belongs to the
 # band must be a member, not only the registers.
+#
+# Region edges lie on row edges, counted from the core's origin. A row that
+# straddles an edge can be left with cells half outside their region.
+proc on_rows {y round} {
+  global core_bottom row_height
+  return [expr {$core_bottom + [tcl::mathfunc::$round [expr {($y - $core_bottom) / $row_height}]] * $row_height}]
+}
 set band_height $::env(FLOP_BAND)
-set band_bottom [expr {($die_height - $band_height) / 2.0}]
-set band_top [expr {($die_height + $band_height) / 2.0}]
-set north_bottom [expr {$die_height - $::env(HCLK_BAND)}]
+set band_bottom [on_rows [expr {($die_height - $band_height) / 2.0}] ceil]
+set band_top [on_rows [expr {($die_height + $band_height) / 2.0}] floor]
+set north_bottom [on_rows [expr {$die_height - $::env(HCLK_BAND)}] ceil]
 set hclk_patterns $::env(HCLK_GROUPS)
 
 proc make_region {name x0 y0 x1 y1} {
@@ -192,7 +216,7 @@ proc make_region {name x0 y0 x1 y1} {
   return [odb::dbGroup_create $region $name]
 }
 set band_group [make_region spine_band $spine_left $band_bottom $spine_right $band_top]
-set north_group [make_region spine_north $spine_left $north_bottom $spine_right $die_height]
+set north_group [make_region spine_north $spine_left $north_bottom $spine_right $core_top]
 
 # Release bus of the outer pairs: the gates behind the rel_ outputs of
 # pairs 0 and 3 that read nothing else. They OR the two slices of the pair

@@ -11,17 +11,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
+#
+# pdngen counts stripe offsets from the core's origin, which is one row
+# above the die's. The horizontal straps are given in die coordinates, like
+# the pins beside them and the slice joins, so the core's bottom is taken off.
+set core_bottom [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing [expr {$m5_gap - $m5_width}] \
   -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing [expr {$m6_gap - $m6_width}] \
-  -pitch $m6_pitch -offset $m6_offset
+  -pitch $m6_pitch -offset [expr {$m6_offset - $core_bottom}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_gap - $m7_width}] \
   -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_gap - $m8_width}] \
-  -pitch $m8_pitch -offset $m8_offset
+  -pitch $m8_pitch -offset [expr {$m8_offset - $core_bottom}]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_gap - $m9_width}] \
   -pitch $m9_pitch -offset $m9_offset
 
@@ -42,6 +47,32 @@ add_pdn_connect -grid slice_joins -layers {M5 M6}
 
 pdngen
 source [file dirname [info script]]/joins.tcl
+
+# Each net in one piece, the fixed tap and end cells included
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    error "grid: $net is not one connected grid ($message)"
+  }
+  puts "grid: $net is one connected grid"
+}
+
+# Every supply shape inside the die
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach net {VDD VSS} {
+  set outside 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] \
+          || [$box yMax] > [$die yMax]} {
+        incr outside
+      }
+    }
+  }
+  if {$outside} {
+    error "grid: $outside $net shapes reach past the die"
+  }
+}
 
 # Signals and clock stay below the supply-only layers M8 and M9
 set_routing_layers -signal M2-M7 -clock M2-M7
