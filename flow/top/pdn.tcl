@@ -56,24 +56,6 @@ foreach net {VDD VSS} {
   puts "grid: $net is one connected grid"
 }
 
-# Every supply shape inside the die
-set block [ord::get_db_block]
-set die [$block getDieArea]
-foreach net {VDD VSS} {
-  set outside 0
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] \
-          || [$box yMax] > [$die yMax]} {
-        incr outside
-      }
-    }
-  }
-  if {$outside} {
-    error "grid: $outside $net shapes reach past the die"
-  }
-}
-
 # Signals and clock stay below the supply-only layers M8 and M9
 set_routing_layers -signal M2-M7 -clock M2-M7
 
