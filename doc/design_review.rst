@@ -260,9 +260,11 @@ in *Protocol check*.
        is shortened there if routing moves it. The budget table names the
        stage of each figure.
      - flat timing on the routed databases of both levels (run
-       ``release_1_0``: 674.8 ps and 183.5 ps, open); run ``clock_trees``
-       for the estimate, and run ``clock_routed_estimate`` for where routing
-       adds the delay
+       ``release_1_0``: 674.8 ps and 183.5 ps; run ``top_rebuild_2``, with
+       the spine tree built on a clock wire estimate from the routed
+       extraction and the H-tree kept clear of bus wires: 638.5 ps and
+       169.4 ps, open); run ``clock_trees`` for the estimate, and run
+       ``clock_routed_estimate`` for where routing adds the delay
    * - DR-26
      - serious
      - The slice's minimum-delay budget at its ports leaves about 7 ps of

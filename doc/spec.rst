@@ -653,33 +653,33 @@ reach 7,000 flops at these fan-outs.
      - measured
    * - clock pin to every tap
      - 300 ps
-     - 337.9 to 352.1 ps routed (run ``release_1_0``)
+     - 316.4 to 321.1 ps routed (run ``top_rebuild_2``)
    * - spread of the nine tap arrivals
      - 20 ps
-     - 14.3 ps routed (run ``release_1_0``)
+     - 4.8 ps routed (run ``top_rebuild_2``)
    * - slice tree, pin to flop
      - 150 ps
      - 121.8 to 210.0 ps, routed slice (runs ``slice_closure`` and
        ``release_1_0``, which built the same slice)
    * - spine tree, tap to flop
      - 150 ps
-     - 155.8 to 215.1 ps at the CTS stage, 175.9 to 282.2 ps routed (run
-       ``release_1_0``, flow's extraction)
+     - 163.8 to 226.8 ps at the CTS stage, 176.6 to 280.9 ps routed (run
+       ``top_rebuild_2``, flow's extraction)
    * - mean of slice flops against spine flops
      - within 30 ps
-     - 56.5 ps flat routed, slice 549.1 ps and spine 605.6 ps (run
-       ``release_1_0``), 10.9 ps at the CTS stage (run ``clock_trees``)
+     - 47.5 ps flat routed, slice 525.3 ps and spine 572.8 ps (run
+       ``top_rebuild_2``), 10.9 ps at the CTS stage (run ``clock_trees``)
    * - 5% late derate on the whole path
      - 23 ps
      - included in every figure above
    * - insertion delay, clock pin to any flop
      - 473 ps, against 590 ps
-     - 674.8 ps flat routed (run ``release_1_0``), 567.7 ps at the CTS stage
-       (run ``clock_trees``)
+     - 638.5 ps flat routed (run ``top_rebuild_2``), 567.7 ps at the CTS
+       stage (run ``clock_trees``)
    * - skew across the hierarchy
      - 100 ps
-     - 183.5 ps flat routed (run ``release_1_0``), 72.4 ps at the CTS stage
-       (run ``clock_trees``)
+     - 169.4 ps flat routed (run ``top_rebuild_2``), 72.4 ps at the CTS
+       stage (run ``clock_trees``)
 
 The CTS-stage figures time both levels flat on placement-estimated wires, with
 the H-tree's own extraction read over the estimate. There the totals met their
@@ -688,6 +688,14 @@ limit could carry because both trees took about the same time. Both trees are
 balanced on those estimates, and the spine tree's nets are routed on M2 and M3
 like any signal, now on M4 to M7. Routing made the spine tree about 90 to 110
 ps later, so the routed insertion and skew miss their limits (DR-25).
+
+The spine tree is now built on a clock wire estimate of 22.8 ohm/um and
+0.220 fF/um, which the release's routed extraction gives its long clock
+nets, and the H-tree keeps a free track beside its M6 and M7 wires while
+the routers run. The taps then arrive as the tree's own extraction has
+them, and the slice flops meet the insertion limit (469.1 to 571.8 ps flat).
+The spine flops still reach 638.5 ps. The latest are below the join
+merger's FIFO gates, whose gated nets run about 200 um along the band.
 
 Boundary registers of spine and slice share the clock only up to the root, so
 about 300 ps of each clock path is not common. With 5% early and late derates

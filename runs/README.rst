@@ -408,10 +408,46 @@ area counts standard cells and taps, without the macros.
      - 5,168
    * - ``top_eco_trial``
      - top
-     - ECO on the release's routed top: slew, setup and hold repair, every net but the H-tree's routed again (0 markers); setup broke from cells moved by the column step, so the stage stays out of the default build
+     - ECO on the release's routed top: slew, setup and hold repair, every net but the H-tree's routed again (0 markers); setup broke from a hold buffer on a read-data port net, so the stage stays out of the default build
      - -279.4 (flow)
      - -22,177.3 (flow)
      - -70.9 at FF (flow, TNS -3,556.8)
+     - 0
+     - 0 router markers
+     -
+   * - ``slice_clock_slew``
+     - slice
+     - seven clock trees and four global-route settings on the placed slice, to the timing before repair; none met slew, global-route timing and latency together, so the build is unchanged
+     - -526.8 second form; -56.1 best tree
+     - -168,435.4; -451.4
+     - -499.7; -109.2 at SS
+     - 0 after 45 and 12 extra iterations
+     -
+     -
+   * - ``htree_min_area``
+     - top
+     - H-tree built with the old and the new wire script on the release's placed top, with the tap report (taps unchanged); no route
+     -
+     -
+     -
+     -
+     - 2 tree shapes under M5 minimum area before, 0 after (placed tree, measured outside the flow)
+     -
+   * - ``top_edge_rail``
+     - top
+     - floorplan, grid and placement with the core one row in from the die's bottom and top edges; check_power_grid passes on VSS and VDD, placement complete with no DPL message
+     - -1.4 (placement)
+     - -9.8 (placement)
+     -
+     -
+     -
+     - 7,286
+   * - ``top_rebuild_2``
+     - top
+     - rebuilt from the floorplan on the ECO'd slice's views with the calibrated clock estimate, H-tree keep-outs and split output gates; route to its end, flat timing, sign-off of slack, clocks, electrical, routing, grid, IR and LVS
+     - -47.5 (sign-off); flat -54.8
+     - -1,324 (sign-off); flat -2,214.6
+     - -36.0 at FF (sign-off); flat -55.1
      - 0
      - 0 router markers
      -

@@ -92,3 +92,28 @@ placed, where only the 278 new and resized cells should have moved. The
 stage therefore stays out of the default build, and sign-off was not run
 on its database. Next, the cells that moved are to be listed and held, and
 the stage run again.
+
+Cause found later
+-----------------
+
+The column step was not the cause. A comparison of the two databases,
+instance by instance, found only 3 of the route stage's cells at another
+place after the ECO, none by more than 1 um, and 2,945 new cells. The worst
+path of the flow's timing (the AHB path above is only the worst of its
+path group) runs from ``m1_axi_rdata[158]`` into the read port's data
+register:
+
+.. code-block:: text
+
+     1   80.7  328.4  327.1 1312.3 ^ m1_axi_rdata[158] (in)
+     1    1.0   46.3  154.5 1466.8 ^ hold11169/Y (BUFx2_ASAP7_75t_R)
+     ...
+                            -279.4   slack (VIOLATED)
+
+The hold repair put its buffer on the port's own net, ahead of the port
+buffer that the placement holds at the column edge. The repair judged the
+new net without wire, and routed again the port net carried 80.7 fF where
+it had carried 13.8 fF. The stage now holds every port net (commit
+229f94e), so that hold buffers go in behind the port buffers. It has not
+run again.
+

@@ -10,9 +10,9 @@ rate divided by eight) in ASAP7: eight copies of one hardened slice
 (`hj_slice`, seven SRAM macros each) around a spine (`hj_gather`), 56 macros
 in all.
 
-<img src="runs/release_1_0.png" alt="routed top level of release 1.0" height="320">
+<img src="runs/top_rebuild_2.png" alt="routed top level of run top_rebuild_2" height="320">
 
-The picture shows the routed top of release 1.0: the eight slice
+The picture shows the routed top of run `top_rebuild_2`: the eight slice
 abstracts (grey), placed plain on the west and mirrored on the east, the
 read data and joined rows crossing pairs 1 and 2 on M6 (red) from the port
 buffers at the spine column's edge, and the spine column's long wires on M7
@@ -62,22 +62,56 @@ the slice is routed again on its guides, and its database is the slice's
 final one. On a copy of the release's routed slice, sign-off then read
 setup +7.7 ps at SS and hold +2.0 ps at FF, with slew and DRC passing and
 the same two router shorts, so the slice is OPEN on routing and clocks only
-(run `slice_eco_reroute`, commit f5a4125). The top has not been built again
-on the slice's new views, so the top and flat figures above are still those
-of the release.
+(run `slice_eco_reroute`, commit f5a4125).
 
-The top has an ECO stage too, out of the default build
-(`TOP_FINAL_STAGE=eco`). Its one run on the release's routed top routed to
-no marker and cut the hold TNS at FF from -26,220 to -3,557 ps in the flow's
-own timing, but setup broke to -279.4 ps, because the column step moved
-1,326 cells where 278 were new or resized (run `top_eco_trial`).
+The top was then built again on those slice views, with three clock
+changes from measured causes (run `top_rebuild_2`, commit 229f94e). The
+spine tree is built and repaired on a clock wire estimate taken from the
+release's routed extraction (22.8 ohm/um and 0.220 fF/um, against the
+19.8 ohm/um and 0.181 fF/um that it was built on). The held H-tree wires
+get a free track on each side while the routers run, so that no bus wire
+couples to them. Output-register gates whose flops spread over more than
+40 um drive them through buffers of their own. The top routed to no marker.
 
-The insertion and skew misses were traced on the release build (run
-`clock_routed_estimate`). Every spine flop moves 50 to 65 ps later from the
-tree stage's estimate to the routed extraction, and those below the large
-gates up to 95 ps. The H-tree is 20 to 32 ps later once the buses beside it
-on M6 and M7 are routed, and the spine tree's nets carry 10 to 35% more
-capacitance than the estimate gives them.
+| figure (SS, hold at FF) | release 1.0 | `top_rebuild_2` |
+|---|---|---|
+| H-tree taps, routed extraction | 337.9 to 352.1 ps, spread 14.3 ps | 316.4 to 321.1 ps, spread 4.8 ps |
+| flat insertion delay (at most 590 ps) | 674.8 ps | 638.5 ps (slice flops 469.1 to 571.8 ps, spine flops 526.2 to 638.5 ps) |
+| flat skew (at most 100 ps) | 183.5 ps | 169.4 ps |
+| flat setup, `func` | -78.2 ps | -54.8 ps |
+| flat hold, `func` | -70.4 ps | -55.1 ps; slice-to-spine boundary -3.2 ps |
+| sign-off setup, `func` | -72.5 ps | -47.5 ps (68 endpoints) |
+| sign-off hold | -42.8 ps | -36.0 ps (494 endpoints, the read ports' data registers) |
+| sign-off clock slew at TT | 242.7 ps on 91 pins | 63.3 ps on 33 pins; port skew passes |
+| sign-off slew at SS, pins over 320 ps | 175, worst 490.2 ps | 214, worst 589.3 ps |
+| VDD drop at SS | 1.21% | 0.99% |
+
+The slices now meet the insertion limit. The spine tree is still too slow,
+latest below the join merger's FIFO gates, whose gated nets run about
+200 um along the 400 um register band.
+
+The top's VSS rail at the die's bottom row is fixed in the floorplan
+(commit 8f598cc, run `top_edge_rail`): the core now stops one row short of
+the die's bottom and top edges, with the rows counted from the core's
+origin, so pdngen keeps every via and the grid check passes on both nets
+at the grid stage and on the placed top. No top has been routed and signed
+off with it yet, so the grid, LVS and IR rows stand. The two H-tree M5
+minimum-area markers were lone via pads at M5 landings, and every landing
+now gets a stub (run `htree_min_area`), also not yet checked on a routed
+top.
+
+The top's ECO stage stays out of the default build (`TOP_FINAL_STAGE=eco`).
+Its one run on the release's routed top routed to no marker and cut the
+hold TNS at FF from -26,220 to -3,557 ps in the flow's own timing, but
+setup broke to -279.4 ps, because the hold repair put a buffer on a
+read-data port net and the port net grew from 13.8 to 80.7 fF (run
+`top_eco_trial`). The stage now holds every port net and has not run again.
+
+The slice's clock slew miss was traced (run `slice_clock_slew`). Buffers
+below the ROB entry gates meet slew at the tree stage, but their nets crowd
+the two 24 um channels beside the merge buffer SRAM, and global route then
+detours the root's net round the slice (564.9 ps to the north trunk). No
+tree of seven tried met slew, global-route timing and latency together.
 
 `make handoff` ran from a clean clone of commit 29af433 with an empty HOME
 and built all 22 views and the manifest in 3 hours 29 minutes, with the top
@@ -89,27 +123,28 @@ release run is gone. The top of that build is not the release's to the bit
 ## Open items
 
 These are the rows of `signoff/pending`, each with the reason that it is
-open. The file itself has the full figures. The slice rows come from run
-`slice_eco_reroute`, the others from release 1.0.
+open. The file itself has the full figures. The slice rows come from runs
+`slice_eco_reroute` and `slice_clock_slew`, the top and flat rows from run
+`top_rebuild_2`.
 
 | item | figure and reason |
 |---|---|
-| `hj_slice:clocks` slew | 163.6 ps at TT against 60 ps on 1,974 clock pins: the slice tree's first form, whose gates drive flops spread over the ROB gap; the second form broke at global route |
+| `hj_slice:clocks` slew | 163.6 ps at TT against 60 ps on 1,974 clock pins: the slice tree's first form, whose gates drive flops spread over the ROB gap; buffering below the gates crowds the channels beside the merge buffer SRAM, and global route then detours the root's net |
 | `hj_slice:clocks` port skew | 3 of 944 port registers more than 5% of the period from the mean, worst 47.8 ps against 46.9 ps |
 | `hj_slice:routing` | 2 M4 shorts at SRAM pins, where a net runs into the macro's own obstruction, after the route stage and again after the ECO |
-| `hj_gather:grid` | 359 VSS pins and shapes cut off: the bottom row's rail lies on the die edge and pdngen removes its vias (PDN-0195); removing the edge rows broke the legalizer's region check |
+| `hj_gather:grid` | 359 VSS pins and shapes cut off: the bottom row's rail lies on the die edge and pdngen removes its vias (PDN-0195); fixed in the floorplan since (run `top_edge_rail`), not yet routed and signed off |
 | `hj_gather:routing` | 2 M5 minimum-area violations at the tops of H-tree risers; the router itself left no marker |
-| `hj_gather:ir` | VSS not measured, because its rail is not in one piece; VDD passes with 1.21% |
+| `hj_gather:ir` | VSS not measured, because its rail is not in one piece; VDD passes with 0.99% |
 | `hj_gather:drc` | 2 V1.S.2 markers, both the slice's own marker seen in two slice instances; nothing from the top's own wiring in the windows drawn |
 | `hj_gather:lvs` | VSS open at the die's bottom row, the same cut-off rail; no short |
-| `hj_gather:slack` | setup -72.5 ps at SS into the read port's address sum, outputs -16.3 ps, shift -10.0 ps; hold -42.8 ps at FF and -20.9 ps at SS at the read ports' data registers, whose clock arrives late against the ports' minimum input delay of 0 |
-| `hj_gather:clocks` | port skew, 16 of 1,312 port registers over 46.9 ps at SS (worst 57.5 ps), and clock slew 242.7 ps at TT on the output register's flops below its sixteen gates |
-| `hj_gather:electrical` | 175 pins over the 320 ps slew limit at SS, worst 490.2 ps in the release OR of pair 1 |
+| `hj_gather:slack` | setup -47.5 ps at SS into the read port's address sum, outputs -14.1 ps, shift -9.8 ps; hold -36.0 ps at FF and -19.5 ps at SS at the read ports' data registers, whose clock arrives late against the ports' minimum input delay of 0 |
+| `hj_gather:clocks` | clock slew 63.3 ps at TT on 33 output-register flops below gates that drive them without a buffer; port skew passes |
+| `hj_gather:electrical` | 214 pins over the 320 ps slew limit at SS, worst 589.3 ps at a pair 3 port register, and in the release OR of pair 1 |
 | `hj_gather:levels` | the slice's own run is OPEN, not signed off |
-| `hj_gather_insertion_delay` | 674.8 ps flat against 590 ps: both trees were balanced on placement estimates, and routing made the spine tree 90 to 110 ps later (DR-25); the H-tree is 20 to 32 ps later routed from coupling on M6 and M7, and the spine tree's nets carry 10 to 35% more capacitance routed than estimated (run `clock_routed_estimate`) |
-| `hj_gather_skew` | 183.5 ps flat against 100 ps, for the same reason |
-| `hj_flat_setup` | -78.2 ps flat at SS in `func`, a pair port register of pair 1 into a slice 7 scan input, and -10.0 ps in `shift` |
-| `hj_flat_hold` | -70.4 ps flat at FF, the read ports' input registers; boundary paths -9.8 ps, slice to spine, 24 paths |
+| `hj_gather_insertion_delay` | 638.5 ps flat against 590 ps: the slices meet it (latest 571.8 ps), the spine tree takes 207 to 319 ps from its tap, latest below the join merger's FIFO gates (DR-25) |
+| `hj_gather_skew` | 169.4 ps flat against 100 ps: the spine's mean arrival is 47.5 ps after the slices' |
+| `hj_flat_setup` | -54.8 ps flat at SS in `func`, boundary paths -30.5 ps spine to slice, and -9.8 ps in `shift` |
+| `hj_flat_hold` | -55.1 ps flat at FF, the read ports' input registers; boundary paths -3.2 ps, slice to spine |
 | `hj_gather:goals` interleaved throughput | 86.89% against 95% with the beats of different bursts interleaved: the memory model holds a second beat up to 208 cycles, and no change of the grant rule, write buffer, burst caps or pacing reached 95% |
 
 Other weaknesses, known but not a sign-off item:
