@@ -271,3 +271,6 @@ The tuning loop still leaves the jogs of its earlier passes reserved, which
 moves the spine stub's jogs up to 0.83 um from their preferred heights. That
 is harmless now, and changing it would change the tuned spine stub, so it is
 left for a change of its own.
+
+The first routed top with the stubs (run ``top_rebuild_2``) passed
+sign-off's routing check, so both markers are gone.

@@ -126,6 +126,9 @@ routed top. Figures at SS, hold at FF, unless a row says otherwise.
    * - sign-off VDD drop at SS
      - 1.21%
      - 0.99% (6.3 mV)
+   * - sign-off routing
+     - 2 M5 minimum-area markers on H-tree nets
+     - passes; its only failed item was the stale pending row
    * - sign-off grid and LVS
      - 359 VSS shapes cut off, VSS open
      - the same (this build has the old floorplan)

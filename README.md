@@ -83,6 +83,7 @@ couples to them. Output-register gates whose flops spread over more than
 | sign-off setup, `func` | -72.5 ps | -47.5 ps (68 endpoints) |
 | sign-off hold | -42.8 ps | -36.0 ps (494 endpoints, the read ports' data registers) |
 | sign-off clock slew at TT | 242.7 ps on 91 pins | 63.3 ps on 33 pins; port skew passes |
+| sign-off routing | 2 M5 minimum-area markers on the H-tree | passes |
 | sign-off slew at SS, pins over 320 ps | 175, worst 490.2 ps | 214, worst 589.3 ps |
 | VDD drop at SS | 1.21% | 0.99% |
 
@@ -96,9 +97,9 @@ the die's bottom and top edges, with the rows counted from the core's
 origin, so pdngen keeps every via and the grid check passes on both nets
 at the grid stage and on the placed top. No top has been routed and signed
 off with it yet, so the grid, LVS and IR rows stand. The two H-tree M5
-minimum-area markers were lone via pads at M5 landings, and every landing
-now gets a stub (run `htree_min_area`), also not yet checked on a routed
-top.
+minimum-area markers were lone via pads at M5 landings. Every landing now
+gets a stub (run `htree_min_area`), and sign-off's routing check passes on
+the rebuilt top (run `top_rebuild_2`).
 
 The top's ECO stage stays out of the default build (`TOP_FINAL_STAGE=eco`).
 Its one run on the release's routed top routed to no marker and cut the
@@ -133,7 +134,6 @@ open. The file itself has the full figures. The slice rows come from runs
 | `hj_slice:clocks` port skew | 3 of 944 port registers more than 5% of the period from the mean, worst 47.8 ps against 46.9 ps |
 | `hj_slice:routing` | 2 M4 shorts at SRAM pins, where a net runs into the macro's own obstruction, after the route stage and again after the ECO |
 | `hj_gather:grid` | 359 VSS pins and shapes cut off: the bottom row's rail lies on the die edge and pdngen removes its vias (PDN-0195); fixed in the floorplan since (run `top_edge_rail`), not yet routed and signed off |
-| `hj_gather:routing` | 2 M5 minimum-area violations at the tops of H-tree risers; the router itself left no marker |
 | `hj_gather:ir` | VSS not measured, because its rail is not in one piece; VDD passes with 0.99% |
 | `hj_gather:drc` | 2 V1.S.2 markers, both the slice's own marker seen in two slice instances; nothing from the top's own wiring in the windows drawn |
 | `hj_gather:lvs` | VSS open at the die's bottom row, the same cut-off rail; no short |
