@@ -451,3 +451,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 0 router markers
      -
+   * - ``top_rebuild_3``
+     - top
+     - rebuilt at c34d570 with the core one row in from the die's edges; global route, and sign-off's grid check on its database (no VSS or VDD shape cut off); detailed route stopped before its end
+     - +13.3 (global route)
+     - 0 (global route)
+     - -3.6 at FF (global route)
+     - 0
+     - 17,248 after the first pass (stopped)
+     -

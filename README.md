@@ -95,8 +95,11 @@ The top's VSS rail at the die's bottom row is fixed in the floorplan
 (commit 8f598cc, run `top_edge_rail`): the core now stops one row short of
 the die's bottom and top edges, with the rows counted from the core's
 origin, so pdngen keeps every via and the grid check passes on both nets
-at the grid stage and on the placed top. No top has been routed and signed
-off with it yet, so the grid, LVS and IR rows stand. The two H-tree M5
+at the grid stage and on the placed top. Sign-off's grid check on that
+top's global-route database finds no supply pin or shape cut off (run
+`top_rebuild_3`). Its detailed route did not finish within the session, so
+no top with the fix has been routed and signed off yet, and the grid, LVS
+and IR rows stand. The two H-tree M5
 minimum-area markers were lone via pads at M5 landings. Every landing now
 gets a stub (run `htree_min_area`), and sign-off's routing check passes on
 the rebuilt top (run `top_rebuild_2`).
