@@ -458,5 +458,5 @@ area counts standard cells and taps, without the macros.
      - 0 (global route)
      - -3.6 at FF (global route)
      - 0
-     - 17,248 after the first pass (stopped)
+     - 17,248 after the first pass, 3,160 after the second (stopped)
      -

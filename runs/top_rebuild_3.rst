@@ -45,8 +45,9 @@ it writes its database, so that item says nothing about the floorplan.
 Not finished
 ------------
 
-The detailed route left 17,248 markers after its first pass (16,803 in
-``top_rebuild_2``). It ran with other work on the machine and did not reach
-its end within the session, so it was stopped, and no routed sign-off,
+The detailed route left 17,248 markers after its first pass and 3,160
+after its second (16,803 and 2,843 in ``top_rebuild_2``), at about 28
+minutes a pass with other work on the machine. It would not have reached its
+end within the session, so it was stopped there, and no routed sign-off,
 LVS, IR or flat timing ran on this floorplan. The grid, LVS and IR rows of
 ``signoff/pending`` therefore stand.
