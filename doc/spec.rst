@@ -534,7 +534,11 @@ about 146 um. From the root the tree splits to the quarter heights, then to
 each pair's latitude, 100.8 um above and below each quarter point, and ends
 in stubs of 32.6 um to the two slice clock pins. The spine's one tap comes
 off the root through three stages on folded wires of a slice branch's
-lengths, and its last stub is tuned until the tap meets the slice taps. The
+lengths, and its last stub is tuned until the tap leads the slice taps by
+10 ps at SS. The lead takes half the tap spread that the targets allow, and
+it is there because the spine's tree spans a band of 400 um where a slice's
+spans 190 um, so the spine's flops came out after the slices' (run
+``top_rebuild_2``). The
 script places 16 SLVT buffers in the spine column, all BUFx16f except the
 spine branch's second and third stages (BUFx10 and BUFx6f), which drive one
 tap where a pair buffer drives two slices, and writes a report of the nine
@@ -606,9 +610,20 @@ tap (run ``top_route_tree_wires``). Our scripts group the loads of each level
 by k-means on their positions and put an SLVT buffer at the centre of each
 group. A clock gate passes the clock in about the time of a leaf buffer once
 it is an SLVT ICGx8DC (slice) or ICGx2 (the spine's five-flop gates), so a
-gate of up to 40 flops stands with the leaves. A larger gate drives leaves of
-its own and goes in higher up, on the root or trunk net (slice) or the tap or
-main net (spine) that brings its flops nearest the mean of the others. In the
+gate of up to 40 flops stands with the leaves, unless its flops spread over
+more than 30 um (half the perimeter of their box, spine only). Such a gate
+drives them through buffers of its own and stands one level up. A larger
+gate in the slice drives leaves of its own and goes in higher up, on the
+root or trunk net that brings its flops nearest the mean of the others. The
+spine's large gates, the skid entry and the four FIFO entries of the join
+merger with 545 flops each, are cloned instead. Each clone drives a group of
+about five leaves from the group's centre and stands with the branches, so
+no gated net runs along the band. As single gates with a level of mid
+buffers below them, their gated nets ran about 200 um of M5, and their flops
+were the spine's latest, 30 ps after the rest (run ``top_rebuild_2``). The
+tap's net and the mains' and trunks' nets, which run up to 125 um along the
+band, get double spacing on M4 to M7 against coupling. The kit allows wider
+wires there only from 0.12 um (M4, M5) or 0.16 um (M6, M7). In the
 spine, early mains and trunks then get slower LVT or RVT flavours of their own
 buffer until their latest flop nears that of nine in ten, which narrows the
 spread of the spine's flops without a cell more. The slice tree has no such
@@ -630,11 +645,10 @@ spread gates, failed at global route (run ``slice_closure``).
      - 10 leaves or small gates
    * - trunk
      - 5 branches or large gates
-     - 5 branches
+     - 5 branches, spread gates or clones of the five 545-flop gates
    * - top
      - one BUFx24 root at the centre of the trunks
-     - four BUFx24 mains on the tap's net, the six 545-flop gates on the
-       tap's or a main's net
+     - 4 trunks to a BUFx24 main, the mains on the tap's net
 
 The four key banks of a slice share a small H of their own (a buffer
 between banks 1 and 2, one between each pair, one beside each bank), so all

@@ -95,6 +95,12 @@ set spine_pair_cell [setting HTREE_SPINE_PAIR_CELL BUFx6f_ASAP7_75t_SL]
 set tap_cell [setting HTREE_TAP_CELL $tree_cell]
 set max_trunk_segment [setting HTREE_TRUNK_SEGMENT 150.0]
 set spine_tolerance 0.5
+
+# The spine tap leads the slice taps, because the spine's own tree spans a
+# band of 400 um and the slice tree 190 um. Routed, the spine's flops came
+# out 47.5 ps after the slices' on the mean (run top_rebuild_2). The lead
+# takes half the tap spread of 20 ps that the specification allows.
+set spine_lead [setting HTREE_SPINE_LEAD 10.0]
 set track_step 0.384
 
 # A pair branch made longer on purpose, for the test of the tap report
@@ -636,7 +642,7 @@ proc spine_offset {stub} {
   read_spef $spef_file
   set slice_mean [mean_arrival [lmap index {0 1 2 3 4 5 6 7} {get_pins u_slice$index/clk}]]
   set spine [mean_arrival [list [get_pins htree_spine_tap/A]]]
-  return [expr {$spine - $slice_mean}]
+  return [expr {$spine - $slice_mean + $::spine_lead}]
 }
 # Secant steps on the stub length, from the slice stub length up. A stub
 # longer than the quarter branch would mean that the slice taps carry a far
@@ -651,7 +657,7 @@ for {set round 0} {$round < 6 && abs($last_offset) > $spine_tolerance} {incr rou
   lassign [list $last_stub $last_offset] stub offset
   set last_stub [expr {min($longest_stub, max($stub_length, $stub - $offset / $slope))}]
   set last_offset [spine_offset $last_stub]
-  puts [format "htree: spine stub %.1f um, spine tap %+.1f ps from the slice taps at slow" $last_stub $last_offset]
+  puts [format "htree: spine stub %.1f um, spine tap %+.1f ps from its lead on the slice taps at slow" $last_stub $last_offset]
   if {$last_stub == $longest_stub && $last_offset < 0} {
     puts [format "htree: the spine tap cannot be matched within a stub of %.1f um; check the slice clk pin load" $longest_stub]
     break
@@ -659,8 +665,8 @@ for {set round 0} {$round < 6 && abs($last_offset) > $spine_tolerance} {incr rou
 }
 set stub $last_stub
 set offset [spine_offset $stub]
-puts [format "htree: spine stub %.1f um against %.1f um for the slices, spine tap %+.1f ps from the slice mean at slow" \
-  $stub $stub_length $offset]
+puts [format "htree: spine stub %.1f um against %.1f um for the slices, spine tap %+.1f ps from its lead of %.1f ps on the slice mean at slow" \
+  $stub $stub_length $offset $spine_lead]
 
 # Summary
 foreach net $tree_nets {

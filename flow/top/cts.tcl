@@ -34,7 +34,7 @@ set spine_net [[$tap findITerm Y] getNet]
 #
 #   leaves    30 ungated flops, or 30 flops of a large gate
 #   branches  10 leaves or small gates
-#   trunks    5 branches
+#   trunks    5 branches, spread gates or gate clones
 #   mains     4 trunks, driven by the tap
 #
 # The order queue has 512 gates of five flops each, which pass the clock in
@@ -42,21 +42,45 @@ set spine_net [[$tap findITerm Y] getNet]
 # in RVT takes about twice as long), and stand with the leaves. The output
 # register's 16 gates of up to 35 flops are ICGx8DC. As ICGx2 they drove
 # their flops late, and the trunks were trimmed towards 567.1 ps in place
-# of 515.0 ps. The skid entry and the
-# four FIFO entries of the join merger have a gate of 545 flops each,
-# spread over 260 um of the band. Each becomes an SLVT ICGx8DC
-# with leaves and a level of mid buffers of its own below it, and stays
-# on the tap's net until it is placed (below).
+# of 515.0 ps.
 #
-# A gate of up to 40 flops drives them alone if they lie within 40 um (half
+# The skid entry and the four FIFO entries of the join merger have a gate
+# of 545 flops each, spread over 260 um of the band. Each gate is cloned,
+# one SLVT ICGx8DC for each group of about five of its leaves, placed at
+# the group's centre and standing with the branches. As one gate with mid
+# buffers below it, its gated net ran about 200 um of M5, and routed, its
+# flops were the spine's latest, 30 ps after the rest (run top_rebuild_2).
+#
+# A gate of up to 40 flops drives them alone if they lie within 30 um (half
 # the perimeter of their box). Otherwise it drives them through buffers of
 # its own and stands with the branches, one level up. Driven alone, the
 # output register's gates, whose flops spread along the band, left 242.7 ps
-# of clock slew at TT against 60 ps (run release_1_0).
+# of clock slew at TT against 60 ps (run release_1_0), and with a limit of
+# 40 um, 63.3 ps on 33 pins (run top_rebuild_2).
+proc clone_gate {inst count} {
+  set block [ord::get_db_block]
+  set gates [list $inst]
+  for {set index 1} {$index < $count} {incr index} {
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$index]
+    foreach pin {ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$clone findITerm $pin] connect $net
+      }
+    }
+    set gated_net [odb::dbNet_create $block [$inst getName]_clone_${index}_gclk]
+    $gated_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $gated_net
+    $clone setPlacementStatus PLACED
+    lappend gates $clone
+  }
+  return $gates
+}
+
 set small_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set large_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set gate_limit 40
-set gate_spread 40.0
+set gate_spread 30.0
 set small_gates {}
 set split_gates {}
 set large_gates {}
@@ -88,11 +112,14 @@ foreach iterm [$spine_net getITerms] {
   $inst swapMaster $large_gate
   set index [llength $large_gates]
   set leaves [drive_groups [sink_groups $sinks 30] BUFx16f_ASAP7_75t_SL spine_gate_leaf_$index]
-  set mids [drive_groups [sink_groups $leaves 5] BUFx16f_ASAP7_75t_SL spine_gate_mid_$index]
-  foreach input $mids {
-    $input connect $gated_net
+  set groups [sink_groups $leaves 5]
+  foreach group $groups gate [clone_gate $inst [llength $groups]] {
+    foreach input $group {
+      $input connect [[$gate findITerm GCLK] getNet]
+    }
+    $gate setLocation {*}[pin_centre $group]
+    lappend split_gates [$gate findITerm CLK]
   }
-  $inst setLocation {*}[pin_centre $mids]
   lappend large_gates $iterm
 }
 
@@ -103,7 +130,7 @@ set mains [drive_groups [sink_groups $trunks 4] BUFx24_ASAP7_75t_SL spine_main]
 foreach input $mains {
   $input connect $spine_net
 }
-puts [format "cts: %d ungated flops on %d leaves, %d small, %d split and %d large gates, %d branches, %d trunks, %d mains" \
+puts [format "cts: %d ungated flops on %d leaves, %d small gates, %d split gates and gate clones, %d large gates, %d branches, %d trunks, %d mains" \
   [llength $ungated] [llength $leaves] [llength $small_gates] [llength $split_gates] [llength $large_gates] \
   [llength $branches] [llength $trunks] [llength $mains]]
 
@@ -112,28 +139,6 @@ set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -clk_nets hclk -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -repair_clock_nets
 set_propagated_clock [all_clocks]
-adopt_new_cells
-detailed_placement
-estimate_parasitics -placement
-
-# Large gates
-# Below the mains, the flops of the large gates came out up to 70 ps after
-# the others. Each large gate goes on the tap's net or a main's net,
-# whichever brings its flops nearest the mean of the rest, at most three to
-# a net.
-set large_entries {}
-set gated {}
-foreach clock_pin $large_gates {
-  set registers [registers_below [[[$clock_pin getInst] findITerm GCLK] getNet]]
-  lappend large_entries [list $clock_pin $registers]
-  foreach iterm $registers {
-    dict set gated $iterm 1
-  }
-}
-set others [lmap iterm [registers_below $spine_net] {expr {[dict exists $gated $iterm] ? [continue] : $iterm}}]
-set upper [concat [list $spine_net] [lmap input $mains {[[$input getInst] findITerm Y] getNet}]]
-set errors [hang_on_tree $large_entries $upper [mean_late $others] 3 3]
-puts [format "cts: large gates within %.1f ps of the other spine flops' mean" [tcl::mathfunc::max {*}$errors]]
 adopt_new_cells
 detailed_placement
 estimate_parasitics -placement
@@ -229,6 +234,34 @@ for {set pads 0} {$pads <= 8} {incr pads} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Spaced upper levels
+# The tap's net and the mains' and trunks' nets run up to 125 um along the
+# band. Routed at default spacing, the tap's net took 52.5 ps from the tap
+# to the farthest main, with a 176.7 ps edge there, and these nets carried
+# 20 to 30% more capacitance than estimated, much of it coupling (run
+# top_rebuild_2). They get double spacing on M4 to M7, at minimum width,
+# since the kit allows a wider wire there only from 0.12 um (M4, M5) or
+# 0.16 um (M6, M7), with 72 nm to its neighbours. The rule covers every
+# layer up to M7, because the global route's parasitics estimate stops on a
+# segment of a layer that a net's rule leaves out.
+set tech [ord::get_db_tech]
+set spaced_rule [odb::dbTechNonDefaultRule_create $block spine_spacing]
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  set layer [$tech findLayer $name]
+  set layer_rule [odb::dbTechLayerRule_create $spaced_rule $layer]
+  $layer_rule setWidth [$layer getWidth]
+  $layer_rule setSpacing [expr {($name in {M4 M5 M6 M7} ? 2 : 1) * [$layer getSpacing]}]
+}
+set spaced_nets [lsort -unique [lmap input $mains {$input getNet}]]
+foreach driver [concat $main_drivers $trunk_drivers] {
+  lappend spaced_nets [[output_pin $driver] getNet]
+}
+foreach net $spaced_nets {
+  $net setNonDefaultRule $spaced_rule
+}
+puts "cts: [llength $spaced_nets] spine nets on the spaced rule"
+
 
 report_cts -out_file $report_dir/cts.txt
 report_clock_latency -clock clk > $report_dir/cts_latency.txt

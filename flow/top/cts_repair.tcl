@@ -28,8 +28,16 @@ report_corners "clock tree, before repair"
 # The functional constraints hold scan_en constant, which keeps
 # repair_design off its net of some 9,000 scan flops, slice pins and clock
 # gates, so the constant is lifted for the repair.
+#
+# Routed, 214 pins broke the 320 ps slew limit at SS, on nets of 145 to
+# 290 um from small drivers (the release bus's OR gates, port registers,
+# tie cells), where 5 had at global route. The worst, 288 um of M5 into
+# the port registers of pairs 2 and 3, read 359.5 ps at global route and
+# 589.3 ps routed (run top_rebuild_2). Wires are bounded at 120 um here,
+# on the placement estimate. Bounded at global route, the repair took over
+# 30 minutes, because it routes each of its changes again.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 120
 set_case_analysis 0 [get_ports scan_en]
 pull_into_column
 adopt_new_cells

@@ -42,7 +42,10 @@ report_corners "global route, before repair"
 # Repair on the routed estimate. The resizer routes each of its own changes
 # again as it makes them, so its time grows with the number of changes, and
 # the incremental session then routes what legalization moved.
-repair_design -slew_margin 10 -cap_margin 10
+#
+# Routed slews ran up to 1.6 times their global route estimate (run
+# top_rebuild_2), so slews get a 20% margin here.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
