@@ -74,6 +74,57 @@ foreach inst [$block getInsts] {
 }
 puts "global route: spacing rule taken off $cleared gated clock nets"
 
+# SRAM pin edges
+# Every SRAM signal pin is an M4 bar only 24 nm wide (36 nm on the ROB
+# macros) at the macro's edge, with the macro's M4 obstruction behind it.
+# Where an M5 track runs over that bar, the router may drop a V4 via onto the
+# pin, and the via's 46 nm M4 enclosure then reaches past the pin into the
+# obstruction. It did so at key bank 3 and the merge buffer and kept both
+# shorts through every repair pass, with a free track beside each. Each such
+# track is blocked on M5 along the macro, so the via lands on the next track
+# outside and reaches the pin on M4.
+set tech [ord::get_db_tech]
+set m4 [$tech findLayer M4]
+set m5 [$tech findLayer M5]
+foreach box [[$tech findVia VIA45] getBoxes] {
+  if {[$box getTechLayer] eq $m4} {
+    set enclosure [expr {([$box xMax] - [$box xMin]) / 2}]
+  }
+}
+set m5_tracks [[$block findTrackGrid $m5] getGridX]
+set m5_half_width [expr {[$m5 getWidth] / 2}]
+set blocked_tracks 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro [$inst getBBox]
+  set columns {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    dict set columns [list [$pin xMin] [$pin xMax]] 1
+  }
+  set tracks {}
+  dict for {column unused} $columns {
+    lassign $column pin_west pin_east
+    foreach track $m5_tracks {
+      set west [expr {$track - $enclosure}]
+      set east [expr {$track + $enclosure}]
+      if {$east <= $pin_west || $west >= $pin_east} continue
+      if {($west < $pin_west && $pin_west > [$macro xMin]) || ($east > $pin_east && $pin_east < [$macro xMax])} {
+        dict set tracks $track 1
+      }
+    }
+  }
+  foreach track [dict keys $tracks] {
+    odb::dbObstruction_create $block $m5 [expr {$track - $m5_half_width}] [$macro yMin] \
+      [expr {$track + $m5_half_width}] [$macro yMax]
+    puts [format "global route: M5 track at x = %.3f um blocked over %s" \
+      [ord::dbu_to_microns $track] [$inst getName]]
+    incr blocked_tracks
+  }
+}
+puts "global route: $blocked_tracks M5 tracks blocked over SRAM pins"
+
 detailed_placement
 global_connect
 puts "global route: [llength $scan_ports] scan port buffers"
