@@ -460,3 +460,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 17,248 after the first pass, 3,160 after the second (stopped)
      -
+   * - ``slice_sram_pin_shorts``
+     - slice
+     - route and ECO again on the unchanged global route, with the M5 track over each SRAM pin column blocked (7 tracks); sign-off of routing, slack, electrical, DRC, equivalence and LVS on the ECO's database (routing fails only on its stale pending row)
+     - +5.5
+     - 0
+     - +1.0
+     - 0
+     - 0 router markers at route and ECO (2 and 2 before), DRC clean in the 48 windows drawn
+     - 5,168
