@@ -453,12 +453,12 @@ area counts standard cells and taps, without the macros.
      -
    * - ``top_rebuild_3``
      - top
-     - rebuilt at c34d570 with the core one row in from the die's edges; global route, and sign-off's grid check on its database (no VSS or VDD shape cut off); detailed route stopped before its end
-     - +13.3 (global route)
-     - 0 (global route)
-     - -3.6 at FF (global route)
+     - rebuilt at c34d570 with the core one row in from the die's edges; route to its end on a second attempt, sign-off's grid, LVS and IR checks on the routed top (all items pass, VSS measured at 0.84%)
+     - -66.6 (flow, routed)
+     - -4,653.0 (flow, routed)
+     - -39.7 at FF (flow, routed)
      - 0
-     - 17,248 after the first pass, 3,160 after the second (stopped)
+     - 0 router markers (first attempt stopped at 3,160)
      -
    * - ``slice_sram_pin_shorts``
      - slice
