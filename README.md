@@ -97,9 +97,9 @@ the die's bottom and top edges, with the rows counted from the core's
 origin, so pdngen keeps every via and the grid check passes on both nets
 at the grid stage and on the placed top. Sign-off's grid check on that
 top's global-route database finds no supply pin or shape cut off (run
-`top_rebuild_3`). Its detailed route did not finish within the session, so
-no top with the fix has been routed and signed off yet, and the grid, LVS
-and IR rows stand. The two H-tree M5
+`top_rebuild_3`). Routed to its end, that top passed every item of
+sign-off's grid, LVS and IR checks (VDD drop 0.96%, VSS 0.84%, VSS measured
+for the first time), so those rows are closed. The two H-tree M5
 minimum-area markers were lone via pads at M5 landings. Every landing now
 gets a stub (run `htree_min_area`), and sign-off's routing check passes on
 the rebuilt top (run `top_rebuild_2`).
@@ -129,25 +129,19 @@ release run is gone. The top of that build is not the release's to the bit
 These are the rows of `signoff/pending`, each with the reason that it is
 open. The file itself has the full figures. The slice rows come from runs
 `slice_eco_reroute` and `slice_clock_slew`, the top and flat rows from run
-`top_rebuild_2`.
+`top_rebuild_4` unless a row names another.
 
 | item | figure and reason |
 |---|---|
-| `hj_slice:clocks` slew | 163.6 ps at TT against 60 ps on 1,974 clock pins: the slice tree's first form, whose gates drive flops spread over the ROB gap; buffering below the gates crowds the channels beside the merge buffer SRAM, and global route then detours the root's net |
-| `hj_slice:clocks` port skew | 3 of 944 port registers more than 5% of the period from the mean, worst 47.8 ps against 46.9 ps |
-| `hj_slice:routing` | 2 M4 shorts at SRAM pins, where a net runs into the macro's own obstruction, after the route stage and again after the ECO |
-| `hj_gather:grid` | 359 VSS pins and shapes cut off: the bottom row's rail lies on the die edge and pdngen removes its vias (PDN-0195); fixed in the floorplan since (run `top_edge_rail`), not yet routed and signed off |
-| `hj_gather:ir` | VSS not measured, because its rail is not in one piece; VDD passes with 0.99% |
 | `hj_gather:drc` | 2 V1.S.2 markers, both the slice's own marker seen in two slice instances; nothing from the top's own wiring in the windows drawn |
-| `hj_gather:lvs` | VSS open at the die's bottom row, the same cut-off rail; no short |
-| `hj_gather:slack` | setup -47.5 ps at SS into the read port's address sum, outputs -14.1 ps, shift -9.8 ps; hold -36.0 ps at FF and -19.5 ps at SS at the read ports' data registers, whose clock arrives late against the ports' minimum input delay of 0 |
-| `hj_gather:clocks` | clock slew 63.3 ps at TT on 33 output-register flops below gates that drive them without a buffer; port skew passes |
-| `hj_gather:electrical` | 214 pins over the 320 ps slew limit at SS, worst 589.3 ps at a pair 3 port register, and in the release OR of pair 1 |
-| `hj_gather:levels` | the slice's own run is OPEN, not signed off |
-| `hj_gather_insertion_delay` | 638.5 ps flat against 590 ps: the slices meet it (latest 571.8 ps), the spine tree takes 207 to 319 ps from its tap, latest below the join merger's FIFO gates (DR-25) |
-| `hj_gather_skew` | 169.4 ps flat against 100 ps: the spine's mean arrival is 47.5 ps after the slices' |
-| `hj_flat_setup` | -54.8 ps flat at SS in `func`, boundary paths -30.5 ps spine to slice, and -9.8 ps in `shift` |
-| `hj_flat_hold` | -55.1 ps flat at FF, the read ports' input registers; boundary paths -3.2 ps, slice to spine |
+| `hj_gather:slack` | setup -51.5 ps at SS into the read port's address sum, -2.7 ps in `shift`; hold -20.1 ps at FF and -14.2 ps at TT at the read ports' data registers, whose clock arrives late against the ports' minimum input delay of 0; hold at SS passes |
+| `hj_gather:clocks` | clock slew 68.1 ps at TT on 29 flops below a leaf of the cloned join merger FIFO gates; port skew passes |
+| `hj_gather:electrical` | 47 pins over the 320 ps slew limit at SS, worst 385.0 ps at `m1_axi_arburst[1]` (214 pins, worst 589.3 ps, before wires were bounded at 120 um) |
+| `hj_gather:routing` | 1 M3 corner spacing marker next to the held H-tree root wire, which the router did not report; cause not traced |
+| `hj_gather:levels` | no whole run of the slice has passed at its own level since the release |
+| `hj_gather_skew` | 103.4 ps flat against 100 ps, all inside the slices of the first tree form (474.4 to 577.8 ps); the spine's mean is 7.1 ps after the slices'; the slice with cloned gates (68.8 ps from its pin) is not yet in a top |
+| `hj_flat_setup` | -51.5 ps flat at SS in `func`, boundary paths -7.6 ps spine to slice; `shift` not measured on this top |
+| `hj_flat_hold` | -16.2 ps flat at FF, the read ports' input registers; boundary paths pass (+44.0 ps) |
 | `hj_gather:goals` interleaved throughput | 86.89% against 95% with the beats of different bursts interleaved: the memory model holds a second beat up to 208 cycles, and no change of the grant rule, write buffer, burst caps or pacing reached 95% |
 
 Other weaknesses, known but not a sign-off item:
