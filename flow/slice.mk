@@ -72,11 +72,11 @@ $(SLICE_DIR)/place.odb: $(SLICE_DIR)/gpl.odb \
 	$(call slice_run,place,$(SLICE_OPENROAD) flow/slice/place.tcl)
 
 $(SLICE_DIR)/cts.odb: $(SLICE_DIR)/place.odb \
-  $(call content,$(SLICE_STAMP)-cts,flow/slice/cts.tcl flow/slice/scan_stitch.tcl $(SLICE_SDC) $(SLICE_COMMON))
+  $(call content,$(SLICE_STAMP)-cts,flow/slice/cts.tcl flow/slice/clock_balance.tcl flow/slice/scan_stitch.tcl $(SLICE_SDC) $(SLICE_COMMON))
 	$(call slice_run,cts,$(SLICE_OPENROAD) flow/slice/cts.tcl)
 
 $(SLICE_DIR)/grt.odb: $(SLICE_DIR)/cts.odb \
-  $(call content,$(SLICE_STAMP)-grt,flow/slice/grt.tcl $(SLICE_SDC) $(SLICE_COMMON))
+  $(call content,$(SLICE_STAMP)-grt,flow/slice/grt.tcl flow/slice/clock_balance.tcl $(SLICE_SDC) $(SLICE_COMMON))
 	$(call slice_run,grt,$(SLICE_OPENROAD) flow/slice/grt.tcl)
 
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/grt.odb $(call content,$(SLICE_STAMP)-route,flow/slice/route.tcl $(SLICE_COMMON))

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/../common/openroad.tcl
 source [file dirname [info script]]/../common/clock_tree.tcl
+source [file dirname [info script]]/clock_balance.tcl
 
 read_views {slow fast}
 read_db $build_dir/place.odb
@@ -46,8 +47,9 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk"
 #
 #   leaves    30 ungated flops, or 30 flops of a large gate
 #   branches  8 leaves or small gates
-#   trunks    5 branches or large gates
-#   root      every trunk, at their centre
+#   trunks    7 branches or large gates
+#   mains     4 trunks
+#   root      every main, at their centre
 #
 # A gate goes in at the level whose delay below matches its own. Every
 # gate becomes an SLVT ICGx8DC, which passes the clock in about the time of
@@ -56,12 +58,95 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk"
 # them alone and stands with the leaves. A larger gate gets leaves of its
 # own and stands with the branches. The root
 # stands in the middle and not at the pin, because its net is the longest:
-# from the pin it reached the far trunks 70 ps after the near ones.
+# from the pin it reached the far trunks 70 ps after the near ones. With
+# the root on all 16 trunks, its global-routed net carried 84 fF and
+# reached the west trunks across the merge buffer SRAM 50 ps after the
+# nearest, so four mains now share the die between them.
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set gate_limit 40
+
+# Spread gates cloned by location
+# Each ROB entry gate drives 31 flops that lie bit by bit across the whole
+# ROB gap, and driven alone they left 1,974 clock pins over the 60 ps slew
+# limit at TT. Buffers below the gate crowded the two channels beside the
+# merge buffer SRAM, and global route then detoured the root's net (run
+# slice_clock_slew). So a small gate whose flops spread over more than
+# clone_spread um (half perimeter) is cloned instead: its flops are halved
+# across their longer side until each group fits, and each group gets its
+# own gate at its centre, on the same enable. The clones stand with the
+# leaves and take their clock from the nearest branch, so no level and no
+# long clock net is added. The enable net crosses the gap in their place.
+#
+# A group also stays under clone_load flop-um (flops times spread): the 16
+# pair queue entry gates drive 34 flops each over 40 to 55 um, and those
+# under the spread limit still left 64 pins at up to 78 ps at TT.
+set clone_spread 50
+set clone_load 1200
+proc spread_groups {iterms limit load} {
+  set groups {}
+  set todo [list $iterms]
+  while {[llength $todo]} {
+    set todo [lassign $todo group]
+    set spread [expr {[llength $group] < 2 ? 0 : [pin_spread $group]}]
+    if {$spread <= $limit && $spread * [llength $group] <= $load} {
+      lappend groups $group
+      continue
+    }
+    set points [lmap iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      list $iterm $x $y
+    }]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    lappend todo [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  return $groups
+}
+
+# Clones of a gate, one for each group after the first; returns the clock
+# pins of the gate and its clones
+proc clone_gate {inst groups} {
+  set block [ord::get_db_block]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set clock_pins [list [$inst findITerm CLK]]
+  set index 1
+  foreach group [lrange $groups 1 end] {
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$index]
+    foreach pin {ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$clone findITerm $pin] connect $net
+      }
+    }
+    set net [odb::dbNet_create $block [$gated_net getName]_clone_$index]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [pin_centre $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    lappend clock_pins [$clone findITerm CLK]
+    incr index
+  }
+
+  # The placer put the gate near its enable logic. It goes to the middle of
+  # what it drives, so that the gated net stays short.
+  lassign [pin_centre [lindex $groups 0]] x y
+  $inst setLocation $x $y
+  return $clock_pins
+}
+
 set small_gates {}
 set large_gates {}
 set gate_leaves 0
+set cloned 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   $inst swapMaster $gate_master
@@ -79,56 +164,67 @@ foreach inst [$block getInsts] {
       $input connect $gated_net
     }
     incr gate_leaves [llength $sinks]
-    lappend large_gates $clock_pin
+    set groups [spread_groups $sinks $clone_spread $clone_load]
+    lappend large_gates {*}[clone_gate $inst $groups]
   } else {
-    lappend small_gates $clock_pin
+    set groups [spread_groups $sinks $clone_spread $clone_load]
+    lappend small_gates {*}[clone_gate $inst $groups]
   }
-
-  # The placer put the gate near its enable logic. It goes to the middle of
-  # what it drives, so that the gated net stays short.
-  lassign [pin_centre $sinks] x y
-  $inst setLocation $x $y
+  incr cloned [expr {[llength $groups] - 1}]
 }
 
 set ungated [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set leaves [drive_groups [sink_groups $ungated 30] BUFx16f_ASAP7_75t_SL clock_leaf]
 set branches [drive_groups [sink_groups [concat $leaves $small_gates] 8] BUFx16f_ASAP7_75t_SL clock_branch]
-set trunks [drive_groups [sink_groups [concat $branches $large_gates] 5] BUFx16f_ASAP7_75t_SL clock_trunk]
+set trunks [drive_groups [sink_groups [concat $branches $large_gates] 7] BUFx16f_ASAP7_75t_SL clock_trunk]
 
-set root [place_clock_buffer BUFx24_ASAP7_75t_SL clock_root {*}[pin_centre $trunks]]
-move_to_buffer $trunks $root
+set mains [drive_groups [sink_groups $trunks 4] BUFx16f_ASAP7_75t_SL clock_main]
+
+set root [place_clock_buffer BUFx24_ASAP7_75t_SL clock_root {*}[pin_centre $mains]]
+move_to_buffer $mains $root
 $root connect $clock_net
-puts [format "cts: %d ungated flops on %d leaves, %d small and %d large gates (%d leaves), %d branches, %d trunks" \
-  [llength $ungated] [llength $leaves] [llength $small_gates] [llength $large_gates] $gate_leaves \
-  [llength $branches] [llength $trunks]]
+puts [format "cts: %d ungated flops on %d leaves, %d small and %d large gates (%d clones among them, %d leaves), %d branches, %d trunks, %d mains" \
+  [llength $ungated] [llength $leaves] [llength $small_gates] [llength $large_gates] $cloned $gate_leaves \
+  [llength $branches] [llength $trunks] [llength $mains]]
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 set tree [tree_nets $clock_net]
 
-# The gated net of a large gate spans up to 70 um, so its flops came out
-# about 25 ps after the others. Each large gate is moved to the root or
-# trunk net that brings its flops nearest the mean of the rest, at most
-# three to a net.
-set large_entries {}
-set others {}
-set gated {}
-foreach clock_pin $large_gates {
-  set registers [registers_below [[[$clock_pin getInst] findITerm GCLK] getNet]]
-  lappend large_entries [list $clock_pin $registers]
-  foreach iterm $registers {
-    dict set gated $iterm 1
-  }
+# Balance
+# The k-means levels leave the flops 100 ps apart: the trunks beside the
+# root get the clock 35 ps before the far ones, and a trunk's far branch 80
+# ps after its near ones. The top's skew limit of 100 ps over all flops of
+# the top and the slices leaves the slice about 60 ps. So every driver,
+# level by level from the trunks down, is slowed while its earliest flop is
+# more than the window ahead of the tree's latest: first through the slower
+# flavours of its own master, then by pad buffers in front of its input. A
+# driver that overshoots the latest steps back and stays there. The latest
+# flop itself is not moved. Gates are left alone, because a slower gate
+# asks for its enable earlier (138 ps of setup in RVT), and their flops
+# follow their branch.
+set balance_window 45.0
+set balance_tolerance 3.0
+
+lassign [tree_range $clock_net] first last
+set balance_high $last
+set balance_low [expr {$last - $balance_window}]
+puts [format "cts: flops %.1f to %.1f ps (slow, late) before balancing, window %.1f to %.1f ps" \
+  $first $last $balance_low $balance_high]
+set main_drivers [lmap input $mains {$input getInst}]
+set trunk_drivers [lmap input $trunks {$input getInst}]
+set branch_drivers [lmap input $branches {$input getInst}]
+set leaf_drivers [concat [lmap input $leaves {$input getInst}] \
+  [lmap inst [$block getInsts] {expr {[string match gate_leaf_* [$inst getName]] ? $inst : [continue]}}]]
+foreach level {main trunk branch leaf} max_pads {1 2 1 1} judge {mean mean first first} flavours {0 0 1 1} {
+  set steps [balance_level [set ${level}_drivers] $balance_low $balance_high $balance_tolerance $max_pads 10 \
+    $judge $flavours]
+  lassign [tree_range $clock_net] first last
+  puts [format "cts: %s level balanced in %d steps, flops %.1f to %.1f ps" $level $steps $first $last]
 }
-foreach iterm [registers_below $clock_net] {
-  if {![dict exists $gated $iterm]} {
-    lappend others $iterm
-  }
-}
-set upper [concat [list [[[$root getInst] findITerm Y] getNet]] \
-  [lmap input $trunks {[[$input getInst] findITerm Y] getNet}]]
-set errors [hang_on_tree $large_entries $upper [mean_late $others] 3 3]
-puts [format "cts: large gates within %.1f ps of the other flops' mean" [tcl::mathfunc::max {*}$errors]]
+puts "cts: [tcl::mathop::+ 0 {*}[lmap {inst list} $pads {llength $list}]] pad buffers"
+detailed_placement
+estimate_parasitics -placement
 
 # Late arrival at the flops, their mean, and that mean counted from the
 # clock pin. The pin's own arrival is the SDC driver's delay, which at the

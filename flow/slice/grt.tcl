@@ -1,6 +1,8 @@
 # Slice global route on M2 to M5, with repair on the routed estimate
 
 source [file dirname [info script]]/../common/openroad.tcl
+source [file dirname [info script]]/../common/clock_tree.tcl
+source [file dirname [info script]]/clock_balance.tcl
 
 read_views {slow fast}
 read_db $build_dir/cts.odb
@@ -93,6 +95,7 @@ proc report_corners {label} {
 }
 report_corners "global route, before repair"
 
+
 # Repair on the routed estimate, and the nets that changed are routed again
 # after legalization. Hold is repaired after the tree only: on the routed
 # estimate repair_timing -hold ran for over 13 minutes on 500 to 600
@@ -123,6 +126,9 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set late_pins {}
   foreach {pin_name start_name} $late_ends {
+    # An output port's hold is left to the ECO stage, which repairs it on
+    # the routed wires
+    if {![string match */* $pin_name]} continue
     set pin [get_pins $pin_name]
     set from_port [expr {![string match */* $start_name]}]
     set setup_slack [get_property $pin slack_max]
@@ -149,6 +155,39 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_final.rpt
 estimate_parasitics -global_routing
 report_corners "global route"
+
+# Clock balance on the routed estimate
+# The tree was balanced on the placement estimate. Global route takes the
+# nets that cross beside the merge buffer SRAM on longer paths, so the
+# west half's flops came out about 20 ps later and the clones in the ROB
+# gap earlier. The branch and leaf buffers are balanced again here with
+# slower flavours only, which keep each cell's footprint and its routes.
+# Gates keep their flavour, as in the tree stage. This comes after the
+# repair, because a swap left the resizer's parasitics out of step and
+# stopped repair_design with EST-0104, estimate or incremental route
+# notwithstanding. The ECO stage repairs what the swaps shift.
+set clock_net [$block findNet clk]
+set branch_drivers {}
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clock_branch_* $name]} {
+    lappend branch_drivers $inst
+  } elseif {[string match clock_leaf_* $name] || [string match gate_leaf_* $name]} {
+    lappend leaf_drivers $inst
+  }
+}
+set balance_estimate -global_routing
+lassign [tree_range $clock_net] first last
+set balance_high $last
+set balance_low [expr {$last - 45.0}]
+puts [format "global route: flops %.1f to %.1f ps (slow, late) before balancing" $first $last]
+foreach level {branch leaf} {
+  set steps [balance_level [set ${level}_drivers] $balance_low $balance_high 3.0 0 10 first 1]
+  lassign [tree_range $clock_net] first last
+  puts [format "global route: %s level balanced in %d steps, flops %.1f to %.1f ps" $level $steps $first $last]
+}
+report_corners "global route, after balancing"
 
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 \
   > $report_dir/grt_setup.txt
