@@ -460,3 +460,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 17,248 after the first pass, 3,160 after the second (stopped)
      -
+   * - ``slice_clock_skew``
+     - slice
+     - clock tree with spread gates cloned by location, four mains and balancing at the tree stage and after global route; detailed route, ECO, views and sign-off of clocks, slack, electrical and routing (slew 62.5 ps on 9 pins, port skew passes, flops 143.2 to 211.4 ps from the pin)
+     - +27.8
+     - 0
+     - +0.9
+     - 0
+     - 1 router marker (M4 short at a merge buffer pin)
+     - 5,299
