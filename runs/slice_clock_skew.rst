@@ -235,7 +235,8 @@ What is open
   (``data[190]`` to ``data[199]``), below one leaf of that ROB buffer gate.
   Its leaves take 30 flops each along the east column, and global route
   put their nets on M2 and M3, where the tree stage's M4 and M5 estimate
-  saw about 30 ps of slew. Leaves of 24 flops were tried, but that tree's
+  saw about 30 ps of slew. On the global-route estimate five of them read
+  60.2 to 60.7 ps at TT, and routed nine read up to 62.5 ps. Leaves of 24 flops were tried, but that tree's
   root net went round the merge buffer SRAM (trials above), and its slew
   was not measured.
 - The spread is 68.2 ps, not 60 ps. At global route it read 69.8 ps, and

@@ -23,9 +23,6 @@ proc clock_input {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
 }
 
-# Through the timer, so that the resizer's parasitics stay in step. A
-# swap made in the database alone stopped the repair after global route
-# with EST-0104.
 proc swap_master {inst master} {
   replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
 }
@@ -75,9 +72,8 @@ proc pad_depth {inst} {
   return [expr {[dict exists $pads $inst] ? [llength [dict get $pads $inst]] : 0}]
 }
 
-# A driver steps up only while its latest flop stays under the tree's
-# latest by more than its last step took, so that it does not overshoot.
-# The closing rounds only step back.
+# One step along a driver's ladder: its own flavours, then its pad's
+# flavours, then another pad
 proc step_up {inst max_pads flavours} {
   global pads
   if {$flavours && [set master [slower_master $inst 1]] ne ""} {
@@ -105,12 +101,13 @@ proc step_down {inst} {
   return 1
 }
 
-# A trunk is judged by the mean of its flops and gets pads only: its input
-# edge is slow after the root's long net, and an RVT trunk then took twice
-# the delay of an SLVT one, which no tolerance could follow. The lower
-# levels are judged by their earliest flop. A driver steps up only while
-# its latest flop stays under the tree's latest by more than its last step
-# took, and one that overshoots all the same steps back and stays.
+# Mains and trunks are judged by the mean of their flops and get pads
+# only: their input edge is slow after a long net, and an RVT trunk then
+# took twice the delay of an SLVT one (64 against 34 ps), which no
+# tolerance could follow. The lower levels are judged by their earliest
+# flop. A driver steps up only while its latest flop stays under the
+# tree's latest by more than its last step took, and one that overshoots
+# all the same steps back and stays. The closing rounds only step back.
 proc balance_level {drivers low high tolerance max_pads rounds judge flavours} {
   set steps 0
   set held {}

@@ -196,13 +196,14 @@ set tree [tree_nets $clock_net]
 # root get the clock 35 ps before the far ones, and a trunk's far branch 80
 # ps after its near ones. The top's skew limit of 100 ps over all flops of
 # the top and the slices leaves the slice about 60 ps. So every driver,
-# level by level from the trunks down, is slowed while its earliest flop is
-# more than the window ahead of the tree's latest: first through the slower
-# flavours of its own master, then by pad buffers in front of its input. A
-# driver that overshoots the latest steps back and stays there. The latest
-# flop itself is not moved. Gates are left alone, because a slower gate
-# asks for its enable earlier (138 ps of setup in RVT), and their flops
-# follow their branch.
+# level by level from the mains down, is slowed while its flops are more
+# than the window ahead of the tree's latest: mains and trunks by pad
+# buffers in front of their input, branches and leaves first through the
+# slower flavours of their own cell. The latest flop itself is not moved.
+# Gates are left alone, because a slower gate asks for its enable earlier
+# (138 ps of setup in RVT), and their flops follow their branch. Large
+# gates stay on the trunk that k-means gives them: hung by arrival, one
+# went on a trunk 80 um away.
 set balance_window 45.0
 set balance_tolerance 3.0
 
