@@ -10,7 +10,8 @@ of 118.6 to 217.2 ps at SS in the slow view. The top's skew limit of
 100 ps over all flops of both levels leaves the slice about 60 ps, with
 its latest flop no later than 217 ps. This run (``slice_clock_skew``)
 built a new tree form, judged it at global route and took it through
-detailed route, the ECO stage, the views and sign-off.
+detailed route, the ECO stage, the views and sign-off, with the flow of
+commit e6f590d.
 
 Cause
 -----
