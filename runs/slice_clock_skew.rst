@@ -253,3 +253,33 @@ What is open
 - DRC, equivalence (which must prove the cloned gates as enables), LVS
   and the other groups were not run on this database, and the top was not
   built again on the new views, so the flat skew is not known.
+
+Combined with the SRAM pin blockages
+------------------------------------
+
+The tree was then built again together with the M5 blockages over the SRAM
+pin columns (run ``slice_sram_pin_shorts``), from the placed slice through
+the ECO stage, views, abstract and GDS, at the merged commit. The route
+stage ended with one marker, and the ECO stage, which routes every net
+again, with none:
+
+.. code-block:: text
+
+   eco: 0 DRC markers after detailed routing
+   eco, after slow: setup WNS 24.1 ps, TNS 0.0 ps, hold WNS 12.7 ps, TNS 0.0 ps
+   eco, after fast: setup WNS 202.1 ps, TNS 0.0 ps, hold WNS 0.4 ps, TNS 0.0 ps
+
+Sign-off's clocks, slack and routing checks then passed every item on that
+database. The clocks check failed only on its two pending rows, which had
+nothing left under them and are removed:
+
+.. code-block:: text
+
+   clocks  slew/func/TT 57.934 ps (at most 60), u_rob.g_buffer[3].data[190]$_DFF_P_/CLK; 0 of 7054 pins over
+   clocks  port_skew/func/SS/clk 0.02225 ns (at most 0.046875); 0 of 944 port registers over
+   slack   setup/func/SS 0.024099 ns, hold/func/FF 0.002756 ns
+   routing shorts 0 shorts, rules 0 violations
+
+The slow view gives the flops 142.9 to 211.7 ps from the slice pin. Equivalence,
+DRC, LVS, IR and gate-level simulation did not run on this slice, and the top
+has not been built on its views.
