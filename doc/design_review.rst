@@ -263,7 +263,10 @@ in *Protocol check*.
        ``release_1_0``: 674.8 ps and 183.5 ps; run ``top_rebuild_2``, with
        the spine tree built on a clock wire estimate from the routed
        extraction and the H-tree kept clear of bus wires: 638.5 ps and
-       169.4 ps, open); run ``clock_trees`` for the estimate, and run
+       169.4 ps; run ``top_rebuild_4``, with the large spine gates cloned
+       and the spine tap 10 ps ahead: 577.8 ps, met, and 103.4 ps, open,
+       all of it the slice tree's own spread); run ``clock_trees`` for the
+       estimate, and run
        ``clock_routed_estimate`` for where routing adds the delay
    * - DR-26
      - serious

@@ -667,33 +667,38 @@ reach 7,000 flops at these fan-outs.
      - measured
    * - clock pin to every tap
      - 300 ps
-     - 316.4 to 321.1 ps routed (run ``top_rebuild_2``)
+     - slice taps 317.3 to 322.8 ps and spine tap 313.2 ps routed, flow's
+       extraction (run ``top_rebuild_4``)
    * - spread of the nine tap arrivals
      - 20 ps
-     - 4.8 ps routed (run ``top_rebuild_2``)
+     - 9.6 ps routed, with the spine tap's lead of 10 ps (run
+       ``top_rebuild_4``)
    * - slice tree, pin to flop
      - 150 ps
-     - 121.8 to 210.0 ps, routed slice (runs ``slice_closure`` and
-       ``release_1_0``, which built the same slice)
+     - 118.6 to 217.2 ps in the first form (slow view, run
+       ``slice_eco_reroute``), 142.9 to 211.7 ps with cloned gates (run
+       ``slice_clock_skew``)
    * - spine tree, tap to flop
      - 150 ps
-     - 163.8 to 226.8 ps at the CTS stage, 176.6 to 280.9 ps routed (run
-       ``top_rebuild_2``, flow's extraction)
+     - 165.3 to 212.9 ps routed, flow's extraction (run
+       ``top_rebuild_4``), where the single large gates had taken it to
+       280.9 ps (run ``top_rebuild_2``)
    * - mean of slice flops against spine flops
      - within 30 ps
-     - 47.5 ps flat routed, slice 525.3 ps and spine 572.8 ps (run
-       ``top_rebuild_2``), 10.9 ps at the CTS stage (run ``clock_trees``)
+     - 7.1 ps flat routed, slice 532.6 ps and spine 539.7 ps (run
+       ``top_rebuild_4``), 47.5 ps before the gates were cloned (run
+       ``top_rebuild_2``)
    * - 5% late derate on the whole path
      - 23 ps
      - included in every figure above
    * - insertion delay, clock pin to any flop
      - 473 ps, against 590 ps
-     - 638.5 ps flat routed (run ``top_rebuild_2``), 567.7 ps at the CTS
-       stage (run ``clock_trees``)
+     - 577.8 ps flat routed (run ``top_rebuild_4``), 638.5 ps before the
+       gates were cloned (run ``top_rebuild_2``)
    * - skew across the hierarchy
      - 100 ps
-     - 169.4 ps flat routed (run ``top_rebuild_2``), 72.4 ps at the CTS
-       stage (run ``clock_trees``)
+     - 103.4 ps flat routed, all inside the slices of the first tree form
+       (run ``top_rebuild_4``), 169.4 ps before (run ``top_rebuild_2``)
 
 The CTS-stage figures time both levels flat on placement-estimated wires, with
 the H-tree's own extraction read over the estimate. There the totals met their

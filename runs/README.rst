@@ -478,3 +478,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 1 router marker (M4 short at a merge buffer pin)
      - 5,299
+   * - ``top_rebuild_4``
+     - top
+     - spine tree with cloned 545-flop gates, spaced upper nets, a 10 ps spine tap lead and wires bounded at 120 um, from the placed top of ``top_rebuild_3``; route to its end, sign-off of slack, electrical, clocks, routing, equivalence and structure, flat timing in ``func`` (insertion 577.8 ps, skew 103.4 ps)
+     - -51.5 (sign-off); flat -51.5
+     - -1,974 (sign-off); flat -1,966.0
+     - -20.1 at FF (sign-off); flat -16.2
+     - 0
+     - 0 router markers; sign-off routing 1 M3 corner spacing marker
+     -

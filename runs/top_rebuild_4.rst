@@ -142,3 +142,55 @@ The new routing marker lies against the H-tree's root wire, which is held
 as special wiring while the routers run. The router reported no marker, and
 the cause was not traced. Sign-off's routing check notes that nets with a
 non-default rule were held to the LEF's spacing and not to that rule's.
+
+Flat timing
+-----------
+
+Flat timing ran on both levels' routed netlists and extractions, with the
+slice of the release's ECO stage (run ``slice_eco_reroute``), in ``func`` at
+SS and FF:
+
+.. code-block:: text
+
+   flat timing: clock_insertion                  577.8
+   flat timing: clock_skew                       103.4
+   clock_spine_min 510.9, clock_spine_max 564.8, clock_spine_mean 539.7
+   clock_slice_min 474.4, clock_slice_max 577.8, clock_slice_mean 532.6
+   flat timing: setup_wns                        -51.5   (SS)
+   flat timing: boundary_setup_wns_spine_to_slice -7.6   (SS)
+   flat timing: hold_wns                         -16.2   (FF)
+   flat timing: boundary_hold_wns                44.0    (FF)
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat figure (SS, hold at FF)
+     - ``top_rebuild_2``
+     - this run
+   * - insertion delay (at most 590 ps)
+     - 638.5 ps
+     - 577.8 ps, met
+   * - skew (at most 100 ps)
+     - 169.4 ps
+     - 103.4 ps
+   * - spine flops
+     - 526.2 to 638.5 ps, mean 572.8 ps
+     - 510.9 to 564.8 ps, mean 539.7 ps
+   * - slice flops
+     - 469.1 to 571.8 ps, mean 525.3 ps
+     - 474.4 to 577.8 ps, mean 532.6 ps
+   * - setup, ``func``
+     - -54.8 ps
+     - -51.5 ps (TNS -1,966.0 ps)
+   * - hold, ``func``
+     - -55.1 ps; boundary -3.2 ps
+     - -16.2 ps (TNS -1,970.9 ps); boundary +44.0 ps
+
+The insertion delay now meets its limit, and the spine's flops lie inside
+the slices' range. The whole of the remaining skew is the slice tree's own
+spread: this top holds the slice's first tree form, whose flops lie 118.6 to
+217.2 ps from the slice pin. The slice with cloned gates (run
+``slice_clock_skew``) narrows that to 142.9 to 211.7 ps, but no top has
+been built on its views yet. The ``shift`` sessions of flat timing did not
+finish before the end of the session, and the top ECO stage, DRC and the
+scan and reset simulations did not run on this top.

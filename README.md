@@ -124,6 +124,40 @@ that build planned no stage of either level, so the stamp fault of the
 release run is gone. The top of that build is not the release's to the bit
 (see the weaknesses below).
 
+The spine tree was then rebuilt (run `top_rebuild_4`, commit 4d90b0f). The
+join merger's five 545-flop gates are cloned, one clone for each group of
+about five leaves at the group's centre, so that no gated net runs along the
+band. The spine tap leads the slice taps by 10 ps, half the allowed tap
+spread, because the spine's tree spans the 400 um band. The tree's upper
+nets get double spacing, and the repair after the tree bounds wires at
+120 um. The top routed to no marker.
+
+| figure (SS, hold at FF) | `top_rebuild_2` | `top_rebuild_4` |
+|---|---|---|
+| flat insertion delay (at most 590 ps) | 638.5 ps | 577.8 ps (met) |
+| flat skew (at most 100 ps) | 169.4 ps | 103.4 ps, all inside the slices (474.4 to 577.8 ps) |
+| spine flops, flat | 526.2 to 638.5 ps | 510.9 to 564.8 ps |
+| tap spread, routed, SS | 4.8 ps | 9.6 ps (with the 10 ps lead) |
+| flat setup / hold, `func` | -54.8 / -55.1 ps | -51.5 / -16.2 ps; boundary hold +44.0 ps |
+| sign-off setup / hold | -47.5 / -36.0 ps | -51.5 / -20.1 ps |
+| slew pins over 320 ps at SS | 214, worst 589.3 ps | 47, worst 385.0 ps |
+| clock slew at TT | 63.3 ps on 33 pins | 68.1 ps on 29 pins |
+| sign-off routing | passes | 1 M3 corner spacing marker by the H-tree root wire |
+
+Equivalence and structure pass on that top, so the gate clones are proved
+as enables.
+
+Two slice changes landed beside it. The M5 track over each SRAM pin column
+is blocked, since a via dropped onto a 24 nm pin reached into the macro's
+obstruction, and the two M4 shorts are gone (run `slice_sram_pin_shorts`).
+Slice gates whose flops spread widely are cloned by location, with four mains
+below the root and balancing at the tree stage and after global route (run
+`slice_clock_skew`). With both, the slice routes to no marker, and sign-off's
+clocks (slew 57.9 ps at TT, port skew within limits), slack and routing checks
+pass. Its flops then lie 142.9 to 211.7 ps from the slice pin, where the first
+form spread them from 118.6 to 217.2 ps. No top has been built on that slice
+yet, and the remaining flat skew is that slice spread.
+
 ## Open items
 
 These are the rows of `signoff/pending`, each with the reason that it is
