@@ -185,12 +185,14 @@ SS and FF:
    * - hold, ``func``
      - -55.1 ps; boundary -3.2 ps
      - -16.2 ps (TNS -1,970.9 ps); boundary +44.0 ps
+   * - setup / hold at FF, ``shift``
+     - -9.8 / -54.4 ps
+     - -2.7 / -13.5 ps (-8.6 ps at SS)
 
 The insertion delay now meets its limit, and the spine's flops lie inside
 the slices' range. The whole of the remaining skew is the slice tree's own
 spread: this top holds the slice's first tree form, whose flops lie 118.6 to
 217.2 ps from the slice pin. The slice with cloned gates (run
 ``slice_clock_skew``) narrows that to 142.9 to 211.7 ps, but no top has
-been built on its views yet. The ``shift`` sessions of flat timing did not
-finish before the end of the session, and the top ECO stage, DRC and the
-scan and reset simulations did not run on this top.
+been built on its views yet. The top ECO stage, DRC and the scan and reset
+simulations did not run on this top.

@@ -174,8 +174,8 @@ open. The file itself has the full figures. The slice rows come from runs
 | `hj_gather:routing` | 1 M3 corner spacing marker next to the held H-tree root wire, which the router did not report; cause not traced |
 | `hj_gather:levels` | no whole run of the slice has passed at its own level since the release |
 | `hj_gather_skew` | 103.4 ps flat against 100 ps, all inside the slices of the first tree form (474.4 to 577.8 ps); the spine's mean is 7.1 ps after the slices'; the slice with cloned gates (68.8 ps from its pin) is not yet in a top |
-| `hj_flat_setup` | -51.5 ps flat at SS in `func`, boundary paths -7.6 ps spine to slice; `shift` not measured on this top |
-| `hj_flat_hold` | -16.2 ps flat at FF, the read ports' input registers; boundary paths pass (+44.0 ps) |
+| `hj_flat_setup` | -51.5 ps flat at SS in `func`, boundary paths -7.6 ps spine to slice, and -2.7 ps in `shift` |
+| `hj_flat_hold` | -16.2 ps flat at FF in `func` and -13.5 ps in `shift`, the read ports' input registers; boundary paths pass (+44.0 ps) |
 | `hj_gather:goals` interleaved throughput | 86.89% against 95% with the beats of different bursts interleaved: the memory model holds a second beat up to 208 cycles, and no change of the grant rule, write buffer, burst caps or pacing reached 95% |
 
 Other weaknesses, known but not a sign-off item:
