@@ -135,6 +135,19 @@ module hj_read_port
     end
   end
 
+  // Local copy of GATHER_BASE
+  // The base register sits between the two ports and reached each address
+  // sum over some 250 um of wire, so every port keeps a copy beside its
+  // adders. Bursts are therefore held for two cycles after a write of the
+  // base, while the copy and then the low sum take the new value.
+  logic [39:6] base;
+  logic        base_settling;
+
+  always_ff @(posedge clk) begin
+    base <= gather_base;
+    base_settling <= base_written;
+  end
+
   // Issue register between the arbiter and the address channel. The low half
   // of the address is added again in every cycle that the request waits
   // here, so that it always follows the current GATHER_BASE.
@@ -150,7 +163,7 @@ module hj_read_port
   logic                  skid_valid;
 
   assign address_free = !arvalid || arready;
-  assign present = issue_valid && !skid_valid && !base_written;
+  assign present = issue_valid && !skid_valid && !base_written && !base_settling;
   assign issue_free = !issue_valid || present;
   assign issue = issue_free && (request != 4'd0) && running;
 
@@ -162,13 +175,13 @@ module hj_read_port
   logic [LOW_BITS:0]          held_low_sum;
 
   for (genvar s = 0; s < 4; s++) begin : g_head_sum
-    assign head_low_sum[s] = (LOW_BITS + 1)'(prefix_sum(SUM_BITS'(gather_base[LOW_BITS+5:6]),
+    assign head_low_sum[s] = (LOW_BITS + 1)'(prefix_sum(SUM_BITS'(base[LOW_BITS+5:6]),
                                                         SUM_BITS'(head_low_row[s]), 1'b0));
   end
 
   assign granted_request = head_request[grant_index];
   assign granted_low_sum = head_low_sum[grant_index];
-  assign held_low_sum = (LOW_BITS + 1)'(prefix_sum(SUM_BITS'(gather_base[LOW_BITS+5:6]),
+  assign held_low_sum = (LOW_BITS + 1)'(prefix_sum(SUM_BITS'(base[LOW_BITS+5:6]),
                                                    SUM_BITS'(issue_request.row[LOW_BITS-1:0]), 1'b0));
   assign next_request = issue ? granted_request : issue_request;
   assign low_sum = issue ? granted_low_sum : held_low_sum;
@@ -197,13 +210,12 @@ module hj_read_port
     low_sum_q <= low_sum;
   end
 
-  // Address channel. In the cycle after a write of GATHER_BASE the low half
-  // still comes from the old base, so no burst is presented then.
+  // Address channel
   logic [HIGH_BITS-1:0]            high_sum;
   logic [39:6]                     present_address;
   logic [SLICE_BITS+SLOT_BITS-1:0] present_id;
 
-  assign high_sum = HIGH_BITS'(prefix_sum(SUM_BITS'(gather_base[39:LOW_BITS+6]),
+  assign high_sum = HIGH_BITS'(prefix_sum(SUM_BITS'(base[39:LOW_BITS+6]),
                                           SUM_BITS'(issue_request.row[ROW_BITS-1:LOW_BITS]), low_sum_q[LOW_BITS]));
   assign present_address = {high_sum, low_sum_q[LOW_BITS-1:0]};
   assign present_id = {PORT, issue_slice, issue_request.slot};

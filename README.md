@@ -202,7 +202,7 @@ Other weaknesses, known but not a sign-off item:
 
 The RTL is frozen at commit 4fc0a89. A later RTL change needs a reason
 from a report, a review finding or a failing test, and the bench's coverage
-is part of the landing checks from then on. Four sets of changes have followed.
+is part of the landing checks from then on. Five sets of changes have followed.
 
 The AHB-Lite slave's flag for a transfer taken while its reset synchronizer
 releases no longer holds itself in reset, because the gate-level runs from a
@@ -237,6 +237,16 @@ and the routed top still missed setup by 103.8 ps from `m_axis_join_tready`
 into that gate's enable (run `top_closure`). The gates stand with the leaf
 buffers and see the clock near the mean. The bench, mutants and coverage
 give the same figures as before.
+
+The fifth change is in the read ports. Each port keeps a registered copy of
+`GATHER_BASE` beside its address adders and presents no burst for two
+cycles after a write of the base, where it waited one. The routed top
+missed setup by 51.5 ps from the base register into the read port's
+address sum, because the placer left the one register between the two
+ports and its bits reached each port over about 490 ps of buffered wire
+(run `top_rebuild_4`). A write of the base is acknowledged over the AHB
+handshake many core cycles later, so the interface is unchanged. The bench
+gives the same figures as before.
 
 The outline that 53% slice utilization gave is the slice's 115.128 x
 190.080 um die (21,883.5 um2) with a 110.808 x 185.760 um core (20,583.7
