@@ -137,11 +137,28 @@ proc write_steps {net steps} {
 # root net carried 13.7 of its 52.2 fF as coupling to bus wires (run
 # clock_routed_estimate). An obstruction one pitch wider on each side holds
 # those tracks free while the nets are held.
+#
+# The via stacks down to the tree buffers get the same boxes on M3 to M5.
+# The detailed router left an M3 wire 13 nm from the corner of a held VIA23
+# at the south half buffer, a corner spacing marker that sign-off found and
+# the router did not (run top_rebuild_4).
 proc keep_out_boxes {net} {
   set boxes {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} continue
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          if {[$layer getName] ni {M3 M4 M5}} continue
+          set pitch [$layer getPitch]
+          lappend boxes [list $layer [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] \
+            [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}]]
+        }
+        continue
+      }
       set layer [$box getTechLayer]
       if {[$layer getName] ni {M6 M7}} continue
       set pitch [$layer getPitch]
