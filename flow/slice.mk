@@ -79,12 +79,12 @@ $(SLICE_DIR)/grt.odb: $(SLICE_DIR)/cts.odb \
   $(call content,$(SLICE_STAMP)-grt,flow/slice/grt.tcl flow/slice/clock_balance.tcl $(SLICE_SDC) $(SLICE_COMMON))
 	$(call slice_run,grt,$(SLICE_OPENROAD) flow/slice/grt.tcl)
 
-$(SLICE_DIR)/route.odb: $(SLICE_DIR)/grt.odb $(call content,$(SLICE_STAMP)-route,flow/slice/route.tcl $(SLICE_COMMON))
+$(SLICE_DIR)/route.odb: $(SLICE_DIR)/grt.odb $(call content,$(SLICE_STAMP)-route,flow/slice/route.tcl flow/common/cut_guard.tcl $(SLICE_COMMON))
 	$(call slice_run,route,$(SLICE_ROUTE_OPENROAD) flow/slice/route.tcl)
 
 # Slew, setup and hold repair on the routed database, then the whole slice
 # routed again on its guides
-$(SLICE_DIR)/eco.odb: $(SLICE_DIR)/route.odb $(call content,$(SLICE_STAMP)-eco,flow/slice/eco.tcl $(SLICE_SDC) $(SLICE_COMMON))
+$(SLICE_DIR)/eco.odb: $(SLICE_DIR)/route.odb $(call content,$(SLICE_STAMP)-eco,flow/slice/eco.tcl flow/common/cut_guard.tcl $(SLICE_SDC) $(SLICE_COMMON))
 	$(call slice_run,eco,$(SLICE_ROUTE_OPENROAD) flow/slice/eco.tcl)
 	@grep -E "^eco" $(call slice_log,eco)
 

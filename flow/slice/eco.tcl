@@ -1,6 +1,7 @@
 # Slice ECO on the routed database: hold and setup repair on extracted parasitics
 
 source [file dirname [info script]]/../common/openroad.tcl
+source [file dirname [info script]]/../common/cut_guard.tcl
 
 read_views {slow fast}
 read_db $build_dir/route.odb
@@ -80,6 +81,26 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 
+# Clock leaves that the balance slowed
+# The balance after global route steps early leaves to LVT or RVT, which
+# also slows their output edge. After the route of run slice_v1_corner, six
+# flops below an RVT leaf saw 60.8 ps of clock slew at TT against the
+# limit of 60 ps, and 65.7 ps at SS here. A leaf whose flops see more than
+# 55 ps at the slow corner goes back to SLVT, which keeps its footprint.
+set restored {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 55.0} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $cell ref_name] -> base]} {
+    dict set restored [get_full_name $cell] ${base}SL
+  }
+}
+dict for {name master} $restored {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+}
+puts "eco: [dict size $restored] slowed clock leaves back to SLVT: [dict keys $restored]"
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [$inst getMaster]} {
@@ -116,7 +137,9 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set guards [guard_gate_cuts]
 detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 1 -verbose 1
+remove_gate_cut_guards $guards
 set markers 0
 if {[file exists $report_dir/eco_drc.rpt]} {
   set channel [open $report_dir/eco_drc.rpt]

@@ -1,6 +1,7 @@
 # Slice detailed route on M2 to M5, antenna check and fill
 
 source [file dirname [info script]]/../common/openroad.tcl
+source [file dirname [info script]]/../common/cut_guard.tcl
 
 read_views slow
 read_db $build_dir/grt.odb
@@ -11,7 +12,9 @@ file mkdir $report_dir
 # The router runs to its end and writes the markers of every pass beside
 # the final report (route_drc.rpt-N.rpt).
 set_routing_layers -signal M2-M5 -clock M2-M5
+set guards [guard_gate_cuts]
 detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1
+remove_gate_cut_guards $guards
 set markers 0
 if {[file exists $report_dir/route_drc.rpt]} {
   set channel [open $report_dir/route_drc.rpt]
