@@ -265,7 +265,9 @@ in *Protocol check*.
        extraction and the H-tree kept clear of bus wires: 638.5 ps and
        169.4 ps; run ``top_rebuild_4``, with the large spine gates cloned
        and the spine tap 10 ps ahead: 577.8 ps, met, and 103.4 ps, open,
-       all of it the slice tree's own spread); run ``clock_trees`` for the
+       all of it the slice tree's own spread; run ``top_rebuild_5``, on the
+       slice with cloned gates: 576.9 ps and 68.2 ps, both met); run
+       ``clock_trees`` for the
        estimate, and run
        ``clock_routed_estimate`` for where routing adds the delay
    * - DR-26

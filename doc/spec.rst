@@ -667,12 +667,12 @@ reach 7,000 flops at these fan-outs.
      - measured
    * - clock pin to every tap
      - 300 ps
-     - slice taps 317.3 to 322.8 ps and spine tap 313.2 ps routed, flow's
-       extraction (run ``top_rebuild_4``)
+     - slice taps 322.8 to 326.2 ps and spine tap 312.0 ps routed, flow's
+       extraction (run ``top_rebuild_5``)
    * - spread of the nine tap arrivals
      - 20 ps
-     - 9.6 ps routed, with the spine tap's lead of 10 ps (run
-       ``top_rebuild_4``)
+     - 14.2 ps routed, with the spine tap's lead of 10 ps (run
+       ``top_rebuild_5``), 9.6 ps in run ``top_rebuild_4``
    * - slice tree, pin to flop
      - 150 ps
      - 118.6 to 217.2 ps in the first form (slow view, run
@@ -680,25 +680,26 @@ reach 7,000 flops at these fan-outs.
        ``slice_clock_skew``)
    * - spine tree, tap to flop
      - 150 ps
-     - 165.3 to 212.9 ps routed, flow's extraction (run
-       ``top_rebuild_4``), where the single large gates had taken it to
+     - 164.1 to 209.0 ps routed, flow's extraction (run
+       ``top_rebuild_5``), where the single large gates had taken it to
        280.9 ps (run ``top_rebuild_2``)
    * - mean of slice flops against spine flops
      - within 30 ps
-     - 7.1 ps flat routed, slice 532.6 ps and spine 539.7 ps (run
-       ``top_rebuild_4``), 47.5 ps before the gates were cloned (run
+     - 14.7 ps flat routed, slice 549.1 ps and spine 534.4 ps (run
+       ``top_rebuild_5``), 47.5 ps before the gates were cloned (run
        ``top_rebuild_2``)
    * - 5% late derate on the whole path
      - 23 ps
      - included in every figure above
    * - insertion delay, clock pin to any flop
      - 473 ps, against 590 ps
-     - 577.8 ps flat routed (run ``top_rebuild_4``), 638.5 ps before the
+     - 576.9 ps flat routed (run ``top_rebuild_5``), 638.5 ps before the
        gates were cloned (run ``top_rebuild_2``)
    * - skew across the hierarchy
      - 100 ps
-     - 103.4 ps flat routed, all inside the slices of the first tree form
-       (run ``top_rebuild_4``), 169.4 ps before (run ``top_rebuild_2``)
+     - 68.2 ps flat routed, on the slice with cloned gates (run
+       ``top_rebuild_5``), 103.4 ps on the first tree form (run
+       ``top_rebuild_4``)
 
 The CTS-stage figures time both levels flat on placement-estimated wires, with
 the H-tree's own extraction read over the estimate. There the totals met their
@@ -706,7 +707,9 @@ limits, though each tree took 70 to 90 ps more than its budget, which the skew
 limit could carry because both trees took about the same time. Both trees are
 balanced on those estimates, and the spine tree's nets are routed on M2 and M3
 like any signal, now on M4 to M7. Routing made the spine tree about 90 to 110
-ps later, so the routed insertion and skew miss their limits (DR-25).
+ps later, so the routed insertion and skew first missed their limits (DR-25).
+With the spine's large gates cloned and the slice's spread gates cloned, both
+are met flat on the routed levels (run ``top_rebuild_5``).
 
 The spine tree is now built on a clock wire estimate of 22.8 ohm/um and
 0.220 fF/um, which the release's routed extraction gives its long clock

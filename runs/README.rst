@@ -487,3 +487,21 @@ area counts standard cells and taps, without the macros.
      - 0
      - 0 router markers; sign-off routing 1 M3 corner spacing marker
      -
+   * - ``slice_v1_corner``
+     - slice
+     - V1 corner guards at the clock gates and a slowed clock leaf back to SLVT; route, ECO, views and a whole sign-off run (SIGNOFF PASS)
+     - +25.3
+     - 0
+     - +0.3
+     - 0
+     - 0 router markers; DRC passes in the 48 windows drawn
+     - 5,300
+   * - ``top_rebuild_5``
+     - top
+     - from synthesis on the signed-off slice, with the read ports' base copies, keep-outs at the held tree's via stacks and a read port hold margin at global route; route to its end, sign-off of slack, electrical, clocks, routing, equivalence, structure and levels, flat timing in both modes (insertion 576.9 ps, skew 68.2 ps)
+     - -53.5 (sign-off); flat -53.5
+     - -1,035 (sign-off); flat -1,037.0
+     - -15.9 at FF (sign-off); flat -1.5
+     - 0
+     - 0 router markers; sign-off routing passes
+     -

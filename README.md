@@ -18,6 +18,16 @@ read data and joined rows crossing pairs 1 and 2 on M6 (red) from the port
 buffers at the spine column's edge, and the spine column's long wires on M7
 (cyan).
 
+## State
+
+The slice `hj_slice` is signed off: its whole sign-off run reads SIGNOFF
+PASS (run `slice_v1_corner`, commit bce9a04). The top `hj_gather` is not.
+On its newest build (run `top_rebuild_5`) flat insertion delay (576.9 ps)
+and skew (68.2 ps) meet their targets, and setup (-53.5 ps), hold at FF
+(-15.9 ps at the top, -1.5 ps flat), clock slew and slew stay open, as
+listed under Open items. The table below is the release's, and the
+sections after it give the newer figures run by run.
+
 ## Release 1.0
 
 Release 1.0 is commit fbd2efb, tagged `v1.0`. One `make signoff` from a
@@ -155,27 +165,54 @@ below the root and balancing at the tree stage and after global route (run
 `slice_clock_skew`). With both, the slice routes to no marker, and sign-off's
 clocks (slew 57.9 ps at TT, port skew within limits), slack and routing checks
 pass. Its flops then lie 142.9 to 211.7 ps from the slice pin, where the first
-form spread them from 118.6 to 217.2 ps. No top has been built on that slice
-yet, and the remaining flat skew is that slice spread.
+form spread them from 118.6 to 217.2 ps.
+
+**The slice is signed off.** A whole sign-off run on the slice of run
+`slice_v1_corner` (commit bce9a04) reads SIGNOFF PASS with 28 checks
+passed. Its one DRC marker had been a VIA12 dropped 18.4 nm, corner to
+corner, from a V1 cut inside a clock gate, against the deck's 23 nm, which
+the technology LEF does not give the router. While the router runs, every
+corner of a clock gate's own V1 cuts now gets a small V1 obstruction, and a
+clock leaf that the balance slowed to RVT goes back to SLVT in the ECO stage
+when its flops see over 55 ps at SS. The route and ECO end with no marker,
+and DRC passes in the 48 windows drawn.
+
+The top was then built again from synthesis on that slice (run
+`top_rebuild_5`, commits fd4e3b0 and 8094a55). The held H-tree's via stacks
+get keep-out boxes on M3 to M5, and the hold repair after global route sees
+the read ports' minimum input delay 30 ps early. The top routed to no marker.
+
+| figure (SS, hold at FF) | `top_rebuild_4` | `top_rebuild_5` |
+|---|---|---|
+| flat insertion delay (at most 590 ps) | 577.8 ps | 576.9 ps (met) |
+| flat skew (at most 100 ps) | 103.4 ps | 68.2 ps (met) |
+| slice / spine flops, flat | 474.4 to 577.8 / 510.9 to 564.8 ps | 525.2 to 576.9 / 508.6 to 559.5 ps |
+| tap spread, routed, SS | 9.6 ps | 14.2 ps |
+| flat setup / hold, `func` | -51.5 / -16.2 ps | -53.5 / -1.5 ps; boundary hold +46.2 ps |
+| flat setup / hold, `shift` | -2.7 / -13.5 ps | +100.8 / +0.2 ps (met) |
+| sign-off setup / hold | -51.5 / -20.1 ps | -53.5 / -15.9 ps (44 of 46 endpoints at the probe stream's inputs) |
+| slew pins over 320 ps at SS | 47, worst 385.0 ps | 74, worst 400.8 ps |
+| clock slew at TT | 68.1 ps on 29 pins | 73.6 ps on 60 pins |
+| sign-off routing, levels | 1 marker; no whole slice run | both pass |
+
+The setup miss stays, because synthesis merged the two read ports' copies
+of `GATHER_BASE` into one register (see RTL freeze). DRC, grid, LVS and IR
+were not run on this top.
 
 ## Open items
 
 These are the rows of `signoff/pending`, each with the reason that it is
-open. The file itself has the full figures. The slice rows come from runs
-`slice_eco_reroute` and `slice_clock_slew`, the top and flat rows from run
-`top_rebuild_4` unless a row names another.
+open. The file itself has the full figures. They come from run
+`top_rebuild_5` unless a row names another. The slice has no open item.
 
 | item | figure and reason |
 |---|---|
-| `hj_gather:drc` | 2 V1.S.2 markers, both the slice's own marker seen in two slice instances; nothing from the top's own wiring in the windows drawn |
-| `hj_gather:slack` | setup -51.5 ps at SS into the read port's address sum, -2.7 ps in `shift`; hold -20.1 ps at FF and -14.2 ps at TT at the read ports' data registers, whose clock arrives late against the ports' minimum input delay of 0; hold at SS passes |
-| `hj_gather:clocks` | clock slew 68.1 ps at TT on 29 flops below a leaf of the cloned join merger FIFO gates; port skew passes |
-| `hj_gather:electrical` | 47 pins over the 320 ps slew limit at SS, worst 385.0 ps at `m1_axi_arburst[1]` (214 pins, worst 589.3 ps, before wires were bounded at 120 um) |
-| `hj_gather:routing` | 1 M3 corner spacing marker next to the held H-tree root wire, which the router did not report; cause not traced |
-| `hj_gather:levels` | no whole run of the slice has passed at its own level since the release |
-| `hj_gather_skew` | 103.4 ps flat against 100 ps, all inside the slices of the first tree form (474.4 to 577.8 ps); the spine's mean is 7.1 ps after the slices'; the slice with cloned gates (68.8 ps from its pin) is not yet in a top |
-| `hj_flat_setup` | -51.5 ps flat at SS in `func`, boundary paths -7.6 ps spine to slice, and -2.7 ps in `shift` |
-| `hj_flat_hold` | -16.2 ps flat at FF in `func` and -13.5 ps in `shift`, the read ports' input registers; boundary paths pass (+44.0 ps) |
+| `hj_gather:drc` | not run since the release, whose 2 V1.S.2 markers were inside slice instances, the class that the slice's V1 corner guards now prevent |
+| `hj_gather:slack` | setup -53.5 ps at SS into the read port's address sum, from the one base register that synthesis left of the two copies; hold -15.9 ps at FF on 46 endpoints, 44 of them the probe stream's input registers; hold passes at TT and SS, and `shift` setup passes |
+| `hj_gather:clocks` | clock slew 73.6 ps at TT on 60 pins below an output register gate; port skew passes |
+| `hj_gather:electrical` | 74 pins over the 320 ps slew limit at SS, worst 400.8 ps, among them the constant outputs' synthesis buffers |
+| `hj_flat_setup` | -53.5 ps flat at SS in `func`, the read port's address sum; boundary paths -1.6 ps |
+| `hj_flat_hold` | -1.5 ps flat at FF in `func` at the probe stream's input register; `shift` passes |
 | `hj_gather:goals` interleaved throughput | 86.89% against 95% with the beats of different bursts interleaved: the memory model holds a second beat up to 208 cycles, and no change of the grant rule, write buffer, burst caps or pacing reached 95% |
 
 Other weaknesses, known but not a sign-off item:
@@ -245,8 +282,13 @@ missed setup by 51.5 ps from the base register into the read port's
 address sum, because the placer left the one register between the two
 ports and its bits reached each port over about 490 ps of buffered wire
 (run `top_rebuild_4`). A write of the base is acknowledged over the AHB
-handshake many core cycles later, so the interface is unchanged. The bench
-gives the same figures as before.
+handshake many core cycles later, so the interface is unchanged. The bench,
+mutants and coverage give the same figures as before. Synthesis then merged
+the two ports' copies, which are equal flop for flop, into one register,
+so the netlist of run `top_rebuild_5` has `u_read_port1.base` only and the
+miss stayed at -53.5 ps. A `keep` attribute on the copy's signal did not
+stop the merge in a trial synthesis, since it keeps the wire and not the
+flop. The copies still have to be kept apart in synthesis.
 
 The outline that 53% slice utilization gave is the slice's 115.128 x
 190.080 um die (21,883.5 um2) with a 110.808 x 185.760 um core (20,583.7
