@@ -75,6 +75,10 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $top
 
+# A register named keep in the RTL keeps its own flops. The attribute on the
+# wire alone does not stop opt_merge from joining identical copies of it.
+setattr -set keep 1 a:keep w:* %i %ci1 t:\$dff %i
+
 # Generic synthesis, flat. Adders become Kogge-Stone carry trees, and ABC
 # runs only once, at the end, on the mapped cells. State machines keep the
 # encoding of the RTL: the AHB-Lite slave's state was recoded one-hot, and

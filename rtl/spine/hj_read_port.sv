@@ -139,8 +139,9 @@ module hj_read_port
   // The base register sits between the two ports and reached each address
   // sum over some 250 um of wire, so every port keeps a copy beside its
   // adders. Bursts are therefore held for two cycles after a write of the
-  // base, while the copy and then the low sum take the new value.
-  logic [39:6] base;
+  // base, while the copy and then the low sum take the new value. The keep
+  // attribute stops synthesis from merging the two ports' copies.
+  (* keep *) logic [39:6] base;
   logic        base_settling;
 
   always_ff @(posedge clk) begin
