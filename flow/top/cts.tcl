@@ -56,7 +56,11 @@ set spine_net [[$tap findITerm Y] getNet]
 # its own and stands with the branches, one level up. Driven alone, the
 # output register's gates, whose flops spread along the band, left 242.7 ps
 # of clock slew at TT against 60 ps (run release_1_0), and with a limit of
-# 40 um, 63.3 ps on 33 pins (run top_rebuild_2).
+# 40 um, 63.3 ps on 33 pins (run top_rebuild_2). Driven alone within 30 um,
+# three of the output register's gates, of 35 flops each, still left up to
+# 73.6 ps at TT on 60 pins (run top_rebuild_5), so a gate of more than 20
+# flops is cloned, one gate for each group of about 18 of its flops. The
+# clones stand at the same level, so the flops keep their clock arrival.
 proc clone_gate {inst count} {
   set block [ord::get_db_block]
   set gates [list $inst]
@@ -81,6 +85,7 @@ set small_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set large_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set gate_limit 40
 set gate_spread 30.0
+set gate_sinks 20
 set small_gates {}
 set split_gates {}
 set large_gates {}
@@ -106,7 +111,20 @@ foreach iterm [$spine_net getITerms] {
   }
   if {[llength $sinks] <= $gate_limit} {
     $inst swapMaster [expr {[llength $sinks] > 10 ? $large_gate : $small_gate}]
-    lappend small_gates $iterm
+    if {[llength $sinks] <= $gate_sinks} {
+      lappend small_gates $iterm
+      continue
+    }
+    set groups [sink_groups $sinks [expr {$gate_sinks - 2}]]
+    foreach group $groups gate [clone_gate $inst [llength $groups]] {
+      set gate_net [[$gate findITerm GCLK] getNet]
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $gate_net
+      }
+      $gate setLocation {*}[pin_centre $group]
+      lappend small_gates [$gate findITerm CLK]
+    }
     continue
   }
   $inst swapMaster $large_gate

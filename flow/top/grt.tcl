@@ -44,24 +44,29 @@ report_corners "global route, before repair"
 # the incremental session then routes what legalization moved.
 #
 # Routed slews ran up to 1.6 times their global route estimate (run
-# top_rebuild_2), so slews get a 20% margin here.
-repair_design -slew_margin 20 -cap_margin 10
+# top_rebuild_2). With a 20% margin here, 74 pins still ended over the limit
+# routed, most of them by up to 1.25 times (run top_rebuild_5), so the margin
+# is 40%.
+repair_design -slew_margin 40 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0
 unset_case_analysis [get_ports scan_en]
 
-# Read port hold margin
+# Input hold margin
 # Routed, the read ports' data registers saw the clock about 20 ps later
 # against the mean arrival than this stage estimates, and their input paths,
 # which met hold here with 7.6 ps, missed it by 23.4 ps at FF (run
-# top_rebuild_4). Their minimum input delay is therefore taken 30 ps early
-# for the hold repair, and the budget is put back after it.
+# top_rebuild_4). With their minimum input delay taken 30 ps early, one
+# still missed by 3.0 ps, and the probe stream's input registers, which had
+# no such margin, by up to 15.9 ps (run top_rebuild_5). Every input on clk
+# is therefore taken 40 ps early for the hold repair, and the budget is put
+# back after it.
 if {![info exists ::core_edge]} {
   error "grt: the functional constraints no longer set core_edge"
 }
-set read_inputs [get_ports -filter "direction == input" {m0_axi_* m1_axi_*}]
-set_input_delay {*}$::core_edge -min -30.0 $read_inputs
+set core_inputs [get_ports -filter "direction == input" {m0_axi_* m1_axi_* s_axis_probe_* m_axis_join_*}]
+set_input_delay {*}$::core_edge -min -40.0 $core_inputs
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
-set_input_delay {*}$::core_edge -min 0.0 $read_inputs
+set_input_delay {*}$::core_edge -min 0.0 $core_inputs
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 pull_into_column

@@ -17,13 +17,16 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Port and repair buffers join no group, and the placers would push those
 # that land in a fenced region out of it. Each one is given to the region
-# at its height, since both regions span the spine column.
+# at its height, since both regions span the spine column. Tie cells are of
+# their own LEF class and were once left out, so the placer pushed the
+# constant outputs' ties past the band's ends, 200 um from their loads (run
+# top_rebuild_5).
 proc adopt_new_cells {} {
   set block [ord::get_db_block]
   set regions [$block getRegions]
   set adopted 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![string match CORE* [[$inst getMaster] getType]]} continue
     lassign [$inst getLocation] x y
     foreach region $regions {
       foreach box [$region getBoundaries] {
@@ -53,7 +56,10 @@ buffer_ports -inputs -outputs -buffer_cell $port_driver_cell
 # and drove the whole wire themselves (2.2 ns of slew, run top_closure).
 # The constant outputs (arlen, arsize, arburst and the low araddr bits)
 # have synthesis buffers on a tie net in place of port buffers, and those
-# are held the same way.
+# are held the same way. Those buffers belonged to the band's region, so
+# once released the legalizer took them back into the band, up to 200 um
+# from their pins, where a BUFx2 drove the whole wire (up to 400.8 ps of
+# slew, run top_rebuild_5). They leave the region and become port buffers.
 set rows [$block getRows]
 set column_left [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
 set column_right [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMax}]]
@@ -69,6 +75,10 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] != 1} continue
   set buffer [[lindex $iterms 0] getInst]
   if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  if {[$buffer getGroup] ne "NULL"} {
+    [$buffer getGroup] removeInst $buffer
+    $buffer swapMaster [[ord::get_db] findMaster $port_driver_cell]
+  }
   set pin [$bterm getBBox]
   set width [[$buffer getMaster] getWidth]
 
