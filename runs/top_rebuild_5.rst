@@ -105,8 +105,8 @@ port 0's adders reach it over the same long wire as before. The probe
 stream's inputs were not in the margin. The slew pins rose from 47 to 74, among them the constant
 outputs' synthesis buffers again.
 
-Not run on this top: DRC, grid, LVS, IR, the scan and reset simulations,
-gate-level simulation, and the ECO stage.
+Not run on this top: grid, LVS, IR, the scan and reset simulations,
+gate-level simulation, and the ECO stage. DRC ran later (below).
 
 Clocks and ``shift``
 --------------------
@@ -119,3 +119,24 @@ a FIFO clone leaf. The cause was not traced in this run.
 
 Flat timing in ``shift`` passes: setup +100.8 ps at SS, hold +0.2 ps at
 FF and +29.4 ps at SS, boundary hold +46.2 ps at FF.
+
+DRC
+---
+
+Sign-off's DRC check ran afterwards on a copy of this top's flat GDS, in
+6,598 s at four threads:
+
+.. code-block:: text
+
+   gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+   gds/cells: 0 cells differ between the GDS and the database
+   deck: ran 258 rules
+   note: the deck ran on 516 of the die's 2580 windows; --seed draws others
+   note: 419005 markers lie in 17 rules that stock blocks break too, and are not judged
+
+No marker lies outside the classes that stock blocks break, so the check's
+only failure was the pending row itself, which is removed. The release's
+two V1.S.2 markers lay inside slice instances, the class that the slice's
+V1 corner guards now prevent. Whether this draw covered their places was
+not looked at, and the other 2,064 windows were not drawn.
+
