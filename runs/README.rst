@@ -503,5 +503,14 @@ area counts standard cells and taps, without the macros.
      - -1,035 (sign-off); flat -1,037.0
      - -15.9 at FF (sign-off); flat -1.5
      - 0
+     - 0 router markers; sign-off routing passes; DRC passes in the 516 windows drawn
+     -
+   * - ``top_rebuild_6``
+     - top
+     - from synthesis with both read port base copies, ties in the band beside the constant outputs' port buffers, cloned output register gates and wider margins at global route; route to its end, sign-off of slack, electrical, clocks, routing, equivalence and structure, flat timing in both modes (insertion 572.3 ps, skew 83.7 ps)
+     - -103.3 (sign-off); flat -103.3
+     - -2,117 (sign-off); flat -2,111.5
+     - -3.2 at FF (sign-off); flat -3.2
+     - 0
      - 0 router markers; sign-off routing passes
      -
