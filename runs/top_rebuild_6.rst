@@ -89,6 +89,9 @@ Results
    * - sign-off routing, equivalence, structure
      - pass
      - pass
+   * - sign-off levels
+     - passes
+     - passes
    * - flat insertion delay (at most 590 ps)
      - 576.9 ps
      - 572.3 ps
@@ -143,6 +146,12 @@ of this run: the read pointer's fanout tree and the spread of the queue.
 The next step is to keep the order queue together in the band and to give
 its select lines a balanced fanout tree in place of the chain, and then
 the top ECO stage on the routed database.
+
+Sign-off's levels check first failed, because the slice's whole run
+predated the change of ``rtl/spine/hj_read_port.sv``, which the slice's
+bench reads. A whole slice run at commit 7dbbee3 read SIGNOFF PASS with 28
+checks and the same figures (setup +25.3 ps, hold +0.3 ps at FF), and the
+levels check then passed.
 
 Not run on this top: DRC, grid, LVS, IR, the scan and reset simulations,
 gate-level simulation, the own targets script and the ECO stage.

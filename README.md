@@ -24,7 +24,7 @@ The slice `hj_slice` is signed off: its whole sign-off run reads SIGNOFF
 PASS (run `slice_v1_corner`, commit bce9a04). The top `hj_gather` is not.
 On its newest build (run `top_rebuild_6`) flat insertion delay (572.3 ps)
 and skew (83.7 ps) meet their targets, and sign-off's electrical, clocks,
-routing, equivalence and structure checks pass. Setup (-103.3 ps, in the
+routing, equivalence, structure and levels checks pass. Setup (-103.3 ps, in the
 order queue's read path) and hold at FF (-3.2 ps on 3 endpoints) stay
 open, as listed under Open items. The table below is the release's, and the
 sections after it give the newer figures run by run.
@@ -222,6 +222,7 @@ early for hold. The top routed to no marker.
 | sign-off electrical | 74 slew pins, worst 400.8 ps | passes |
 | sign-off clocks | clock slew 73.6 ps at TT on 60 pins | passes |
 | sign-off routing, equivalence, structure | pass | pass |
+| sign-off levels | passes | passes, after a whole slice run at commit 7dbbee3 (SIGNOFF PASS, 28 checks, same figures) |
 
 Each change removed the miss that it was made for, and the address sum no
 longer fails. The setup miss moved to the order queue. In this placement
