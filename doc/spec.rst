@@ -441,6 +441,14 @@ that whole time, and there are 8 x 64 = 512 slots, so 512 entries cannot
 overflow and the queue needs no credit. An entry is 5 bits wide:
 the slice (3 bits) and the count less one (2 bits).
 
+The entries are flops, each entry behind a clock gate of its own. A push is
+registered once before it is written, so the data that fans out to all 512
+entries leaves a flop. The read takes two cycles: a 32-way select inside
+each of the 16 groups of entries, then a 16-way select of the group, each
+into a register. A head buffer of four entries covers the two reads in
+flight, so the head advances once per cycle while pulls continue. An entry
+reaches the head five cycles after its push.
+
 Output buffer
 ~~~~~~~~~~~~~
 

@@ -150,3 +150,32 @@ Survivors
        wrap, which the ports do not show.
 
 Not run: gate-level simulation of either netlist.
+
+Order queue with a two-step read
+--------------------------------
+
+The order queue's change (a registered push and a read in two registered
+steps) was checked with ``signoff run signoff/hj_gather.toml --only
+lock,design,bench,mutants,coverage`` on the changed RTL. All five checks
+pass, and the bench figures are unchanged (97.16% in order, 86.89%
+interleaved). The draw now holds a mutant of the new push register, which
+survives:
+
+.. code-block:: text
+
+   survivor 94 (control): rtl/spine/hj_order_queue.sv:69: u_dispatch.u_order_queue.push_q
+   stuck at 1 in 'push_q && write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(i)', in the
+   logic of u_dispatch.u_order_queue.g_entry[82].u_entry_gate.enable
+
+With the push term stuck at 1, entry 82 loads in every cycle in which the
+write pointer names it, and the last of those loads is the real push, after
+which the pointer moves on. A spurious load could only overwrite an entry not
+yet read if the storage held all 512 entries. Every stored probe holds at
+least one of the 512 slots. A read starts in every cycle in which the
+storage holds an entry and the head buffer and the reads in flight hold
+fewer than four, so the storage grows only while those hold four. It
+therefore never holds more than 508, and the entry at the write pointer has
+always been read. No test at the
+ports can see this mutant. The survivor that the earlier draw listed as 99
+(the request entry's tail write) is gone with that logic, and 101 is the
+read capture condition listed as 103 above.

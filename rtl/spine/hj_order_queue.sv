@@ -1,8 +1,9 @@
 // Order queue: 512 entries of {slice, count - 1} in flops, with a prefetched head
 //
-// Entries are written at the tail and read into a register, from which they
-// move into a three-entry head buffer. The read is started from registered
-// counts alone, so the 512-way read mux is the only logic on its path and the
+// A push is registered before it is written, so the data that fans out to
+// all 512 entries leaves a flop. The read takes two registered steps, a
+// 32-way select inside each group of entries and then a 16-way select of the
+// group, and a four-entry head buffer covers both reads in flight, so the
 // head still advances once per cycle.
 module hj_order_queue
   import hj_pkg::*;
@@ -25,7 +26,27 @@ module hj_order_queue
 
   localparam int DEPTH = ORDER_QUEUE_DEPTH;
   localparam int POINTER_BITS = 9;
-  localparam int HEAD_DEPTH = 3;
+  localparam int MEMBER_BITS = 5;
+  localparam int MEMBERS = 1 << MEMBER_BITS;
+  localparam int GROUP_BITS = POINTER_BITS - MEMBER_BITS;
+  localparam int GROUPS = 1 << GROUP_BITS;
+  localparam int HEAD_DEPTH = 4;
+
+  // Push register
+  logic             push_q;
+  logic [WIDTH-1:0] push_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_q <= 1'b0;
+    end else begin
+      push_q <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_data_q <= push_data;
+  end
 
   // Storage
   logic [WIDTH-1:0]        entries [DEPTH];
@@ -45,57 +66,82 @@ module hj_order_queue
 
     hj_clock_gate u_entry_gate (
       .clk      (clk),
-      .enable   (push && write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(i)),
+      .enable   (push_q && write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(i)),
       .scan_en  (scan_en),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      stored_inverted <= ~push_data;
+      stored_inverted <= ~push_data_q;
     end
 
     assign entries[i] = ~stored_inverted;
   end
 
-  // Read register
+  // Read control
+  logic             group_valid;
   logic             read_valid;
-  logic [WIDTH-1:0] read_data;
-  logic [1:0]       head_count;
+  logic [2:0]       head_count;
   logic             read_start;
 
-  assign read_start = stored_any && (head_count + {1'b0, read_valid} < 2'(HEAD_DEPTH));
+  assign read_start = stored_any && (head_count + {2'b0, group_valid} + {2'b0, read_valid} < 3'(HEAD_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      group_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      if (push) begin
+      if (push_q) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (read_start) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      read_valid <= read_start;
+      group_valid <= read_start;
+      read_valid <= group_valid;
+    end
+  end
+
+  // Member select within each group
+  logic [WIDTH-1:0]      group_data [GROUPS];
+  logic [GROUP_BITS-1:0] group_select;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [WIDTH-1:0] members [MEMBERS];
+
+    for (genvar m = 0; m < MEMBERS; m++) begin : g_member
+      assign members[m] = entries[g * MEMBERS + m];
+    end
+
+    always_ff @(posedge clk) begin
+      group_data[g] <= members[read_pointer[MEMBER_BITS-1:0]];
     end
   end
 
   always_ff @(posedge clk) begin
-    read_data <= entries[read_pointer[POINTER_BITS-1:0]];
+    group_select <= read_pointer[POINTER_BITS-1:MEMBER_BITS];
+  end
+
+  // Group select
+  logic [WIDTH-1:0] read_data;
+
+  always_ff @(posedge clk) begin
+    read_data <= group_data[group_select];
   end
 
   // Head buffer, entry 0 is the head
   logic [WIDTH-1:0] head_entries [HEAD_DEPTH];
-  logic [1:0]       fill_index;
+  logic [2:0]       fill_index;
 
-  assign fill_index = head_count - {1'b0, pop};
+  assign fill_index = head_count - {2'b0, pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_count <= '0;
     end else begin
-      head_count <= head_count + {1'b0, read_valid} - {1'b0, pop};
+      head_count <= head_count + {2'b0, read_valid} - {2'b0, pop};
     end
   end
 
@@ -109,7 +155,7 @@ module hj_order_queue
     end
 
     always_ff @(posedge clk) begin
-      if (read_valid && fill_index == 2'(i)) begin
+      if (read_valid && fill_index == 3'(i)) begin
         head_entries[i] <= read_data;
       end else if (pop) begin
         head_entries[i] <= shifted;
@@ -117,9 +163,9 @@ module hj_order_queue
     end
   end
 
-  assign head_valid = head_count != 2'd0;
+  assign head_valid = head_count != 3'd0;
   assign head_data = head_entries[0];
 
-  assign busy = stored_any || read_valid || head_valid;
+  assign busy = push_q || stored_any || group_valid || read_valid || head_valid;
 
 endmodule

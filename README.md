@@ -257,7 +257,7 @@ Other weaknesses, known but not a sign-off item:
   (routed setup -55.3 ps in `handoff_1_0` against -72.5 ps in the release,
   hold at FF -79.7 against -72.4 ps in the flow's own timing, tap spread
   10.8 against 14.4 ps in the routed timing at SS).
-- Three mutants of the top survive, each with its reason in
+- Four mutants of the top survive, each with its reason in
   `runs/bench_mutants.rst`; one of them (a counter's low half read a cycle
   early) shows a read that would come back about 65,535 too high if it met
   the low half's wrap, which no port test reaches.
@@ -269,7 +269,7 @@ Other weaknesses, known but not a sign-off item:
 
 The RTL is frozen at commit 4fc0a89. A later RTL change needs a reason
 from a report, a review finding or a failing test, and the bench's coverage
-is part of the landing checks from then on. Five sets of changes have followed.
+is part of the landing checks from then on. Six sets of changes have followed.
 
 The AHB-Lite slave's flag for a transfer taken while its reset synchronizer
 releases no longer holds itself in reset, because the gate-level runs from a
@@ -320,6 +320,19 @@ miss stayed at -53.5 ps. A `keep` attribute on the copy's signal keeps the
 wire and not the flop, so synthesis now also marks the flops that drive a
 kept signal as kept (commit adfda3b). The top netlist then has both copies,
 and the slice netlist is the same to the byte.
+
+The sixth change is in the order queue. A push is registered before it
+reaches the 512 entries, and the read takes two registered steps, a 32-way
+select inside each group of 32 entries and then a 16-way select of the
+group, with a head buffer of four entries where it had three. The routed
+top missed setup by 103.3 ps from the read pointer into the queue's single
+512-way read register, through a select net buffered as a chain of five
+stages, and by 39.8 ps from the result register into the entries (run
+`top_rebuild_6`). An entry reaches the head two cycles later than before,
+and the head still advances once per cycle. The bench gives the same
+throughput in order (97.16%) and 86.89% interleaved, and coverage passes.
+One new mutant survives, for a reason that holds by construction (see
+`runs/bench_mutants.rst`).
 
 The outline that 53% slice utilization gave is the slice's 115.128 x
 190.080 um die (21,883.5 um2) with a 110.808 x 185.760 um core (20,583.7
