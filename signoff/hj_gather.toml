@@ -5,9 +5,10 @@ design = "designs/hj_gather.json"
 patience = 4
 
 # The slice build writes its views at the slow, typical and fast corners.
-# The routed database; -D final_stage=eco judges the one after the ECO stage.
+# The routed database after the threshold swap; -D final_stage=eco judges
+# the one after the ECO stage instead.
 [vars]
-final_stage = "route"
+final_stage = "swap"
 slice_build = "build/slice"
 slice_typical = "build/slice/hj_slice_typical.lib"
 
