@@ -175,24 +175,8 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb \
 	  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(OPENROAD_BATCH) -log $(TOP_DIR)/route.log flow/top/route.tcl
 	@grep -E "^(route|held nets):" $(TOP_DIR)/route.log
 
-# Hold ECO on the routed database: the launching cell of each short hold
-# path moves to a slower threshold flavour where setup allows. Flavours
-# share footprint and pins, so nothing moves and no wire changes. This is
-# the database that finish, the GDS and sign-off read.
-TOP_FINAL_STAGE ?= swap
-.PHONY: top-swap
-top-swap: $(TOP_DIR)/swap.odb
-$(TOP_DIR)/swap.odb: $(TOP_DIR)/route.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
-    $(call content,top_swap-$(TOP_VIEWS_TAG),flow/top/hold_swap.tcl $(TOP_BACK_FLOW) $(TOP_SDC)) \
-    $(call top_settings,top_swap_settings,$(TOP_HOLD_MARGIN))
-	$(TOP_BACK_ENV) IN_ODB=$< OUT_ODB=$@ HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	  $(OPENROAD_BATCH) -log $(TOP_DIR)/swap.log flow/top/hold_swap.tcl
-	@grep -E "^swap(,|: round|: [0-9])" $(TOP_DIR)/swap.log
-
 # Slew, setup and hold repair on the routed database, then every net but
-# the H-tree's routed again on its guides. TOP_FINAL_STAGE=eco takes the
-# database after it, in place of the swap stage. It is out of the default
-# build, because it takes about two hours (run top_eco_trial).
+# the H-tree's routed again on its guides
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/eco.odb
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
@@ -202,6 +186,25 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
 	  HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	  $(OPENROAD_BATCH) -log $(TOP_DIR)/eco.log flow/top/eco.tcl
 	@grep -E "^(eco|held nets)" $(TOP_DIR)/eco.log
+
+# Hold ECO by threshold swap on the ECO's database: the launching cell of
+# each short hold path moves to a slower flavour where setup allows.
+# Flavours share footprint and pins, so nothing moves and no wire changes.
+# Its database is the one that finish, the GDS and sign-off read.
+# TOP_REPAIR_STAGE=route runs it on the routed database and leaves the ECO
+# stage out.
+TOP_REPAIR_STAGE ?= eco
+TOP_FINAL_STAGE ?= swap
+.PHONY: top-swap
+top-swap: $(TOP_DIR)/swap.odb
+$(TOP_DIR)/swap.odb: $(TOP_DIR)/$(TOP_REPAIR_STAGE).odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+    $(call content,top_swap-$(TOP_REPAIR_STAGE)-$(TOP_VIEWS_TAG),flow/top/hold_swap.tcl flow/top/extract.tcl $(TOP_BACK_FLOW) $(TOP_SDC)) \
+    $(call top_settings,top_swap_settings,$(TOP_HOLD_MARGIN))
+	$(TOP_ENV) IN_ODB=$< SPEF=$(TOP_DIR)/swap_input.spef \
+	  $(OPENROAD_BATCH) -log $(TOP_DIR)/swap_extract.log flow/top/extract.tcl
+	$(TOP_BACK_ENV) IN_ODB=$< OUT_ODB=$@ HOLD_MARGIN=$(TOP_HOLD_MARGIN) SPEF=$(TOP_DIR)/swap_input.spef \
+	  $(OPENROAD_BATCH) -log $(TOP_DIR)/swap.log flow/top/hold_swap.tcl
+	@grep -E "^swap(,|: round|: [0-9])" $(TOP_DIR)/swap.log
 
 # Extraction, SPEF of both corners and the netlist, then routed timing one
 # corner a session

@@ -86,7 +86,9 @@ global_route -start_incremental
 # Hold is repaired in both modes, so scan_en is free for it, as in the
 # stages before. The margin is the tree stage's.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 0
+# Sign-off read the output path from the core reset 1.5 ps worse than the
+# flow's routed timing (run top_rebuild_7), so setup is repaired 5 ps over
+repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]

@@ -12,12 +12,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set block [ord::get_db_block]
 
-# Extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/swap.spef
+# Extracted parasitics, from a session of their own (flow/top/extract.tcl),
+# since extraction in this session would rewrite the wires that this stage
+# writes back
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/swap.spef
+  read_spef -corner $corner $::env(SPEF)
 }
 
 # Shift paths are held in the same pass, so scan_en is free, as in the
