@@ -17,8 +17,12 @@ each file's source, stage, run and commit. From a clean clone of commit
 29af433 it wrote all 22 files in 3 hours 29 minutes (run ``handoff_1_0``).
 Since commit f5a4125 the slice's netlist, SPEF, GDS, abstract and timing
 views come from the database after its ECO stage, which repairs slew, setup
-and hold on the extracted routed slice and routes it again. That build has
-not been run as a whole. No view has passed sign-off yet.
+and hold on the extracted routed slice and routes it again. Since commit
+4895320 the top's netlist, SPEF and GDS come from the database after its
+ECO stage and the threshold swap that follows it, which moves the launching
+flop of a short hold path to a slower flavour without moving a cell or a
+wire. The slice has passed sign-off (run ``top_rebuild_7``), and the top
+has not.
 Section Status of *Sungazer-HJ* lists what the sign-off runs still find.
 
 .. list-table::

@@ -514,3 +514,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 0 router markers; sign-off routing passes
      -
+   * - ``top_rebuild_7``
+     - top
+     - both levels from a clean build folder, the order queue's two-step read, route, ECO and threshold swap to the final database; sign-off of slack, electrical, routing, equivalence, structure, levels, clocks, grid, IR, LVS and gate-level simulation, flat timing in both modes (insertion 568.6 ps, skew 57.8 ps)
+     - -30.0 (sign-off, one output); flat -24.5
+     - -30.0 (sign-off); flat -24.5
+     - +1.4 (sign-off); flat +0.3
+     - 0
+     - 0 router markers after the route and after the ECO; sign-off routing passes
+     - 183,882 (design area with macros)

@@ -10,9 +10,9 @@ rate divided by eight) in ASAP7: eight copies of one hardened slice
 (`hj_slice`, seven SRAM macros each) around a spine (`hj_gather`), 56 macros
 in all.
 
-<img src="runs/top_rebuild_2.png" alt="routed top level of run top_rebuild_2" height="320">
+<img src="runs/top_rebuild_7.png" alt="routed top level of run top_rebuild_7" height="320">
 
-The picture shows the routed top of run `top_rebuild_2`: the eight slice
+The picture shows the routed top of run `top_rebuild_7`: the eight slice
 abstracts (grey), placed plain on the west and mirrored on the east, the
 read data and joined rows crossing pairs 1 and 2 on M6 (red) from the port
 buffers at the spine column's edge, and the spine column's long wires on M7
@@ -21,12 +21,16 @@ buffers at the spine column's edge, and the spine column's long wires on M7
 ## State
 
 The slice `hj_slice` is signed off: its whole sign-off run reads SIGNOFF
-PASS (run `slice_v1_corner`, commit bce9a04). The top `hj_gather` is not.
-On its newest build (run `top_rebuild_6`) flat insertion delay (572.3 ps)
-and skew (83.7 ps) meet their targets, and sign-off's electrical, clocks,
-routing, equivalence, structure and levels checks pass. Setup (-103.3 ps, in the
-order queue's read path) and hold at FF (-3.2 ps on 3 endpoints) stay
-open, as listed under Open items. The table below is the release's, and the
+PASS (run `top_rebuild_7`, which rebuilt it unchanged at commit 677f977).
+The top `hj_gather` is not. On its newest build (run `top_rebuild_7`,
+route, ECO and threshold swap) sign-off's slack check misses on one output
+path only (-30.0 ps from the core reset synchronizer into `m1_axi_arvalid`),
+its electrical check on one output port's slew (333.3 ps at
+`m0_axi_araddr[30]`), and its clocks check on clock slew at TT (71.3 ps
+on 15 pins). Hold passes at every corner in both modes, and
+routing, equivalence, structure and levels pass. Flat timing misses setup
+on the same output path (-24.5 ps), and meets hold, insertion delay
+(568.6 ps) and skew (57.8 ps). The table below is the release's, and the
 sections after it give the newer figures run by run.
 
 ## Release 1.0
@@ -115,12 +119,13 @@ minimum-area markers were lone via pads at M5 landings. Every landing now
 gets a stub (run `htree_min_area`), and sign-off's routing check passes on
 the rebuilt top (run `top_rebuild_2`).
 
-The top's ECO stage stays out of the default build (`TOP_FINAL_STAGE=eco`).
+The top's ECO stage stayed out of the default build until run `top_rebuild_7`.
 Its one run on the release's routed top routed to no marker and cut the
 hold TNS at FF from -26,220 to -3,557 ps in the flow's own timing, but
 setup broke to -279.4 ps, because the hold repair put a buffer on a
 read-data port net and the port net grew from 13.8 to 80.7 fF (run
-`top_eco_trial`). The stage now holds every port net and has not run again.
+`top_eco_trial`). The stage now holds every port net, and its next run is
+that of `top_rebuild_7`.
 
 The slice's clock slew miss was traced (run `slice_clock_slew`). Buffers
 below the ROB entry gates meet slew at the tree stage, but their nets crowd
@@ -232,17 +237,45 @@ select line reaches the 512 entries through a chain of five BUFx2 stages
 of ten loads each (about 500 ps). DRC, grid, LVS, IR and the own checks
 were not run on this top.
 
+The top was then built from a clean build folder, with the slice, on the
+order queue's two-step read (run `top_rebuild_7`, commits 677f977,
+be4a736 and 4895320). The ECO stage is back in the build, and a threshold
+swap follows it: the launching flop of each short hold path at FF moves to
+a slower flavour where setup allows, with no cell moved and no wire
+changed. Its first form wrote the database after extracting it in the same
+session, and extraction had rewritten the wires, so sign-off's routing
+check found 39,075 markers. The stage now reads its parasitics from a
+session of its own. The route and the ECO's route each ended with no
+marker.
+
+| figure (SS, hold at FF) | `top_rebuild_6` | `top_rebuild_7` |
+|---|---|---|
+| sign-off setup | -103.3 ps (110 endpoints) | internal paths pass; output -30.0 ps at `m1_axi_arvalid` (1 endpoint) |
+| sign-off hold | -3.2 ps (3 endpoints) | passes at FF, TT and SS in both modes (+1.4 ps) |
+| sign-off electrical | passes | 1 slew pin, 333.3 ps on a held port net |
+| sign-off routing, equivalence, structure, levels | pass | pass |
+| sign-off clocks | passes | clock slew 71.3 ps at TT on 15 pins; skew 57.2 ps |
+| flat setup / hold, `func` | -103.3 / -3.2 ps | -24.5 / +0.3 ps; boundary +24.8 / +38.9 ps |
+| flat setup / hold, `shift` | +114.7 / +4.7 ps | +61.8 / +6.4 ps |
+| flat insertion delay (at most 590 ps) | 572.3 ps | 568.6 ps |
+| flat skew (at most 100 ps) | 83.7 ps | 57.8 ps |
+| tap spread, routed, SS | 14.2 ps | 11.4 ps |
+| sign-off grid, LVS, IR, gate-level simulation | not run | pass; VDD drop 0.96%, VSS 0.99% |
+| hold buffers, SLVT (targets script) | top 1.09% / 15.6% at the tree stage | slice 5.76% / 17.81%, top 1.69% / 14.75% |
+| scan shift, reset simulation | not run | pass at both levels |
+
 ## Open items
 
 These are the rows of `signoff/pending`, each with the reason that it is
 open. The file itself has the full figures. They come from run
-`top_rebuild_6` unless a row names another. The slice has no open item.
+`top_rebuild_7`. The slice has no open item.
 
 | item | figure and reason |
 |---|---|
-| `hj_gather:slack` | setup -103.3 ps at SS in the order queue's read path: the read pointer's select line is a chain of BUFx2 stages, and the placement spread the queue over 165 um; hold -3.2 ps at FF on 3 order queue scan inputs; hold passes at TT and SS, and `shift` setup passes |
-| `hj_flat_setup` | -103.3 ps flat at SS in `func`, as at the top; boundary paths -13.8 ps (slice to spine) |
-| `hj_flat_hold` | -3.2 ps flat at FF in `func`, as at the top; `shift` passes |
+| `hj_gather:slack` | output setup -30.0 ps at `m1_axi_arvalid`: the read ports' `arvalid` is gated by the synchronized core reset, whose flop stands at y 618 um, and the reset net reaches port 1 through seven wire buffers that the ECO could not rebuild; every other slack item passes |
+| `hj_gather:electrical` | slew 333.3 ps on the port net of `m0_axi_araddr[30]` (limit 320 ps), which the ECO holds untouched |
+| `hj_gather:clocks` | clock slew 71.3 ps at TT on 15 clock pins of the skid entry below one leaf (limit 60 ps); cause not traced |
+| `hj_flat_setup` | -24.5 ps flat at SS in `func`, the same output path; boundary paths and `shift` pass |
 | `hj_gather:goals` interleaved throughput | 86.89% against 95% with the beats of different bursts interleaved: the memory model holds a second beat up to 208 cycles, and no change of the grant rule, write buffer, burst caps or pacing reached 95% |
 
 Other weaknesses, known but not a sign-off item:
@@ -359,7 +392,7 @@ project's sign-off. `build/` holds every result.
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-finish`, `slice-gds` | the slice stage by stage, each from the database of the one before; the finish stage, GDS, abstract and views take the ECO's database (`SLICE_FINAL_STAGE=route` takes the routed one) |
 | `make slice-abstract slice-views` | the slice's LEF abstract and its Liberty views at the slow, typical and fast corners, each written in a session of its own |
 | `make top-place`, `top-htree` | the top through placement, and the scripted H-tree with its tap report |
-| `make top-eco` | the top's ECO stage on its routed database; `TOP_FINAL_STAGE=eco` makes finish, GDS, the routed tap report and sign-off (`-D final_stage=eco`) take its database |
+| `make top-eco`, `make top-swap` | the top's ECO stage on its routed database (repair, then every net but the H-tree's routed again), and the threshold swap after it, whose database finish, GDS, the routed tap report and sign-off take; `TOP_REPAIR_STAGE=route` runs the swap on the routed database and leaves the ECO out |
 | `make reset-sim` | the four-state reset simulation of both levels |
 | `make htree-routed-taps` | the H-tree's tap report on the routed top's own extraction, at SS and FF |
 | `make handoff` | every hand-off view of both levels and the H-tree in `build/handoff`, with `MANIFEST.tsv` naming each file's source, stage, run and commit |
