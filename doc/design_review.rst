@@ -75,12 +75,17 @@ in *Protocol check*.
        the ``hclk`` side has answered ERROR, and a stale acknowledge can
        complete the first access after the reset.
      - The core side leaves reset waiting for the request to be low. The
-       ``hclk`` side catches each core reset in an asynchronously set flag,
-       answers ERROR, and raises no request until the acknowledge has read low
-       for eight ``hclk`` cycles.
-     - ``+test=core_reset`` and ``+test=fabric_reset`` (reset during a
-       write and during a read, and an access in the first cycle after the
-       reset), protocol model
+       ``hclk`` side holds the request low while its core flag is down, so the
+       core never sees a request raised during its reset, raises an
+       interrupted access again once the core is back, answers ERROR only
+       after six cycles of the core down, and raises no request until the
+       acknowledge has read low for eight ``hclk`` cycles.
+     - ``+test=core_reset`` (``test_short_core_resets``: resets of one and two
+       ``clk`` cycles just after a write's address phase, behind a read, and
+       just before it, each ending ERROR without effect or OKAY with it; a
+       reset during a write and during a read, and an access in the first
+       cycle after the reset), ``+test=core_reset_window`` (1,224 cases of
+       reset offset and length), ``+test=fabric_reset``, protocol model
    * - DR-7
      - serious
      - The kit's ``fakeram_256x64`` model ORs a write into the old word. A

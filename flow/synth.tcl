@@ -77,7 +77,10 @@ hierarchy -check -top $top
 
 # A register named keep in the RTL keeps its own flops. The attribute on the
 # wire alone does not stop opt_merge from joining identical copies of it.
-setattr -set keep 1 a:keep w:* %i %ci1 t:\$dff %i
+# The frontend drives each register through a buffer, and a flop with an
+# asynchronous reset is an $adff or $aldff, so the search goes three steps
+# back from the wire (buffer, its input, the flop).
+setattr -set keep 1 a:keep w:* %i %ci3 t:\$dff t:\$adff t:\$aldff %u %u %i
 
 # Generic synthesis, flat. Adders become Kogge-Stone carry trees, and ABC
 # runs only once, at the end, on the mapped cells. State machines keep the

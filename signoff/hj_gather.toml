@@ -43,10 +43,16 @@ lib = { slow = "$slice_build/hj_slice_slow.lib", typical = "$slice_typical", fas
 
 # Crossings
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.u_release_sync.stage1_q*", "u_fabric_reset_sync.u_release_sync.stage2_q*"]
+reason = "two-stage fabric reset synchronizer whose first stage also feeds the AHB-Lite slave's state and hreadyout: a transfer taken while the synchronizer releases is held for one more edge only while that stage shows hresetn still high, so that a new fabric reset leaves hreadyout high from its first edge; hresetn clears both stages at once, and the second releases the slave's synchronous reset"
+
+[[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain"
+reason = "the core reset is asserted asynchronously and released through two-stage synchronizers on clk (the core's, one beside each port group) and on hclk (the AHB-Lite slave's core flag)"
 
 [[crossing]]
 scheme = "reset"
@@ -69,12 +75,12 @@ reason = "acknowledge of the AHB access request, back to hclk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.address*", "u_ahb_regs.write_data*", "u_ahb_regs.write*"]
-reason = "address, write data and write flag are held from before the request rises until the acknowledge is seen"
+reason = "address, write data and write flag load on the edge that raises the request and hold until the acknowledge is seen; their paths are bounded to 900 ps and the core first reads them two clk cycles after the request's first synchronizer stage can sample it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bridge.read_data*"]
-reason = "read data is held from before the acknowledge rises until the request falls"
+reason = "read data loads on the edge that raises the acknowledge and holds until the request falls; its paths are bounded to 900 ps and the hclk side first reads it two hclk cycles after the acknowledge's first synchronizer stage can sample it"
 
 # Scan
 [[inserted]]

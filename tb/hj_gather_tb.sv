@@ -684,6 +684,10 @@ module hj_gather_tb;
     plan_probes(200, 4);
     wait_idle();
 
+    // GATHER_BASE written while bursts wait for arready
+    test_base_change(1);
+    test_base_change(0);
+
     // Counters clear on request
     check_counters();
     write_register(REG_CONTROL, 32'h0000_0002);
@@ -730,7 +734,8 @@ module hj_gather_tb;
     wait_idle();
     check_counters();
 
-    // A write across a one-cycle reset pulse ends in ERROR and has no effect
+    // A write across a one-cycle reset pulse either ends in ERROR and has no
+    // effect, or is carried out once the core is back and ends OKAY
     for (int delay = 0; delay < 4; delay++) begin
       bit pending;
       int follow;
@@ -746,28 +751,33 @@ module hj_gather_tb;
       #(clk_period_ns * 0.21);
       rst_n = 1;
       ahb.wait_result(id, status, data);
-      if (pending && status != ERROR)
+      if (pending && status == OKAY)
+        gather_base[31:0] = 32'hDEAD_BE40;
+      else if (pending && status != ERROR)
         fail($sformatf("write across a core reset (delay %0d) ended with status %0d", delay, status));
       if (!pending)
         $display("core reset %0d came after the write completed", delay);
       if (!pending && delay == 0)
         fail("the core reset did not meet the write in flight");
 
-      // The read behind it is the first access after the reset
+      // The read behind it shows whether the write took effect
       ahb.wait_result(follow, status, data);
       if (pending && (status != OKAY || data !== gather_base[31:0]))
-        fail($sformatf("first access after a core reset pulse gave %h with status %0d", data, status));
+        fail($sformatf("read behind a write across a core reset pulse gave %h with status %0d, expected %h",
+                       data, status, gather_base[31:0]));
       clocks(40);
       check_configuration();
     end
 
-    // A read across a core reset ends in ERROR
+    // A read across a core reset ends in ERROR, or in OKAY with its data
     id = ahb.queue_transfer(1, 0, REG_ID, 32'd0);
     while (!(ahb.data_valid && ahb.data_phase.id == id))
       @(posedge hclk);
     core_reset(3);
     ahb.wait_result(id, status, data);
-    if (status != ERROR)
+    if (status == OKAY && data !== ID_VALUE)
+      fail($sformatf("read across a core reset ended OKAY with %h", data));
+    else if (status != OKAY && status != ERROR)
       fail($sformatf("read across a core reset ended with status %0d", status));
 
     // Accesses during a long reset end in ERROR and change nothing
@@ -821,6 +831,201 @@ module hj_gather_tb;
     plan_builds(100, 8, 4);
     plan_probes(300, 4);
     wait_idle();
+    test_short_core_resets();
+  endtask
+
+  // Time of the hclk edge that takes the address phase of a transfer
+  task automatic wait_address_phase(input int id, output realtime edge_time);
+    do begin
+      @(posedge hclk);
+      edge_time = $realtime;
+      #(hclk_period_ns * 0.01);
+    end while (!(ahb.data_valid && ahb.data_phase.id == id));
+  endtask
+
+  // A write that met a core reset has either ended in ERROR and left the
+  // reset value, or ended OKAY and left the written value. The register is
+  // read back, and the model takes what was read.
+  task automatic check_write_outcome(input string what, input logic [11:0] address, input logic [31:0] value,
+                                     input int status, output bit consistent);
+    logic [31:0] mask = address == REG_BATCH_AGE ? 32'h0000_00FF : 32'hFFFF_FFC0;
+    logic [31:0] reset_value = address == REG_BATCH_AGE ? {24'd0, BATCH_AGE_RESET} : 32'd0;
+    logic [31:0] data;
+    int          read_status;
+
+    consistent = 0;
+    ahb.read(address, data, read_status);
+    data &= mask;
+    if (read_status != OKAY)
+      fail($sformatf("%s: read back ended with status %0d", what, read_status));
+    else if (status == ERROR && data !== reset_value)
+      fail($sformatf("%s: ERROR, but %h reads %h, expected %h", what, address, data, reset_value));
+    else if (status == OKAY && data !== (value & mask))
+      fail($sformatf("%s: OKAY, but %h reads %h, expected %h", what, address, data, value & mask));
+    else if (status != OKAY && status != ERROR)
+      fail($sformatf("%s: ended with status %0d", what, status));
+    else
+      consistent = 1;
+    if (read_status == OKAY && address == REG_BATCH_AGE)
+      batch_age = data[7:0];
+    else if (read_status == OKAY)
+      gather_base[31:0] = data;
+  endtask
+
+  // Core resets of one or two clk cycles close to a write of GATHER_BASE_LO
+  task automatic test_short_core_resets();
+    real         offsets[3] = '{0.05, 0.18, 0.30};
+    real         late_offsets[3] = '{1.0, 1.25, 1.5};
+    realtime     edge_time;
+    realtime     start;
+    realtime     rise;
+    logic [31:0] value;
+    logic [31:0] data;
+    int          status;
+    int          id;
+    bit          consistent;
+
+    // rst_n falls just after the edge that takes the write
+    foreach (offsets[i]) begin
+      value = {26'($urandom) | 26'h1, 6'd0};
+      id = ahb.queue_transfer(1, 1, REG_GATHER_BASE_LO, value);
+      wait_address_phase(id, edge_time);
+      #(edge_time + offsets[i] * hclk_period_ns - $realtime);
+      rst_n = 0;
+      #0.955;
+      rst_n = 1;
+      ahb.wait_result(id, status, data);
+      check_write_outcome($sformatf("write with rst_n low for 955 ps from %0.2f hclk after its address phase", offsets[i]),
+                          REG_GATHER_BASE_LO, value, status, consistent);
+      clocks(40);
+    end
+
+    // The write waits behind a read, and rst_n falls once it is taken
+    foreach (late_offsets[i]) begin
+      int          read_id;
+      int unsigned rows_before = row_count;
+      value = {26'($urandom) | 26'h1, 6'd0};
+      read_id = ahb.queue_transfer(1, 0, REG_ROW_COUNT, 32'd0);
+      id = ahb.queue_transfer(1, 1, REG_GATHER_BASE_LO, value);
+      wait_address_phase(id, edge_time);
+      #(edge_time + late_offsets[i] * hclk_period_ns - $realtime);
+      rst_n = 0;
+      #1.893;
+      rst_n = 1;
+      ahb.wait_result(read_id, status, data);
+      if (status != OKAY || data !== rows_before)
+        fail($sformatf("read of ROW_COUNT ahead of a write gave %h with status %0d", data, status));
+      ahb.wait_result(id, status, data);
+      check_write_outcome($sformatf("write behind a read with rst_n low for 1893 ps from %0.2f hclk after its address phase",
+                                    late_offsets[i]), REG_GATHER_BASE_LO, value, status, consistent);
+      clocks(40);
+    end
+
+    // A one-cycle pulse ends just before the address phase, between two
+    // hclk edges, so the write is the first access after the reset
+    foreach (offsets[i]) begin
+      real ended;
+      value = {26'($urandom) | 26'h1, 6'd0};
+      @(posedge hclk);
+      start = $realtime;
+      #(hclk_period_ns * 0.5);
+      id = ahb.queue_transfer(1, 1, REG_GATHER_BASE_LO, value);
+      rise = start + (2.0 - offsets[i]) * hclk_period_ns;
+      #(rise - clk_period_ns - $realtime);
+      rst_n = 0;
+      #(clk_period_ns);
+      rst_n = 1;
+      wait_address_phase(id, edge_time);
+      if (edge_time - start > 2.1 * hclk_period_ns)
+        fail("write after a reset pulse: the address phase came late");
+      ahb.wait_result(id, status, data);
+      ended = ($realtime - rise) / hclk_period_ns;
+      $display("write %0.2f hclk after a reset pulse ended with status %0d after %0.1f hclk cycles",
+               offsets[i], status, ended);
+      if (status != OKAY)
+        fail($sformatf("write %0.2f hclk after a one-cycle reset pulse ended with status %0d", offsets[i], status));
+      else if (ended > 30.0)
+        fail($sformatf("write %0.2f hclk after a one-cycle reset pulse ended %0.1f hclk cycles after rst_n rose",
+                       offsets[i], ended));
+      check_write_outcome($sformatf("write %0.2f hclk after a one-cycle reset pulse", offsets[i]),
+                          REG_GATHER_BASE_LO, value, status, consistent);
+      clocks(40);
+    end
+  endtask
+
+  // Outcome of a lone write against the start and length of a core reset,
+  // one character per case (O for OKAY, E for ERROR). The times from the
+  // address phase to the rise of rst_n split the two outcomes.
+  task automatic test_core_reset_window();
+    logic [11:0] addresses[2] = '{REG_BATCH_AGE, REG_GATHER_BASE_LO};
+    real         first_error = 1.0e9;
+    real         last_okay = -1.0e9;
+    int          okay_cases = 0;
+    int          error_cases = 0;
+    int          mixed_cases = 0;
+
+    foreach (addresses[a]) begin
+      string name = addresses[a] == REG_BATCH_AGE ? "BATCH_AGE" : "GATHER_BASE_LO";
+      for (int low = 1; low <= 12; low++) begin
+        string outcomes = "";
+        for (int step = -20; step <= 30; step++) begin
+          real         offset = step / 10.0;
+          real         span = offset + low * clk_period_ns / hclk_period_ns;
+          realtime     start;
+          realtime     edge_time;
+          logic [31:0] value;
+          logic [31:0] data;
+          int          status;
+          int          id;
+          bit          consistent;
+
+          if (addresses[a] == REG_BATCH_AGE)
+            value = {24'($urandom), 8'($urandom_range(255, 49))};
+          else
+            value = {26'($urandom) | 26'h1, 6'd0};
+
+          // The write is taken at start + 4 hclk, and rst_n falls from start + 2 hclk on
+          @(posedge hclk);
+          start = $realtime;
+          fork
+            begin
+              #(hclk_period_ns * 2.5);
+              id = ahb.queue_transfer(1, 1, addresses[a], value);
+              wait_address_phase(id, edge_time);
+            end
+            begin
+              #(hclk_period_ns * (4.0 + offset));
+              rst_n = 0;
+              #(clk_period_ns * low);
+              rst_n = 1;
+            end
+          join
+          if (edge_time - start > 4.1 * hclk_period_ns)
+            fail($sformatf("reset window: %s write taken late", name));
+          ahb.wait_result(id, status, data);
+          check_write_outcome($sformatf("%s write, rst_n low %0d clk from %0.1f hclk", name, low, offset),
+                              addresses[a], value, status, consistent);
+          if (!consistent)
+            mixed_cases++;
+          if (status == OKAY) begin
+            okay_cases++;
+            outcomes = {outcomes, "O"};
+            if (span > last_okay)
+              last_okay = span;
+          end else begin
+            error_cases++;
+            outcomes = {outcomes, "E"};
+            if (span < first_error)
+              first_error = span;
+          end
+          clocks(10);
+        end
+        $display("reset window %-14s low %2d clk, rst_n falls -2.0 to +3.0 hclk: %s", name, low, outcomes);
+      end
+    end
+    $display("reset window: %0d OKAY and %0d ERROR, %0d with the wrong effect", okay_cases, error_cases, mixed_cases);
+    $display("reset window: every write OKAY with rst_n rising less than %0.2f hclk after the address phase", first_error);
+    $display("reset window: every write ERROR with rst_n rising more than %0.2f hclk after the address phase", last_okay);
   endtask
 
   // A read whose address phase is in the first cycle after hresetn rises
@@ -903,6 +1108,37 @@ module hj_gather_tb;
       fail($sformatf("write in the first cycle after a fabric reset ended with status %0d", status));
     batch_age = 8'h11;
     ahb.read_check(REG_BATCH_AGE, 32'h0000_0011, 32'h0000_00FF);
+
+    // A new fabric reset just after a transfer was taken in the first cycle
+    // after the release. The slave must not carry the taken transfer into
+    // the new reset, so the outputs are idle from its first edge.
+    @(posedge hclk);
+    #(hclk_period_ns * 0.4);
+    hresetn = 0;
+    repeat (3) @(posedge hclk);
+    #(hclk_period_ns * 0.3);
+    hresetn = 1;
+    id = ahb.queue_transfer(1, 0, REG_ID, 32'd0);
+    repeat (2) @(posedge hclk);
+    #(hclk_period_ns * 0.4);
+    if (!(ahb.data_valid && ahb.data_phase.id == id && ahb.data_address_cycle == ahb.fabric_reset_end_cycle + 2))
+      fail("fabric reset after an early transfer: the read of ID was not taken in the first cycle after the release");
+    hresetn = 0;
+    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+      @(posedge hclk);
+      #(hclk_period_ns * 0.2);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd0)
+        fail($sformatf("fabric reset after an early transfer: hreadyout %b hresp %b hrdata %h at edge %0d of the reset",
+                       ahb_hreadyout, ahb_hresp, ahb_hrdata, edge_index));
+    end
+    ahb.wait_result(id, status, data);
+    if (status != ABORTED)
+      fail($sformatf("fabric reset after an early transfer: the read of ID ended with status %0d", status));
+    #(hclk_period_ns * 0.1);
+    hresetn = 1;
+    read_after_fabric_reset(REG_ID, data, status);
+    if (status != OKAY || data !== ID_VALUE)
+      fail($sformatf("read in the first cycle after a fabric reset gave %h with status %0d", data, status));
 
     // A write of BATCH_AGE cut by a fabric reset, with full traffic
     plan_probes(400, 4);
@@ -1345,6 +1581,7 @@ module hj_gather_tb;
     test_lone_probe(1);
     test_busy_input(8'd48);
     test_busy_input(8'd255);
+    test_age_lowered();
   endtask
 
   task automatic test_random();
@@ -1478,6 +1715,128 @@ module hj_gather_tb;
     memory0.stray_resp = 2'd0;
   endtask
 
+  // GATHER_BASE is written while port 0 holds arready low, with one burst on
+  // the port and more behind it. Every burst presented after the write's
+  // OKAY must carry the new base. The burst already on the port keeps its
+  // address, since arvalid holds the request until arready.
+  task automatic test_base_change(input bit high_word);
+    logic [39:0] old_base = '0;
+    logic [39:0] new_base;
+    logic [11:0] address = high_word ? REG_GATHER_BASE_HI : REG_GATHER_BASE_LO;
+    logic [31:0] value = high_word ? 32'h0000_0055 : 32'h1234_5600;
+    string       name = high_word ? "GATHER_BASE_HI" : "GATHER_BASE_LO";
+    bit          slice_row[logic [30:0]];
+    bit          written = 0;
+    int unsigned handshakes = 0;
+    int unsigned presented_after = 0;
+    int unsigned okay_cycle = 0;
+    int          status;
+    int          id;
+    logic [31:0] ignored;
+
+    new_base = high_word ? {value[7:0], old_base[31:0]} : {old_base[39:32], value[31:6], 6'd0};
+    fresh_table();
+    set_gather_base(old_base);
+    memory_latency(10, 20);
+    memory_order(IN_ORDER);
+    memory_arready(256);
+
+    // Two build records in each slice of port 0, on rows far below the new base
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] key = build_key(fresh_bucket(i % 4));
+      logic [27:0] row = 28'(16'h1000 * (i + 1) + $urandom_range(255));
+      slice_row[{3'(i % 4), row}] = 1;
+      source.send(BUILD, key, row);
+      source.send(PROBE, key, random_row(), i == 7);
+    end
+    memory0.arready_low_from = cycle;
+    memory0.arready_low_until = cycle + 100000;
+
+    fork
+      // Port 0 monitor, sampled inside the cycle
+      begin
+        bit last_valid = 0;
+        bit last_ready = 0;
+        while (handshakes < 8) begin
+          @(posedge clk);
+          #(clk_period_ns * 0.1);
+          if (m0_axi_arvalid === 1'b1 && (!last_valid || last_ready) && written) begin
+            logic [39:0] offset = m0_axi_araddr - new_base;
+            presented_after++;
+            if (offset[5:0] != 6'd0 || offset[39:34] != 6'd0 || !slice_row.exists({m0_axi_arid[8:6], offset[33:6]}))
+              fail($sformatf("%s changed: burst %h presented %0d cycles after the OKAY has araddr %h, not %h plus a row of slice %0d",
+                             name, m0_axi_arid, cycle - okay_cycle, m0_axi_araddr, new_base, m0_axi_arid[8:6]));
+          end
+          last_valid = m0_axi_arvalid === 1'b1;
+          last_ready = m0_axi_arready;
+          if (last_valid && last_ready)
+            handshakes++;
+        end
+      end
+
+      // The write, once a burst waits on the port and the rest behind it
+      begin
+        int unsigned start = cycle;
+        while (m0_axi_arvalid !== 1'b1) begin
+          @(posedge clk);
+          give_up_after(start, 2000, "base change, first burst");
+        end
+        clocks(40);
+        id = ahb.queue_transfer(1, 1, address, value);
+        while (!ahb.results.exists(id)) begin
+          @(posedge hclk);
+          #(hclk_period_ns * 0.01);
+        end
+        ahb.wait_result(id, status, ignored);
+        okay_cycle = cycle;
+        if (status != OKAY)
+          fail($sformatf("%s changed: write ended with status %0d", name, status));
+        written = 1;
+        gather_base = new_base;
+        move_gathers(old_base, new_base, m0_axi_arvalid === 1'b1, m0_axi_arid[8:6], m0_axi_araddr);
+        clocks(50);
+        memory0.arready_low_until = cycle;
+      end
+    join
+    $display("%s changed under a waiting burst: %0d of 8 bursts presented after the OKAY", name, presented_after);
+    if (presented_after < 2)
+      fail($sformatf("%s changed: only %0d bursts were presented after the OKAY", name, presented_after));
+    wait_idle();
+  endtask
+
+  // Owed gathers and their rows move to a new base, but for the burst that
+  // stands on the port with its old address
+  function automatic void move_gathers(logic [39:0] old_base, logic [39:0] new_base, bit keep,
+                                       logic [2:0] kept_slice, logic [39:0] kept_address);
+    int owed[logic [42:0]];
+    foreach (gathers_owed[entry])
+      owed[entry] = gathers_owed[entry];
+    gathers_owed.delete();
+    foreach (owed[entry]) begin
+      logic [39:0] address = entry[39:0];
+      logic [39:0] moved = address - old_base + new_base;
+      logic [42:0] moved_entry = {entry[42:40], moved};
+      int          count = owed[entry];
+      if (keep && entry == {kept_slice, kept_address}) begin
+        gathers_owed[entry] = 1;
+        count--;
+      end
+      if (count == 0)
+        continue;
+      if (gathers_owed.exists(moved_entry))
+        gathers_owed[moved_entry] += count;
+      else
+        gathers_owed[moved_entry] = count;
+      foreach (expected_rows[i])
+        if (expected_rows[i].row.payload == {beat_data(address, 1), beat_data(address, 0)}) begin
+          logic [1:0] resp0 = beat_resp(moved, 0);
+          logic [1:0] resp1 = beat_resp(moved, 1);
+          expected_rows[i].row.payload = {beat_data(moved, 1), beat_data(moved, 0)};
+          expected_rows[i].row.resp = (resp0 > resp1) ? resp0 : resp1;
+        end
+    end
+  endfunction
+
   // Four build records of one key and 40 probes of it, so the 64 slots of
   // slice 0 wrap more than twice
   task automatic test_slot_wrap();
@@ -1564,6 +1923,46 @@ module hj_gather_tb;
     if (elapsed < age || elapsed > 2 * age + 30 + 80)
       fail($sformatf("busy input: first row after %0d cycles with BATCH_AGE %0d", elapsed, age));
     wait_idle();
+  endtask
+
+  // BATCH_AGE is lowered to 1 while a lone pair waits in the open batch with
+  // an age well past 1. The batch and then the lone run must go at once
+  // rather than wait for their age counters to wrap.
+  task automatic test_age_lowered();
+    int unsigned start;
+    int unsigned elapsed;
+    int          status;
+    int          id;
+    logic [31:0] ignored;
+
+    fresh_table();
+    set_batch_age(8'd48);
+    memory_latency(8, 8);
+    memory_order(IN_ORDER);
+    source.send(BUILD, KEY_SLICE0, random_row());
+    wait_records_taken();
+    clocks(20);
+
+    source.send(PROBE, KEY_SLICE0, random_row());
+    wait_records_taken();
+    start = source.last_accept_cycle;
+    while (cycle < start + 10)
+      @(posedge clk);
+    id = ahb.queue_transfer(1, 1, REG_BATCH_AGE, 32'h0000_0001);
+    ahb.wait_result(id, status, ignored);
+    if (status != OKAY)
+      fail($sformatf("BATCH_AGE lowered: write ended with status %0d", status));
+    else
+      batch_age = 8'd1;
+    wait_idle(3000);
+
+    // Both waits are bounded by the age at the probe, plus the read latency
+    elapsed = sink.last_row_cycle - start;
+    $display("BATCH_AGE lowered from 48 to 1: row after %0d cycles", elapsed);
+    if (elapsed > 2 * 48 + 40)
+      fail($sformatf("BATCH_AGE lowered from 48 to 1: row after %0d cycles, expected at most %0d",
+                     elapsed, 2 * 48 + 40));
+    set_batch_age(8'd48);
   endtask
 
   // Page order on the read port for probes whose pairs arrive in this order,
@@ -1826,6 +2225,8 @@ module hj_gather_tb;
     forget_buckets();
     if (test_name == "workload" || test_name == "random")
       cycle_limit = 100000;
+    if (test_name == "core_reset_window")
+      cycle_limit = 2000000;
 
     // Both resets from the start, long enough for the slice reset pipeline from any state.
     // They fall just after time zero, so that the synchronizers see an asserting edge in
@@ -1848,6 +2249,7 @@ module hj_gather_tb;
       "workload": test_workload();
       "registers": test_registers();
       "core_reset": test_core_reset();
+      "core_reset_window": test_core_reset_window();
       "fabric_reset": test_fabric_reset();
       "backpressure": test_backpressure();
       "errors": test_errors();

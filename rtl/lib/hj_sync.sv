@@ -3,11 +3,13 @@ module hj_sync (
   input  logic clk,
   input  logic arst_n,
   input  logic d,
-  output logic q
+  output logic q,
+  output logic first_q
 );
 
-  logic stage1_q;
-  logic stage2_q;
+  // Kept, so that synthesis never joins two synchronizers of the same input
+  (* keep *) logic stage1_q;
+  (* keep *) logic stage2_q;
 
   // A data synchronizer ties arst_n high, and synthesis then drops the reset.
   always_ff @(posedge clk or negedge arst_n) begin
@@ -21,5 +23,6 @@ module hj_sync (
   end
 
   assign q = stage2_q;
+  assign first_q = stage1_q;
 
 endmodule

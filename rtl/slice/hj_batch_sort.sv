@@ -74,7 +74,7 @@ module hj_batch_sort
     if (direct_close && (fill != '0 || enter)) begin
       close_now = 1'b1;
     end
-    if (fill != '0 && age == batch_age_q) begin
+    if (fill != '0 && age >= batch_age_q) begin
       close_now = 1'b1;
     end
   end

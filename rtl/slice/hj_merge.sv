@@ -129,7 +129,7 @@ module hj_merge
   logic finish;
 
   assign start_two = run_count >= (RUN_BITS+1)'(2);
-  assign start     = !merging && (start_two || (run_count == (RUN_BITS+1)'(1) && lone_age == batch_age_q));
+  assign start     = !merging && (start_two || (run_count == (RUN_BITS+1)'(1) && lone_age >= batch_age_q));
   assign run_pop   = start ? (start_two ? 2'd2 : 2'd1) : 2'd0;
 
   assign done_a = !valid_a && !pending_a && pointer_a == end_a;

@@ -2,14 +2,18 @@
 //
 // A selected transfer is taken in its address phase, and its data phase is
 // extended until the core has done the access through a four-phase req/ack
-// handshake. A core reset is caught by a flag that the core reset sets at
-// once. The access in flight, and every access while the flag is up, then
-// ends with a two-cycle ERROR. After such an abort, and after our own reset,
-// no request is raised until ack has read low for eight cycles, so a stale
-// ack can never complete a later access.
+// handshake. A core reset is caught by a flag that the core reset clears at
+// once. The request is held low while the flag is down, so the core never
+// sees a request raised during its reset. An access whose request was up
+// when the reset came is raised again once the core is back; an access that
+// sees the core down for longer than DOWN_CYCLES ends with a two-cycle ERROR
+// and never reaches the core after the reset. After such an abort, and after
+// our own reset, no request is raised until ack has read low for eight
+// cycles, so a stale ack can never complete a later access.
 module hj_ahb_regs (
   input  logic        hclk,
   input  logic        hreset_n,
+  input  logic        hreset_released,
   input  logic        core_reset_n,
 
   // AHB-Lite
@@ -49,9 +53,10 @@ module hj_ahb_regs (
   logic ack_sync;
 
   hj_reset_sync u_core_flag (
-    .clk   (hclk),
-    .arst_n(core_reset_n),
-    .rst_n (core_up)
+    .clk     (hclk),
+    .arst_n  (core_reset_n),
+    .rst_n   (core_up),
+    .released()
   );
 
   hj_sync u_core_flag_sync (
@@ -113,9 +118,12 @@ module hj_ahb_regs (
   // the first cycle after hresetn rises. A master in reset never selects,
   // and a transfer taken before the reset is dropped with the master.
   // The taken transfer is held for one more edge in reset, which covers a
-  // synchronizer that resolves an edge late. The flag must not hold itself,
-  // or a flop that powers up set would keep hreadyout low through the whole
-  // reset and leave a pending transfer with no address behind it.
+  // synchronizer that resolves an edge late, but only while hresetn is still
+  // high (hreset_released, the synchronizer's first stage), so that a new
+  // fabric reset, or a flop that powers up set, leaves hreadyout high from
+  // the first edge of the reset. The flag must not hold itself, or it would
+  // keep hreadyout low through the whole reset and leave a pending transfer
+  // with no address behind it.
   logic early_transfer;
 
   always_ff @(posedge hclk) begin
@@ -123,7 +131,7 @@ module hj_ahb_regs (
       hresp <= 1'b0;
       req <= 1'b0;
       hrdata <= '0;
-      if (selected || early_transfer) begin
+      if (selected || (early_transfer && hreset_released)) begin
         state <= STATE_PENDING;
         hreadyout <= 1'b0;
         early_transfer <= selected;
@@ -152,9 +160,11 @@ module hj_ahb_regs (
           end
         end
         STATE_WAIT: begin
+          // The request was up when the core reset came, so the core may
+          // have done the access before its reset, which undid it, but not
+          // after it. The access is raised again once the core is back.
           if (core_down) begin
-            state <= STATE_ERROR;
-            hresp <= 1'b1;
+            state <= STATE_PENDING;
             req <= 1'b0;
           end else if (ack_sync) begin
             state <= STATE_IDLE;
@@ -170,6 +180,12 @@ module hj_ahb_regs (
           hreadyout <= 1'b1;
         end
       endcase
+      // The core flag falls at once with the core reset, but core_down
+      // follows it only two or three edges later. Holding the request low
+      // on the flag itself keeps a request raised in that time from the core.
+      if (!core_up) begin
+        req <= 1'b0;
+      end
     end
   end
 

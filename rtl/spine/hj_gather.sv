@@ -78,16 +78,20 @@ module hj_gather
   logic              pair_rst_n;
   logic              running;
 
+  logic              fabric_released;
+
   hj_reset_sync u_core_reset_sync (
-    .clk   (clk),
-    .arst_n(rst_n),
-    .rst_n (core_rst_n)
+    .clk     (clk),
+    .arst_n  (rst_n),
+    .rst_n   (core_rst_n),
+    .released()
   );
 
   hj_reset_sync u_fabric_reset_sync (
-    .clk   (hclk),
-    .arst_n(hresetn),
-    .rst_n (fabric_rst_n)
+    .clk     (hclk),
+    .arst_n  (hresetn),
+    .rst_n   (fabric_rst_n),
+    .released(fabric_released)
   );
 
   hj_reset_pipe u_reset_pipe (
@@ -99,17 +103,31 @@ module hj_gather
 
   // The port registers reset on the next clock edge, so the handshake
   // outputs are also gated with the core reset, which drops them at once.
+  // Each group of ports has a reset synchronizer of its own beside its pins,
+  // since the core reset's net reaches every synchronous reset of the spine
+  // and is too slow for an output. Each releases two edges after rst_n rises
+  // (three if it resolves late), long before its port's register can rise.
   logic       stream_tready;
   logic [1:0] port_arvalid;
   logic [1:0] port_rready;
   logic       join_tvalid;
+  logic [3:0] port_rst_n;
 
-  assign s_axis_probe_tready = stream_tready && core_rst_n;
-  assign m0_axi_arvalid = port_arvalid[0] && core_rst_n;
-  assign m1_axi_arvalid = port_arvalid[1] && core_rst_n;
-  assign m0_axi_rready = port_rready[0] && core_rst_n;
-  assign m1_axi_rready = port_rready[1] && core_rst_n;
-  assign m_axis_join_tvalid = join_tvalid && core_rst_n;
+  for (genvar g = 0; g < 4; g++) begin : g_port_reset
+    hj_reset_sync u_port_reset_sync (
+      .clk     (clk),
+      .arst_n  (rst_n),
+      .rst_n   (port_rst_n[g]),
+      .released()
+    );
+  end
+
+  assign s_axis_probe_tready = stream_tready && port_rst_n[2];
+  assign m0_axi_arvalid = port_arvalid[0] && port_rst_n[0];
+  assign m1_axi_arvalid = port_arvalid[1] && port_rst_n[1];
+  assign m0_axi_rready = port_rready[0] && port_rst_n[0];
+  assign m1_axi_rready = port_rready[1] && port_rst_n[1];
+  assign m_axis_join_tvalid = join_tvalid && port_rst_n[3];
 
   // Slice ports
   logic [3:0]                        slice_rst_n;
@@ -411,8 +429,9 @@ module hj_gather
 
   hj_ahb_regs u_ahb_regs (
     .hclk        (hclk),
-    .hreset_n    (fabric_rst_n),
-    .core_reset_n(rst_n),
+    .hreset_n       (fabric_rst_n),
+    .hreset_released(fabric_released),
+    .core_reset_n   (rst_n),
     .hsel        (ahb_hsel),
     .haddr       (ahb_haddr[11:2]),
     .htrans      (ahb_htrans[1]),

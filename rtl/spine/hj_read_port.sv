@@ -222,9 +222,14 @@ module hj_read_port
   assign present_id = {PORT, issue_slice, issue_request.slot};
 
   // A burst that meets a held address register waits in a skid register, so
-  // that arready reaches only the address register and not the arbiter.
-  logic [39:6]                     skid_address;
+  // that arready reaches only the address register and not the arbiter. The
+  // skid register holds the row, and the base is added when the burst is
+  // presented, so that a waiting burst follows the current GATHER_BASE too.
+  logic [ROW_BITS-1:0]             skid_row;
   logic [SLICE_BITS+SLOT_BITS-1:0] skid_id;
+  logic [39:6]                     skid_address;
+
+  assign skid_address = 34'(prefix_sum(SUM_BITS'(base), SUM_BITS'(skid_row), 1'b0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,7 +245,7 @@ module hj_read_port
 
   always_ff @(posedge clk) begin
     if (!skid_valid) begin
-      skid_address <= present_address;
+      skid_row <= issue_request.row;
       skid_id <= present_id;
     end
   end

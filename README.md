@@ -302,7 +302,7 @@ Other weaknesses, known but not a sign-off item:
 
 The RTL is frozen at commit 4fc0a89. A later RTL change needs a reason
 from a report, a review finding or a failing test, and the bench's coverage
-is part of the landing checks from then on. Six sets of changes have followed.
+is part of the landing checks from then on. Seven sets of changes have followed.
 
 The AHB-Lite slave's flag for a transfer taken while its reset synchronizer
 releases no longer holds itself in reset, because the gate-level runs from a
@@ -367,6 +367,48 @@ throughput in order (97.16%) and 86.89% interleaved, and coverage passes.
 One new mutant survives, for a reason that holds by construction (see
 `runs/bench_mutants.rst`).
 
+The seventh set mends four faults that broke rules of the interface with
+legal input, each with a bench test that fails before the change and passes
+after it:
+
+* Register crossing. A write around a core reset of one or two `clk`
+  cycles could end with ERROR and still be done, because the `hclk` side
+  saw the reset two or three edges late and raised a request that the core
+  took as new once it was back. The request is now held low while the
+  core flag is down, and an access whose request was up when the reset was
+  seen is raised again after it (`test_short_core_resets` in
+  `+test=core_reset`). The outcome window is measured by
+  `+test=core_reset_window`, which is not among the default runs (about
+  24 s): OKAY with the effect when `rst_n` rises within 3.00 `hclk` cycles
+  of the address phase, ERROR without it beyond 8.01, and no other outcome
+  in 1,224 cases.
+* Read port skid register. It held an address summed with the old
+  `GATHER_BASE`, so a burst waiting there during a write of the base was
+  issued with the old base after the write's OKAY. It now holds the row,
+  and the base is added when the burst is presented
+  (`test_base_change` in `+test=registers`).
+* `BATCH_AGE` lowered below a waiting batch's age held the row until the
+  8-bit age counter wrapped (302 cycles), because the sort batch and the
+  merger compared for equality. Both compare with `>=` now
+  (`test_age_lowered` in `+test=stall`). This is the only change in the
+  slice.
+* `ahb_hreadyout` was low after the first edge of a fabric reset that came
+  right after a transfer taken in the first cycle after the release. The
+  hold of such a transfer now also needs the fabric synchronizer's first
+  stage high, which a new reset clears at once (new checks in
+  `+test=fabric_reset`). Sign-off's crossing check then takes the fabric
+  reset synchronizer on its written reason instead of verifying it,
+  because its first stage feeds more than the second.
+
+The same set gives each group of handshake outputs (the probe stream's
+`tready`, each read port's `arvalid` and `rready`, the joined rows'
+`tvalid`) a reset synchronizer of its own beside its pins, because the
+routed top missed output setup by 30.0 ps from the core synchronizer, whose
+net reaches every synchronous reset of the spine, into `m1_axi_arvalid`
+(run `top_rebuild_7`). Synthesis now keeps every synchronizer's flops, so
+that it cannot join these copies. The slice netlist is the same to the
+byte.
+
 The outline that 53% slice utilization gave is the slice's 115.128 x
 190.080 um die (21,883.5 um2) with a 110.808 x 185.760 um core (20,583.7
 um2), and the top's 295.002 x 859.950 um die, whose core is the die
@@ -395,7 +437,7 @@ project's sign-off. `build/` holds every result.
 | `make top-eco`, `make top-swap` | the top's ECO stage on its routed database (repair, then every net but the H-tree's routed again), and the threshold swap after it, whose database finish, GDS, the routed tap report and sign-off take; `TOP_REPAIR_STAGE=route` runs the swap on the routed database and leaves the ECO out |
 | `make reset-sim` | the four-state reset simulation of both levels |
 | `make htree-routed-taps` | the H-tree's tap report on the routed top's own extraction, at SS and FF |
-| `make handoff` | every hand-off view of both levels and the H-tree in `build/handoff`, with `MANIFEST.tsv` naming each file's source, stage, run and commit |
+| `make handoff` | the GDS (top and flat), routed netlists and SPEF of both levels, the slice's LEF and Liberty views, the SDC files and the H-tree's scripts and tap reports in `build/handoff`, with `MANIFEST.tsv` naming each file's source, stage, run and commit; `hj_gather` has no LEF or Liberty view yet |
 | `make port-budgets PORT_BUDGETS_TOP_RUN=RUN` | the per-instance slice port budget tables of `doc/integration.rst`, from the sessions of `make flat` (`scripts/port_budgets.py`) |
 | `make flat-before-repair`, `make boundary-hold` | flat timing of the top's tree before any repair with the slice's clock-tree database (`FLAT_WITHOUT_SLICE_HOLD=1` takes its hold buffers out), and the boundary hold tables of `runs/boundary_hold.rst` (`scripts/boundary_hold.py`) |
 | `make top-route-picture` | the small layout picture of the routed top, from its GDS |
