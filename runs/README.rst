@@ -523,3 +523,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 0 router markers after the route and after the ECO; sign-off routing passes
      - 183,882 (design area with macros)
+   * - ``core_reset_window``
+     - top, bench
+     - 1,224 core resets around an AHB write; OKAY with effect below 3.00 ``hclk`` from the address phase to the rise, ERROR without it beyond 8.01, none inconsistent
+     -
+     -
+     -
+     -
+     -
+     -

@@ -179,3 +179,51 @@ always been read. No test at the
 ports can see this mutant. The survivor that the earlier draw listed as 99
 (the request entry's tail write) is gone with that logic, and 101 is the
 read capture condition listed as 103 above.
+
+Interface faults and port reset synchronizers
+---------------------------------------------
+
+After commit 40f34dc (the mended register crossing, skid register, batch
+age compare and fabric reset hold, and a reset synchronizer beside each
+group of handshake outputs), ``signoff run signoff/hj_gather.toml --only
+bench,coverage,mutants`` passed all three checks, and the draw held one new
+survivor:
+
+.. code-block:: text
+
+   survivor 20 (all): rtl/lib/hj_sync.sv:15: g_port_reset[0].u_port_reset_sync.u_release_sync.stage2_q stuck at 1
+
+With the synchronizer of read port 0 stuck high, ``m0_axi_arvalid`` and
+``m0_axi_rready`` fall at the first ``clk`` edge after ``rst_n`` falls,
+when the port's registers reset, instead of at once. The bench's port
+models check the handshake outputs only from the second edge of a reset, so
+they could not see it. The bench now checks all six handshake outputs 1 ps
+after every fall of ``rst_n``. On a copy of the RTL with that gate tied
+high, ``+test=core_reset`` fails:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 902: handshake outputs not low 1 ps after rst_n fell: tready 0, arvalid 1 0, rready 1 0, tvalid 0
+
+The same three checks then pass again with the four earlier survivors,
+renumbered by the new draw (19, 23, 94 and 102 for 18, 22, 94 and 101):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hj_gather``
+     - figure
+   * - mutants caught, all modules
+     - 28 of 30 (1 proved equivalent, 1 set aside)
+   * - mutants caught, control logic
+     - 18 of 20
+   * - lines
+     - 100% (793 of 793)
+   * - branches
+     - 99.71% (347 of 348); not ``hj_ahb_regs.sv:88``, the same acknowledge
+       during the quiet period
+   * - ``make bench``
+     - 12 of 12 pass, 97.16% in order and 86.89% interleaved
+
+The slice's whole sign-off run on the same RTL passed its mutant and
+coverage checks.

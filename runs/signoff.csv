@@ -24,15 +24,15 @@ hj_slice,bench_four_match_rows_per_cycle,0.977
 hj_slice,bench_interleaved_throughput_pct,86.89
 hj_slice,bench_single_match_rows_per_cycle,0.998
 hj_slice,bench_throughput_pct,97.16
-hj_slice,cell_area_um2,5299.67
+hj_slice,cell_area_um2,5298.01
 hj_slice,core_area_um2,20583.7
 hj_slice,die_area_um2,21883.5
 hj_slice,excepted_endpoints,0
 hj_slice,exceptions,2
-hj_slice,hold_slack_ns,0.000322
+hj_slice,hold_slack_ns,0.001873
 hj_slice,period_ns,0.9375
-hj_slice,power_mw,67.3111
-hj_slice,setup_slack_ns,0.025342
-hj_slice,synth_cells,25703
-hj_slice,timed_endpoints,31910
-hj_slice,wire_length_um,348001
+hj_slice,power_mw,67.4241
+hj_slice,setup_slack_ns,0.043333
+hj_slice,synth_cells,25817
+hj_slice,timed_endpoints,31900
+hj_slice,wire_length_um,342907

@@ -244,6 +244,16 @@ module hj_gather_tb;
       reset_core();
   end
 
+  // Handshake outputs drop as soon as rst_n falls, before any clock edge
+  always @(negedge rst_n) begin
+    #0.001;
+    if (s_axis_probe_tready !== 1'b0 || m0_axi_arvalid !== 1'b0 || m1_axi_arvalid !== 1'b0 ||
+        m0_axi_rready !== 1'b0 || m1_axi_rready !== 1'b0 || m_axis_join_tvalid !== 1'b0)
+      fail($sformatf("handshake outputs not low 1 ps after rst_n fell: tready %b, arvalid %b %b, rready %b %b, tvalid %b",
+                     s_axis_probe_tready, m0_axi_arvalid, m1_axi_arvalid, m0_axi_rready, m1_axi_rready,
+                     m_axis_join_tvalid));
+  end
+
   // Test settings
   string       test_name = "workload";
   int          seed = 1;
