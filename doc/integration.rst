@@ -21,8 +21,9 @@ and hold on the extracted routed slice and routes it again. Since commit
 4895320 the top's netlist, SPEF and GDS come from the database after its
 ECO stage and the threshold swap that follows it, which moves the launching
 flop of a short hold path to a slower flavour without moving a cell or a
-wire. The slice has passed sign-off (run ``top_rebuild_7``), and the top
-has not.
+wire. The slice has passed sign-off (run ``top_rebuild_8``), and the top
+has not. In that run the threshold swap read the routed database directly,
+without the ECO stage (``TOP_REPAIR_STAGE=route``).
 Section Status of *Sungazer-HJ* lists what the sign-off runs still find.
 
 .. list-table::
@@ -130,12 +131,13 @@ Clocks and resets
    * - ``clk``
      - 1.067 GHz (0.9375 ns)
      - the DDR5 channel's 8,533 MT/s divided by eight. It enters an H-tree
-       whose nine taps see it 337.9 to 352.1 ps after the pin, and the
-       flops 491.3 to 674.8 ps after it, at SS on both routed levels (run
-       ``release_1_0``). The limit for any flop is 590 ps.
+       whose nine taps see it 298.5 to 314.1 ps after the pin, and the
+       flops 500.6 to 562.4 ps after it, at SS on both routed levels (run
+       ``top_rebuild_8``). The limit for any flop is 590 ps.
    * - ``hclk``
-     - 533 MHz (1.875 ns)
-     - AHB-Lite fabric clock, asynchronous to ``clk``
+     - 533 MHz (1.875 ns) or slower
+     - AHB-Lite fabric clock, asynchronous to ``clk``. Both clocks run
+       continuously.
    * - ``rst_n``
      - 
      - core reset, active low, asserted asynchronously and released through a
@@ -178,12 +180,12 @@ SRAM at 5 mW.
      - run
    * - ``hj_slice``
      - 1.22%
-     - 1.19%
-     - ``release_1_0``
+     - 1.32%
+     - ``top_rebuild_8``
    * - ``hj_gather``
-     - 1.21%
-     - not measured, the bottom row's VSS rail is cut off from the grid
-     - ``release_1_0``
+     - 1.02%
+     - 0.98%
+     - ``top_rebuild_8``
 
 Port budgets
 ------------
@@ -230,8 +232,8 @@ The read ports are AXI4 read-only masters without write channels.
   row. The block does not retry.
 
 The probe stream takes one record a cycle. ``tlast`` closes the open sort
-batches and should end each batch of probes, so that the last rows are not held
-back for ``BATCH_AGE`` cycles. The joined-row stream accepts back-pressure of
+batches and should end each batch of probes, so that the last rows wait about
+``BATCH_AGE`` cycles plus the read latency instead of 2 x ``BATCH_AGE``. The joined-row stream accepts back-pressure of
 any length.
 
 The AHB-Lite slave reads and writes whole 32-bit words whatever ``hsize``
@@ -265,7 +267,7 @@ The block has eight scan chains between ``scan_in[k]`` and ``scan_out[k]``,
 shifted with ``scan_en`` high and both clocks at 10 ns. Chains 0 to 6 run on
 ``clk`` and pass the spine's flops and then the slices' chains. Chain 7 runs
 on ``hclk`` and holds the 99 flops of the AHB-Lite side. The longest chain
-has 10,075 flops (run ``release_1_0``), so a full load takes 10,075 shift
+has 10,097 flops (run ``top_rebuild_8``), so a full load takes 10,097 shift
 cycles, about 101 us. Every scan flop inverts, and chains 1 to 5 and 7 have
 an odd length, so they return the shifted value inverted. The specification,
 section Scan, gives each chain. ``scan_en`` must be low in functional mode.
@@ -273,11 +275,10 @@ section Scan, gives each chain. ``scan_en`` must be low in functional mode.
 Not yet delivered
 -----------------
 
-The LEF abstract and the Liberty model of ``hj_gather`` are not built.
-Neither level of release 1.0 is signed off (run ``release_1_0``). The top
-misses setup, hold, insertion delay, skew, clock slew and port skew, and the
-VSS rail of its bottom row is cut off from the grid, which LVS reports as
-an open. The README lists every open item. The bench runs read latencies
+The LEF abstract and the Liberty model of ``hj_gather`` are not built. The
+slice is signed off and the top is not (run ``top_rebuild_8``). The top's
+open items are the rows of ``signoff/pending``, which the README's State
+section gives with their figures. The bench runs read latencies
 of 10 to 80 cycles, so the read latency of about 200 cycles that the reorder slots cover at the full rate is one of the
 estimates from the specification.
 

@@ -17,13 +17,15 @@ Clocks and resets
    * - port
      - meaning
    * - ``clk``
-     - core clock, 1.067 GHz (0.9375 ns). Every port but the AHB-Lite ones is
-       sampled and driven on its rising edge.
+     - core clock, 1.067 GHz (0.9375 ns), running continuously. Every port
+       but the AHB-Lite ones is sampled and driven on its rising edge.
    * - ``rst_n``
      - core reset, active low. Asserted asynchronously, released through a
        two-stage synchronizer on ``clk``.
    * - ``hclk``
-     - fabric clock, 533 MHz (1.875 ns), asynchronous to ``clk``.
+     - fabric clock, 533 MHz (1.875 ns) or slower, running continuously and
+       asynchronous to ``clk``. The register crossing's timing rests on
+       ``hclk`` being no faster than half of ``clk``.
    * - ``hresetn``
      - fabric reset, active low. Asserted asynchronously, released through a
        two-stage synchronizer on ``hclk``.
@@ -65,18 +67,20 @@ beat of a read issued before the reset arrives after it.
      - ignored
      - ignored until the matching ready rises
 
-On the AHB-Lite side a core reset ends accesses with an ERROR response, and
-ERROR always means that the access had no effect:
+On the AHB-Lite side a core reset can end an access with an ERROR response,
+and ERROR always means that the access had no effect:
 
-* The access whose data phase is running when ``rst_n`` falls ends with
-  ERROR, unless the core had already acknowledged it. Either way the reset
-  undoes what a write set.
-* An access whose address phase comes while ``rst_n`` is low waits about
-  seven ``hclk`` cycles and then ends with the two-cycle ERROR. If ``rst_n``
-  rises within two ``hclk`` cycles after its address phase, it waits instead
-  and is carried out after the reset.
+* An access that the core had acknowledged before ``rst_n`` fell ends with
+  OKAY, and the reset undoes what a write set.
+* Any other access in flight when ``rst_n`` falls, and an access whose address
+  phase comes while ``rst_n`` is low, is held. It is carried out after the
+  reset and ends with OKAY if ``rst_n`` rises within 3 ``hclk`` cycles of its
+  address phase. It ends with the two-cycle ERROR, without effect, if
+  ``rst_n`` rises more than 8 ``hclk`` cycles after it. In between, either
+  outcome can occur, depending on the phase of the clocks (bench run
+  ``+test=core_reset_window``).
 * The first access after ``rst_n`` rises is taken in its address phase, and
-  its data phase ends about 17 ``hclk`` cycles after ``rst_n`` rose.
+  its data phase ends about 18 ``hclk`` cycles after ``rst_n`` rose.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -85,9 +89,10 @@ A fabric reset resets only the AHB-Lite slave and the ``hclk`` side of the
 register crossing. The core keeps running with its configuration, and no
 port on ``clk`` sees it.
 
-* From the first ``hclk`` edge after ``hresetn`` falls until the second edge
-  after it rises, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and
-  ``ahb_hrdata`` is zero. The master is reset by ``hresetn`` as well and must
+* From the first ``hclk`` edge after ``hresetn`` falls, ``ahb_hreadyout`` is
+  high, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is zero. This holds until the
+  first edge after ``hresetn`` rises, and until the second unless a transfer
+  is taken at the first. The master is reset by ``hresetn`` as well and must
   select no transfer while it is low.
 * A transfer selected in the first cycle after ``hresetn`` rises is taken,
   although the synchronizer is still releasing. Its data phase is held
@@ -248,8 +253,10 @@ its slice:
 return in any order and their beats may interleave. The beat with ``rlast`` low
 carries bytes 0 to 31, the one with ``rlast`` high bytes 32 to 63. A beat whose
 ``rid`` names a slice of the other port, or a slot that is not waiting for a
-beat of that kind, is dropped and counted in ``BEAT_DROP_COUNT``. The drop has no
-other effect. Every beat whose ``rresp`` is not OKAY, dropped or not, is
+beat of that kind, is dropped and counted in ``BEAT_DROP_COUNT``. A slot waits
+from the moment its burst is queued, so a beat for a burst that has not been
+issued yet would be taken. AXI allows read data only for an issued burst, and
+the memory controller must not send it. The drop has no other effect. Every beat whose ``rresp`` is not OKAY, dropped or not, is
 counted in ``RESP_ERROR_COUNT``, and the row carries the response.
 
 Registers
@@ -304,7 +311,8 @@ synchronize the acknowledge.
      - ``STATUS``
      - R
      - 0
-     - bit 0 ``BUSY``: a record, pair, gather or row is in flight, sampled
+     - bit 0 ``BUSY``: a record, table clear, pair, gather or row is in
+       flight, sampled
        one ``clk`` cycle before the read
    * - 0x020
      - ``PROBE_COUNT``
@@ -343,8 +351,11 @@ synchronize the acknowledge.
      - joined rows sent
 
 Bits that the table does not name read as zero. Counters are 32 bits wide and
-wrap, and a read returns all 32 bits of one count. ``ahb_hreadyout`` is high
-while no access is pending. A selected transfer (``hsel``, ``htrans[1]`` and
+wrap, and a read returns all 32 bits of one count. A record is counted when it
+leaves the input pipeline for its slice, which is up to four records after its
+handshake while the input stalls, and a set-full drop when its build record
+reaches the key table. Every counter is final once ``STATUS.BUSY`` is low.
+``ahb_hreadyout`` is high while no access is pending. A selected transfer (``hsel``, ``htrans[1]`` and
 ``hready`` high) is always captured in its address phase, and its data phase
 lasts until the core has done it. An ERROR response takes two cycles, the
 first with ``ahb_hreadyout`` low.
@@ -388,11 +399,13 @@ Where requests meet
      - bursts issued after the write's OKAY use the new base. For bursts issued
        before it the order is free.
    * - an AHB access while the core is in reset
-     - ERROR response, no effect, unless ``rst_n`` rises within two ``hclk``
-       cycles of its address phase. Then it is carried out after the reset.
+     - carried out after the reset with OKAY if ``rst_n`` rises within 3
+       ``hclk`` cycles of its address phase, ERROR without effect if it rises
+       more than 8 ``hclk`` cycles after it, either outcome in between
    * - an AHB access in flight when the core reset starts
-     - ERROR response, or OKAY if the core had already acknowledged it. The
-       reset undoes its effect either way.
+     - OKAY if the core had already acknowledged it, and the reset undoes a
+       write's effect. Otherwise as for an access while the core is in
+       reset.
    * - a fabric reset during an access
      - the access is either carried out whole or not at all
 

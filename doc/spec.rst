@@ -412,11 +412,13 @@ rate at which the queue drains anyway.
 Gather entries
 ~~~~~~~~~~~~~~
 
-The credit loop of the ``gat_`` port (slice output register, spine entry,
-arbitration, ``gat_credit`` register) is about four cycles. A port delivers one
-beat a cycle, so it issues one burst every two cycles, shared by four slices,
-and a single slice needs at most one request every two cycles. Two
-entries cover four cycles at that rate.
+The credit loop of the ``gat_`` port is six cycles: the merger's decision,
+the slice output register, the spine's capture into the entry, the issue with
+its ``gat_credit`` register, the slice input register, and the merger's next
+decision. A port delivers one beat a cycle, so it issues one burst every two
+cycles, shared by four slices. Two entries let a slice send two requests in
+six cycles, a third of a row a cycle, which covers a slice's share of 1/8 row
+a cycle at an even spread with room for short bursts.
 
 Write buffer and grants
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,9 +490,11 @@ Throughput
 
 The block accepts one record and sends one joined row a cycle. Each read port
 delivers one 256-bit beat a cycle, so the two together bring 512 bits, which is
-one row a cycle with nothing to spare. A single slice sustains half a row a
-cycle, because each row costs a write and a read in each single-port ROB macro
-(and each pair a write and a read in the single-port merge buffer). At an even
+one row a cycle with nothing to spare. A single slice sustains at most a
+third of a row a cycle, because its two gather entries allow two requests in
+the six cycles of the ``gat_`` credit loop (section Gather entries). The merge
+buffer comes next, since every pair is written and read in that single-port
+buffer and the merger sends at most one request every two cycles. At an even
 spread a slice needs 1/8 row a cycle. The full rate therefore relies on the
 hash spreading keys evenly over the slices, and short bursts to one slice are
 absorbed by its slots and the order queue.
@@ -808,12 +812,11 @@ VDD pads stand in 17 rows at y = 30 + 50 k um and VSS pads in 16 rows at y =
 55 + 50 k um, 102 and 96 pads. The M9 offset puts two straps of the pad's own
 net under every pad. The top's sign-off configuration models each pad by four
 points on each of those straps, 2 and 6 um either side of the pad's centre,
-which makes 816 VDD and 768 VSS source points. The rows of the spine column
-fill the die's height, so the rails of the bottom and top rows are centred on
-the die's edge. pdngen drops the vias of the bottom VSS rail as half outside
-the die, which leaves that rail and its cells off the grid. Rows one short of
-each edge would cure it, but the legalizer's region check then failed cells of
-the register band, so the fault stands for now.
+which makes 816 VDD and 768 VSS source points. The core starts one row in
+from the die's bottom and top edges, so that no rail lies on the die edge,
+where pdngen would drop its vias as half outside the die (run
+``top_edge_rail``). The grid stage stops unless both nets are in one piece
+and inside the die.
 
 A slice's drop adds to the top's, so the specification's 3% per rail is shared
 out:
@@ -842,11 +845,9 @@ the figures that the limit judges.
 Every SRAM macro is counted at 5 mW, which is 35 mW per slice and 280 mW for
 the block.
 
-At SS the slice drops 1.22% on VDD and 1.19% on VSS in its sign-off run
-(runs ``slice_closure`` and ``release_1_0``). The top drops 1.21% on VDD in
-the sign-off run of release 1.0 (run ``release_1_0``), and VSS is not
-measured there, because the cut-off
-bottom rail leaves its net in more than one piece.
+At SS the slice drops 1.22% on VDD and 1.32% on VSS, and the top 1.02%
+on VDD and 0.98% on VSS, in the sign-off runs of both levels (run
+``top_rebuild_8``).
 
 Floorplan
 ---------
@@ -1037,7 +1038,12 @@ released through a two-stage synchronizer in the spine. Flops behind the
 synchronizers that need a reset use a synchronous one, because no ASAP7 scan
 flop has an asynchronous reset, so the logic enters reset at the first clock
 edge after the reset pin falls. The handshake outputs of the core ports are
-also gated with the core synchronizer's output, which drops them at once.
+also gated with the output of a reset synchronizer, which drops them at once.
+Each port group (the probe stream, each read port, the joined-row stream)
+has a synchronizer of its own beside its pins, because the core
+synchronizer's net reaches every synchronous reset of the spine and was too
+slow for an output (run ``top_rebuild_7``). Synthesis keeps every
+synchronizer's flops, so that it cannot join these copies.
 
 The slices get a synchronous ``rst_n`` through a reset pipeline of two
 ``clk`` stages, the second in each pair's port registers, so all eight leave
@@ -1101,16 +1107,26 @@ input can take it, with no record accepted before it.
 Abort rules
 ~~~~~~~~~~~
 
-* A core reset sets the ``hclk`` side's abort flag asynchronously. The access
-  waiting for its acknowledge ends with ERROR (two cycles, the first with
-  ``ahb_hreadyout`` low) once the flag is seen, and the request drops. A
-  transfer taken while the flag is set waits six ``hclk`` cycles and then
-  ends with ERROR. The wait lets an access that comes as the core leaves
-  reset go through, since the flag clears only four ``hclk`` edges after
-  ``rst_n`` rises. ERROR therefore always means that the access was not
-  done, or that the reset undid it.
+* A core reset clears the ``hclk`` side's core flag (a reset synchronizer on
+  ``hclk``) at once, and the request is held low while the flag is down. The
+  state machine sees the reset through a second synchronizer, two or three
+  ``hclk`` edges later, so a request that it raises in that time never
+  leaves the flop. The request therefore reads low for at least one ``hclk``
+  cycle after every core reset, and because ``hclk`` is no faster than half
+  of ``clk``, the core side samples that low level at least once after its
+  own reset.
 * The core side comes out of reset waiting for the request to be low, so it
-  never acts on a request raised before its reset.
+  never acts on a request raised before or during its reset.
+* An access whose request was up when the reset was seen goes back to
+  pending. The core may have done it before its reset, which undid it, but
+  cannot do it after. Once the core is back and the link is quiet, the
+  request is raised again and the access completes with OKAY.
+* A pending access that sees the core down for six ``hclk`` cycles ends with
+  ERROR (two cycles, the first with ``ahb_hreadyout`` low), with its request
+  low. The wait lets an access that comes as the core leaves reset go
+  through, since the flag clears only four ``hclk`` edges after ``rst_n``
+  rises. ERROR therefore always means that the access was not done, or that
+  the reset undid it.
 * After an abort, or after its own reset, the ``hclk`` side raises no request
   until the acknowledge has read low for eight ``hclk`` cycles. A transfer that
   arrives meanwhile is captured, and its data phase is extended until then.
@@ -1124,9 +1140,11 @@ Abort rules
   intact.
 * A transfer is captured even while the fabric reset synchronizer still
   releases, because the master may start one in the first cycle after
-  ``hresetn`` rises. The capture is held for one more edge in reset, and the
-  flag that holds it does not hold itself, so a flop that powers up set
-  cannot keep ``ahb_hreadyout`` low through the whole reset (run
+  ``hresetn`` rises. The capture is held for one more edge in reset, which
+  covers a synchronizer that resolves an edge late, but only while the
+  synchronizer's first stage is high. A new fabric reset clears that stage at
+  once, so ``ahb_hreadyout`` is high from the first edge of the reset, also
+  when the flag that holds the capture powers up set (run
   ``gatesim_power_up``).
 
 Scan
@@ -1155,7 +1173,7 @@ chain, between ``scan_in`` and its first slice. The spine's flops are cut
 into seven groups by height, chain 0 taking the southernmost, and after the
 clock tree each group is threaded again leaf by leaf. Chain 7 holds the
 ``hclk`` flops of the north end alone. The routed netlists of run
-``release_1_0`` give these lengths, which the scan shift simulation of that
+``top_rebuild_8`` give these lengths, which the scan shift simulation of that
 run passed:
 
 .. list-table::
@@ -1168,39 +1186,39 @@ run passed:
      - flops
    * - 0
      - ``clk``
-     - 1,257
+     - 1,279
      - ``u_slice0`` 0 to 3, ``u_slice1`` 0
-     - 10,074
+     - 10,096
    * - 1
      - ``clk``
-     - 1,257
+     - 1,279
      - ``u_slice1`` 1 to 3, ``u_slice2`` 0 and 1
-     - 10,075
+     - 10,097
    * - 2
      - ``clk``
-     - 1,257
+     - 1,279
      - ``u_slice2`` 2 and 3, ``u_slice3`` 0 and 1
-     - 8,311
+     - 8,333
    * - 3
      - ``clk``
-     - 1,258
+     - 1,280
      - ``u_slice3`` 2 and 3, ``u_slice4`` 0 to 2
-     - 10,075
+     - 10,097
    * - 4
      - ``clk``
-     - 1,257
+     - 1,279
      - ``u_slice4`` 3, ``u_slice5`` 0 to 2
-     - 8,311
+     - 8,333
    * - 5
      - ``clk``
-     - 1,257
+     - 1,279
      - ``u_slice5`` 3, ``u_slice6`` 0 to 3
-     - 10,075
+     - 10,097
    * - 6
      - ``clk``
-     - 1,258
+     - 1,280
      - ``u_slice7`` 0 to 3
-     - 8,312
+     - 8,334
    * - 7
      - ``hclk``
      - 99
