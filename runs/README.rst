@@ -532,3 +532,12 @@ area counts standard cells and taps, without the macros.
      -
      -
      -
+   * - ``top_rebuild_8``
+     - both
+     - both levels from a clean build folder on commit 40f34dc; slice whole sign-off (SIGNOFF PASS, 28 checks); top route and threshold swap without the ECO stage; top sign-off in groups, flat timing in both modes (insertion 562.4 ps, skew 61.9 ps), own checks
+     - slice +43.3; top -42.8 (sign-off, 104 endpoints); flat -42.8
+     - top -1,936 (sign-off); flat -1,952.9
+     - slice +1.9, top +1.5 (sign-off); flat +1.5
+     - 0
+     - 0 router markers at both levels; slice DRC clean in 48 windows; top DRC not run
+     - slice 5,298; top 8,578 (spine cells)

@@ -10,9 +10,9 @@ rate divided by eight) in ASAP7: eight copies of one hardened slice
 (`hj_slice`, seven SRAM macros each) around a spine (`hj_gather`), 56 macros
 in all.
 
-<img src="runs/top_rebuild_7.png" alt="routed top level of run top_rebuild_7" height="320">
+<img src="runs/top_rebuild_8.png" alt="routed top level of run top_rebuild_8" height="320">
 
-The picture shows the routed top of run `top_rebuild_7`: the eight slice
+The picture shows the routed top of run `top_rebuild_8`: the eight slice
 abstracts (grey), placed plain on the west and mirrored on the east, the
 read data and joined rows crossing pairs 1 and 2 on M6 (red) from the port
 buffers at the spine column's edge, and the spine column's long wires on M7
@@ -20,18 +20,24 @@ buffers at the spine column's edge, and the spine column's long wires on M7
 
 ## State
 
-The slice `hj_slice` is signed off: its whole sign-off run reads SIGNOFF
-PASS (run `top_rebuild_7`, which rebuilt it unchanged at commit 677f977).
-The top `hj_gather` is not. On its newest build (run `top_rebuild_7`,
-route, ECO and threshold swap) sign-off's slack check misses on one output
-path only (-30.0 ps from the core reset synchronizer into `m1_axi_arvalid`),
-its electrical check on one output port's slew (333.3 ps at
-`m0_axi_araddr[30]`), and its clocks check on clock slew at TT (71.3 ps
-on 15 pins). Hold passes at every corner in both modes, and
-routing, equivalence, structure and levels pass. Flat timing misses setup
-on the same output path (-24.5 ps), and meets hold, insertion delay
-(568.6 ps) and skew (57.8 ps). The table below is the release's, and the
-sections after it give the newer figures run by run.
+Both levels were rebuilt from commit 40f34dc (run `top_rebuild_8`). The
+slice `hj_slice` is signed off: its whole sign-off run reads SIGNOFF PASS
+with 28 checks (setup +43.3 ps, hold +1.9 ps at FF, IR 1.22% VDD and 1.32%
+VSS). The top `hj_gather` is not. Its database after the route and the
+threshold swap, without the ECO stage, which was left out of this run for
+time (`TOP_REPAIR_STAGE=route`), misses sign-off's setup by 42.8 ps on 104
+endpoints, the worst inside read port 1, one constant output's slew (346.4
+ps at `m1_axi_araddr[5]`, a port net routed on M2), and the RTL check on
+the order queue's head buffer, whose bits synthesis names differently from
+the RTL. Output setup, which missed by 30.0 ps in run `top_rebuild_7`, now
+passes (+84.0 ps), and hold passes at every corner (+1.5 ps at FF).
+Equivalence, structure, crossings, gate-level simulation, grid, LVS and IR
+(VDD 1.02%, VSS 0.98%) pass. Routing, levels, SDC and exceptions pass too,
+and clock slew misses at TT on 13 pins (67.6 ps). Flat timing misses setup
+on the same read port paths (-42.8 ps) and meets hold (+1.5 ps), insertion
+delay (562.4 ps) and skew (61.9 ps). DRC was not run on this top. The table
+below is the release's, and the sections after it give the newer figures
+run by run. `signoff/pending` lists every open item with its cause.
 
 ## Release 1.0
 
@@ -264,18 +270,45 @@ marker.
 | hold buffers, SLVT (targets script) | top 1.09% / 15.6% at the tree stage | slice 5.76% / 17.81%, top 1.69% / 14.75% |
 | scan shift, reset simulation | not run | pass at both levels |
 
+Both levels were then built again from a clean build folder on the RTL of
+commit 40f34dc (run `top_rebuild_8`): the four interface faults mended and
+a reset synchronizer beside each group of handshake outputs. Global
+placement diverged and went back to a snapshot at overflow 0.24, and the
+detailed route took 1 hour 44 minutes where it had taken 38.5. The ECO
+stage's reroute ran as slowly, so it was stopped and the threshold swap
+read the routed database (`make top-finish top-gds-flat
+TOP_REPAIR_STAGE=route`); the own checks then take the same variable. Its
+record is `runs/top_rebuild_8.rst`.
+
+| figure (SS, hold at FF) | `top_rebuild_7` | `top_rebuild_8` |
+|---|---|---|
+| sign-off setup | internal paths pass; output -30.0 ps at `m1_axi_arvalid` | -42.8 ps on 104 endpoints in read port 1, without the ECO stage; output +84.0 ps |
+| sign-off hold | +1.4 ps | +1.5 ps at every corner in both modes |
+| sign-off electrical | 1 slew pin, 333.3 ps | 1 slew pin, 346.4 ps at `m1_axi_araddr[5]`, a port net on M2 |
+| sign-off clocks | clock slew 71.3 ps at TT on 15 pins | 67.6 ps on 13 pins; port skew passes |
+| sign-off RTL check | not run | 10 of 9,092 registers differ, all in the order queue's head buffer (bit names) |
+| sign-off equivalence, structure, crossings, gate-level simulation | pass | pass |
+| sign-off grid, LVS, IR | pass; VDD 0.96%, VSS 0.99% | pass; VDD 1.02%, VSS 0.98% |
+| flat setup, `func` / `shift` | -24.5 / +61.8 ps | -42.8 / +118.0 ps; boundary +13.4 ps |
+| flat hold at FF, `func` | +0.3 ps | +1.5 ps; boundary +45.6 ps |
+| flat insertion delay / skew | 568.6 / 57.8 ps | 562.4 / 61.9 ps |
+| tap spread, routed (targets) | 11.6 ps | 15.8 ps |
+| hold buffers, SLVT (targets) | slice 5.76% / 17.81%, top 1.69% / 14.75% | slice 5.53% / 16.01%, top 1.83% / 12.66% |
+| slice sign-off | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks; setup +43.3 ps, hold +1.9 ps, IR 1.22% / 1.32% |
+
 ## Open items
 
 These are the rows of `signoff/pending`, each with the reason that it is
 open. The file itself has the full figures. They come from run
-`top_rebuild_7`. The slice has no open item.
+`top_rebuild_8`. The slice has no open item.
 
 | item | figure and reason |
 |---|---|
-| `hj_gather:slack` | output setup -30.0 ps at `m1_axi_arvalid`: the read ports' `arvalid` is gated by the synchronized core reset, whose flop stands at y 618 um, and the reset net reaches port 1 through seven wire buffers that the ECO could not rebuild; every other slack item passes |
-| `hj_gather:electrical` | slew 333.3 ps on the port net of `m0_axi_araddr[30]` (limit 320 ps), which the ECO holds untouched |
-| `hj_gather:clocks` | clock slew 71.3 ps at TT on 15 clock pins of the skid entry below one leaf (limit 60 ps); cause not traced |
-| `hj_flat_setup` | -24.5 ps flat at SS in `func`, the same output path; boundary paths and `shift` pass |
+| `hj_gather:slack` | setup -42.8 ps on 104 endpoints, the worst in read port 1 through four wire buffers between its head-valid flags and request entries; the ECO stage, which repaired such paths in run `top_rebuild_7`, was left out for time; output setup and hold pass |
+| `hj_gather:electrical` | slew 346.4 ps on the port net of the constant output `m1_axi_araddr[5]` (limit 320 ps), routed 124 um on M2 over the west slice, since nothing keeps port nets off the lowest layers |
+| `hj_gather:clocks` | clock slew 67.6 ps at TT on 13 clock pins of the join merger (limit 60 ps); cause not traced |
+| `hj_gather:rtl` | the RTL check pairs the order queue's head buffer bits by names that synthesis gives to other bits (four 5-bit entries named as two 10-bit rows); equivalence and gate-level simulation pass |
+| `hj_flat_setup` | -42.8 ps flat at SS in `func`, the same read port paths; boundary paths and `shift` pass |
 | `hj_gather:goals` interleaved throughput | 86.89% against 95% with the beats of different bursts interleaved: the memory model holds a second beat up to 208 cycles, and no change of the grant rule, write buffer, burst caps or pacing reached 95% |
 
 Other weaknesses, known but not a sign-off item:
@@ -297,6 +330,11 @@ Other weaknesses, known but not a sign-off item:
 - The slice's tree leaves large piles of leaf buffers in the ROB gap,
   where the 64 slot gates stand together (`slice_route_markers`).
 - The spine is 2.4 times its estimate (review finding DR-21).
+- Sign-off's crossing check takes the fabric reset synchronizer on its
+  written reason and does not verify it, because its first stage also
+  feeds the AHB-Lite slave's hold of a transfer taken during the release.
+- The placement stage does not stop when global placement diverges, and
+  run `top_rebuild_8` went on from a snapshot at overflow 0.24.
 
 ## RTL freeze
 
