@@ -1173,8 +1173,9 @@ chain, between ``scan_in`` and its first slice. The spine's flops are cut
 into seven groups by height, chain 0 taking the southernmost, and after the
 clock tree each group is threaded again leaf by leaf. Chain 7 holds the
 ``hclk`` flops of the north end alone. The routed netlists of run
-``top_rebuild_8`` give these lengths, which the scan shift simulation of that
-run passed:
+``top_rebuild_8`` give these lengths, as the scan shift simulation of that
+run read them. Its shift through the top had not finished when the run was
+recorded, so only the slice's chains are shown to shift there:
 
 .. list-table::
    :header-rows: 1
