@@ -146,21 +146,24 @@ module hj_order_queue
   end
 
   for (genvar i = 0; i < HEAD_DEPTH; i++) begin : g_head
+    logic [WIDTH-1:0] entry;
     logic [WIDTH-1:0] shifted;
 
     if (i < HEAD_DEPTH - 1) begin : g_shift
       assign shifted = head_entries[i + 1];
     end else begin : g_last
-      assign shifted = head_entries[i];
+      assign shifted = entry;
     end
 
     always_ff @(posedge clk) begin
       if (read_valid && fill_index == 3'(i)) begin
-        head_entries[i] <= read_data;
+        entry <= read_data;
       end else if (pop) begin
-        head_entries[i] <= shifted;
+        entry <= shifted;
       end
     end
+
+    assign head_entries[i] = entry;
   end
 
   assign head_valid = head_count != 3'd0;
