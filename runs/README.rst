@@ -523,6 +523,15 @@ area counts standard cells and taps, without the macros.
      - 0
      - 0 router markers after the route and after the ECO; sign-off routing passes
      - 183,882 (design area with macros)
+   * - ``interface_faults``
+     - both, bench
+     - RTL of commit 40f34dc: four interface faults mended, each with a bench test that fails before and passes after, and a reset synchronizer beside each group of handshake outputs; bench 12 of 12
+     -
+     -
+     -
+     -
+     -
+     -
    * - ``core_reset_window``
      - top, bench
      - 1,224 core resets around an AHB write; OKAY with effect below 3.00 ``hclk`` from the address phase to the rise, ERROR without it beyond 8.01, none inconsistent

@@ -61,3 +61,15 @@ bench,gatesim -D final_stage=route``. The RTL change reaches the top only
 with its next synthesis: the top's databases in this pass were built from the
 RTL before it, so the top's own gate-level runs are expected to fail the same
 way until the top is built again.
+
+Slice assertions after reset
+----------------------------
+
+The top's gate-level runs simulate the slices from their RTL, from a random
+start state, and there the slice's three-stage reset pipeline can pulse
+briefly before the real reset. Every one of those runs (24) failed at time
+0 on a slice assertion. The slice's assertions now wait until the reset has
+been high for four cycles (``hj_reset_seen``, simulation only, commit
+5424632). The gate-level runs then passed, 12 of 12 on the synthesized top
+and 24 of 24 on the slice, and so did design, bench, coverage and mutants
+at both levels. The synthesized slice netlist is the same byte for byte.

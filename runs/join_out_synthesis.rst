@@ -72,5 +72,25 @@ random inputs, grants, resets and ``tready`` patterns, ran 16 million cycles
 without a difference in any output. It found a wrong bypass select in a
 copy of the new RTL within 17 cycles. Its testbench is not kept.
 
+Read port tail write and gather return check
+--------------------------------------------
+
+Two smaller spine changes landed with the skid entry. A request entry of
+the read port no longer writes its tail on a take, which the credit loop
+never allows with the tail full, and a take always empties the tail
+(commit 8380c08). The surviving mutant at ``hj_read_port.sv:107`` had
+shown that this write served no function (run ``bench_mutants``). A simulation
+check of that rule fails when the spine returns extra credits to slice 0.
+The spine also asserts its part of the gather return, in simulation only
+(commit 9807603): every beat taken at ``m0`` or ``m1`` is at its slice's
+``rd_`` pins one cycle later with its slot, beat, response and data, and a
+beat for the other port reaches no slice. That check fails with a second
+return register in the read port, which the bench alone passes. The bench
+passed all twelve runs after the tail change.
+
+The slice's RTL is unchanged. Interleaved beats were measured before any
+change, and no change of the grant rule or the write buffer brought their
+throughput to 95% (run ``bench_interleaved``).
+
 Not run: placement, routing and timing with wires, gate-level simulation
 and equivalence of the new netlist.

@@ -6,7 +6,7 @@ signoff`` once on a clean clone of that commit, with an empty HOME and
 nothing in ``build/``, from 13:04 to 18:06 UTC on 2026-12-22. It built
 both levels from the RTL to GDS, ran ``signoff run`` on the slice and then
 on the top, and started the project's own checks. This record gives its
-verdicts and figures; the README's figures come from it.
+verdicts and figures.
 
 Verdicts
 --------
@@ -27,9 +27,92 @@ Verdicts
      - 19 checks
      - failed: record; open: grid, routing, ir, drc, lvs, slack, clocks, electrical, levels, goals
 
-The slice came out exactly as in run ``slice_closure``: the same netlist
-size, the same slack, router and DRC figures, and its record check passed
-on all 20 figures. So the build repeats at its pinned thread counts.
+Among the slice's passing checks are equivalence, LVS, the power grid, IR
+drop, gate-level simulation, coverage and mutants. The slice came out
+exactly as in run ``slice_closure``: the same netlist size, the same
+slack, router and DRC figures, and its record check passed on all 20
+figures. So the build repeats at its pinned thread counts.
+
+Targets
+-------
+
+Every figure is from this run unless its row names another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (SS, 0.63 V, 100 C, 5% OCV; hold at FF)
+     - limit
+     - measured in release 1.0 (commit fbd2efb)
+     - run
+   * - throughput, one probe or joined row a cycle
+     - at least 95%
+     - 97.16%; 86.89% with the beats of different bursts interleaved (miss)
+     - sign-off bench, ``+test=workload``
+   * - setup at 0.9375 ns
+     - slack at least 0
+     - slice -8.7 ps (10 of 15,054 endpoints, TNS -57.8 ps); top -72.5 ps (51 of 21,158, TNS -963.0 ps), output ports -16.3 ps; flat -78.2 ps in ``func`` (TNS -2,754.8 ps), -10.0 ps in ``shift``
+     - ``release_1_0``
+   * - hold at the fast corner, and at SS
+     - slack at least 0
+     - slice -4.5 ps at FF (8 endpoints), +16.9 ps at SS; top -42.8 ps at FF (578 endpoints), -20.9 ps at SS; flat -70.4 ps at FF and -65.5 ps at SS in ``func``, -68.4 and -66.0 ps in ``shift``; slice-to-spine boundary paths -9.8 ps at FF (24 paths)
+     - ``release_1_0``
+   * - H-tree tap arrival spread
+     - at most 20 ps
+     - 14.3 ps (SS) and 12.0 ps (FF) on the routed top's extraction, taps at 337.9 to 352.1 ps at SS
+     - ``release_1_0`` (``make htree-routed-taps``)
+   * - insertion delay, clock pin to any flop
+     - at most 590 ps
+     - 674.8 ps (spine flops 559.5 to 674.8 ps, slice flops 491.3 to 593.5 ps) flat at SS on both routed levels (miss)
+     - ``release_1_0``
+   * - skew across the hierarchy
+     - at most 100 ps
+     - 183.5 ps flat at SS (miss); slice alone 88.2 ps
+     - ``release_1_0``
+   * - hold buffers
+     - at most 10% of cell area
+     - slice 7.84%; top 1.11%
+     - ``release_1_0``
+   * - SLVT cells
+     - at most 25% of cells
+     - slice 16.56%; top 17.41%
+     - ``release_1_0``
+   * - static IR drop per rail, at SS
+     - at most 3% (1.5% slice, 1.5% top)
+     - slice 1.22% (VDD) and 1.19% (VSS); top 1.21% on VDD, VSS not measured (its bottom-row rail is cut off)
+     - ``release_1_0``
+   * - gather return, west pin to the farthest ROB write
+     - at most 5 cycles
+     - 3 cycles by construction, asserted in the spine and in the slice
+     - sign-off bench
+   * - compare and select
+     - the cycle after the registered bank read
+     - asserted in the key table
+     - sign-off bench
+   * - slice utilization at RTL freeze
+     - 53%
+     - 53.6% (cells, taps and macros over the core, at the floorplan)
+     - ``release_1_0``
+   * - outline (die area)
+     - slice 21,884 um2, top 253,688 um2
+     - slice 21,883.5 um2, top 253,687.0 um2
+     - ``release_1_0``
+   * - plain channels
+     - at most 12 um
+     - 11.52 to 11.56 um
+     - ``release_1_0``
+   * - router markers, DRC, LVS
+     - none beyond a stock block's
+     - slice 2 router shorts, 1 DRC marker, LVS clean; top 0 router markers, 2 M5 minimum-area violations, DRC 2 markers, both the slice's own V1.S.2 marker, in the 516 windows drawn, LVS with VSS open at the bottom row
+     - ``release_1_0``
+   * - cells
+     - about 190,000; slice 22,000, spine 14,000
+     - slice 25,703 at synthesis (SORT_BATCH 4), 33,098 placed cells; top (spine) 34,836 at synthesis
+     - ``release_1_0``
+   * - power at TT with the workload's activity
+     - (reported, no limit)
+     - slice 33.17 mW, flat top 319.53 mW (431.35 mW with every SRAM at 5 mW)
+     - ``release_1_0``, ``power``
 
 Time taken
 ----------

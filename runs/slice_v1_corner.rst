@@ -36,9 +36,9 @@ Fix
 
 While the slice's route and ECO stages run the router, every corner of a
 V1 cut inside an ICG cell gets a 23 nm square of V1 obstruction, and the
-squares are removed after the route (``flow/common/cut_guard.tcl``). The
-402 gates give 30,552 squares. The route and the ECO reroute were run again
-from the unchanged global route.
+squares are removed after the route (``flow/common/cut_guard.tcl``,
+commit bce9a04). The 402 gates give 30,552 squares. The route and the ECO
+reroute were run again from the unchanged global route.
 
 .. code-block:: text
 

@@ -166,3 +166,14 @@ measured because its rail is not in one piece. The scan shift simulation
 passes on the routed netlists (8 chains, the longest 10,075 flops). DRC,
 LVS, equivalence, gate-level simulation and the rest were not run on this
 database.
+
+Output register gates
+---------------------
+
+Routed, the miss from ``m_axis_join_tready`` into the output register's
+one gate enable grew to 103.8 ps. That gate of 545 flops stood 190 ps
+ahead of the other flops on the spine tree, so the output register now has
+sixteen clock gates of up to 35 flops in its place (commit 7bb7f51). The
+gates stand with the leaf buffers and see the clock near the mean. The
+bench, mutants and coverage give the same figures as before. The change
+was first taken through global route in run ``top_grt_trial``.

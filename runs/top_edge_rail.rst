@@ -69,10 +69,11 @@ Fix
 ---
 
 The core now runs from one row above the die's bottom to one row below its
-top (0.27 to 859.68 um, full width), and ``initialize_floorplan`` makes its
-3,183 rows from the core's origin. The floorplan stops if the first row
-does not start there. One row is the period of the kit's M2 track pattern,
-so the M2 track grid is unchanged and every cell keeps its pins on tracks.
+top (0.27 to 859.68 um, full width, commit 8f598cc), and
+``initialize_floorplan`` makes its 3,183 rows from the core's origin. The
+floorplan stops if the first row does not start there. One row is the
+period of the kit's M2 track pattern, so the M2 track grid is unchanged
+and every cell keeps its pins on tracks.
 The band and the north region have their edges on row edges counted from
 the core's origin (band 230.04 to 629.91 um, north 819.99 to 859.68 um).
 

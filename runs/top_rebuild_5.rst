@@ -140,3 +140,21 @@ two V1.S.2 markers lay inside slice instances, the class that the slice's
 V1 corner guards now prevent. Whether this draw covered their places was
 not looked at, and the other 2,064 windows were not drawn.
 
+Read port base copies
+---------------------
+
+In run ``top_rebuild_4`` the placer left the one ``GATHER_BASE`` register
+between the two read ports, and its bits reached each port's address sum
+over about 490 ps of buffered wire. Each port therefore keeps a registered
+copy of the base beside its adders (commit fd4e3b0), and it presents no
+burst for two cycles after a write of the base, where it waited one. A
+write of the base is acknowledged over the AHB handshake many core cycles
+later, so the interface is unchanged. The bench, mutants and coverage gave
+the same figures as before, with the same three survivors.
+
+The copies carry a ``keep`` attribute on their signal, but that keeps the
+wire and not the flop, and ``opt_merge`` joined the two copies, which are
+equal flop for flop. That is why this run's netlist has only
+``u_read_port1.base`` and the miss stayed at -53.5 ps. Synthesis now also
+marks the flops that drive a kept signal as kept (commit adfda3b), and run
+``top_rebuild_6`` has both copies.

@@ -55,7 +55,8 @@ Flow
 
 The global route had no overflow. The detailed route ran to its end with
 no marker in about 103 minutes at 14 threads, with a CI run on the machine
-for part of it.
+for part of it. At the tree stage the top's hold buffers took 1.09% of its
+cell area, and 15.6% of its cells were SLVT.
 
 The placement came out differently from run ``top_rebuild_5`` in one
 respect that matters. The order queue's 3,115 flops lie over 165 um of the
@@ -155,3 +156,17 @@ levels check then passed.
 
 Not run on this top: DRC, grid, LVS, IR, the scan and reset simulations,
 gate-level simulation, the own targets script and the ECO stage.
+
+Order queue read in two steps
+-----------------------------
+
+The order queue's paths were changed in the RTL after this run (commit
+677f977). A push is registered before it reaches the 512 entries. The read
+takes two registered steps, a 32-way select inside each group of 32
+entries and then a 16-way select of the group, and the head buffer holds
+four entries where it held three. An entry reaches the head two cycles
+later than before, and the head still advances once per cycle. The bench
+gives the same throughput, 97.16% in order and 86.89% interleaved, and
+coverage passes. One new mutant survives, for a reason that holds by
+construction (run ``bench_mutants``). Run ``top_rebuild_7`` is the first
+top built on it.

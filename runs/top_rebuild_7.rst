@@ -49,8 +49,9 @@ Threshold swap
 The routed top's hold misses at FF were a few ps on scan paths from one
 order queue or join FIFO flop straight into the next one's scan input,
 where only the launching flop can be slowed. The new swap stage
-(``flow/top/hold_swap.tcl``) moves the launching cell of each such path to
-the next slower flavour when its setup slack at SS is at least 60 ps.
+(``flow/top/hold_swap.tcl``, commit be4a736) moves the launching cell of
+each such path to the next slower flavour when its setup slack at SS is at
+least 60 ps.
 Flavours share footprint and pins, so no cell moves and no wire changes.
 On the routed database:
 
@@ -107,6 +108,10 @@ The output register gates' enables and the read port paths pass. The one
 path left is the core reset into ``m1_axi_arvalid``, whose buffer chain the
 repair could not rebuild (RSZ-0075 on each of its wire buffers).
 
+The ECO stage had stayed out of the default build since run
+``top_eco_trial``. With this run it is back in, and the swap follows it
+(commit 4895320).
+
 The swap stage's first form broke the wires
 -------------------------------------------
 
@@ -118,8 +123,8 @@ routed and the ECO databases and 34,889 on the swap database. The swap
 stage extracted parasitics in its own session and then wrote the database,
 and extraction rewrites the wires that it reads, dropping the router's
 patches. The stage now reads the SPEF of a separate extraction session
-(``flow/top/extract.tcl``) and leaves the wires alone, and the same window
-then had no marker. The route-then-swap database of the first part of this
+(``flow/top/extract.tcl``, commit 4895320) and leaves the wires alone, and
+the same window then had no marker. The route-then-swap database of the first part of this
 run had the same fault, so its slack figures above are from slightly
 changed wires, and it was not used further.
 
