@@ -50,6 +50,11 @@ set spine_net [[$tap findITerm Y] getNet]
 # the group's centre and standing with the branches. As one gate with mid
 # buffers below it, its gated net ran about 200 um of M5, and routed, its
 # flops were the spine's latest, 30 ps after the rest (run top_rebuild_2).
+# Their leaves take about 20 flops, where the ungated leaves take 30. The
+# global router keeps only the non-leaf clock nets on M4 and up, so a leaf's
+# net is routed on M2 and M3 like a signal, and in the crowded east of the
+# band a leaf of 34 FIFO flops with 47 um of M3 left 67.6 ps of slew at TT
+# on its farthest flop, against 60 ps (run top_rebuild_8).
 #
 # A gate of up to 40 flops drives them alone if they lie within 30 um (half
 # the perimeter of their box). Otherwise it drives them through buffers of
@@ -129,7 +134,7 @@ foreach iterm [$spine_net getITerms] {
   }
   $inst swapMaster $large_gate
   set index [llength $large_gates]
-  set leaves [drive_groups [sink_groups $sinks 30] BUFx16f_ASAP7_75t_SL spine_gate_leaf_$index]
+  set leaves [drive_groups [sink_groups $sinks 20] BUFx16f_ASAP7_75t_SL spine_gate_leaf_$index]
   set groups [sink_groups $leaves 5]
   foreach group $groups gate [clone_gate $inst [llength $groups]] {
     foreach input $group {

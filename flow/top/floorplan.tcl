@@ -223,38 +223,53 @@ set north_group [make_region spine_north $spine_left $north_bottom $spine_right 
 # at its latitude, outside the band. Pairs 1 and 2 stand beside the band,
 # and their OR, a module of its own that also takes the bus from the outer
 # pair, belongs to the band like the rest of the spine.
+#
+# Each outer pair's gates get a region of their own in the spine column at
+# the pair's latitude. Left in the top level, whose region is the whole die
+# less the slices, they kept global placement from converging, and its
+# revert took the band back to an iteration before it had spread (run
+# top_rebuild_8).
 set release_cells {}
-set release_nets {}
-set todo {}
-foreach entry $slices {
-  if {[lindex $entry 0] / 2 ni {0 3}} continue
-  foreach iterm [[lindex $entry 1] getITerms] {
-    if {[string match rel_* [[$iterm getMTerm] getName]] && [$iterm isOutputSignal]} {
-      lappend todo [$iterm getNet]
+foreach pair {0 3} {
+  set release_nets {}
+  set todo {}
+  foreach entry $slices {
+    if {[lindex $entry 0] / 2 != $pair} continue
+    foreach iterm [[lindex $entry 1] getITerms] {
+      if {[string match rel_* [[$iterm getMTerm] getName]] && [$iterm isOutputSignal]} {
+        lappend todo [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {$net eq "NULL" || [dict exists $release_nets [$net getName]]} continue
+    dict set release_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      set pure 1
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        if {![dict exists $release_nets [[$input getNet] getName]]} { set pure 0 }
+      }
+      if {!$pure || [dict exists $release_cells [$inst getName]]} continue
+      dict set release_cells [$inst getName] $pair
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} { lappend todo [$output getNet] }
+      }
     }
   }
 }
-while {[llength $todo]} {
-  set todo [lassign $todo net]
-  if {$net eq "NULL" || [dict exists $release_nets [$net getName]]} continue
-  dict set release_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential]} continue
-    set pure 1
-    foreach input [$inst getITerms] {
-      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-      if {![dict exists $release_nets [[$input getNet] getName]]} { set pure 0 }
-    }
-    if {!$pure || [dict exists $release_cells [$inst getName]]} continue
-    dict set release_cells [$inst getName] 1
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal]} { lappend todo [$output getNet] }
-    }
-  }
-}
+
+set pair0_bottom [expr {$south_edge + 3 * ($slice_height + $channel)}]
+set release_groups [dict create \
+  0 [make_region release_pair0 $spine_left [expr {max([on_rows $pair0_bottom ceil], $band_top)}] \
+    $spine_right [expr {min([on_rows [expr {$pair0_bottom + $slice_height}] floor], $north_bottom)}]] \
+  3 [make_region release_pair3 $spine_left [expr {max([on_rows $south_edge ceil], $core_bottom)}] \
+    $spine_right [expr {min([on_rows [expr {$south_edge + $slice_height}] floor], $band_bottom)}]]]
 
 set counts {band 0 north 0 release 0}
 foreach inst [$block getInsts] {
@@ -262,6 +277,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
   set name [$inst getName]
   if {[dict exists $release_cells $name]} {
+    [dict get $release_groups [dict get $release_cells $name]] addInst $inst
     dict incr counts release
     continue
   }

@@ -19,6 +19,8 @@ file mkdir $report_dir
 # The spine tree is built on an M4 and M5 estimate. Routed like any signal,
 # the tap's net to the mains took 81 um of M3 and 107.3 ps against the
 # estimate's 53.0 ps (run top_closure), so clock nets stay on M4 and up.
+# The router applies the clock range to non-leaf clock nets only, and the
+# leaf nets, which drive the registers, take the signal range.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # M2 and M3 are derated as in the slice, to keep room for pin access in the
@@ -28,6 +30,52 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # which took setup from -66 to -247 ps before repair (run top_route_estimate).
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
+
+# Channels between the pairs
+# An east or west pin that lies at the height of a channel between two
+# pairs could take its wire to the spine column along the channel on M2,
+# 124 um of it on one constant output, at 346 ps of slew (run
+# top_rebuild_8). Over the slices only M6 and M7 are free, so M2 to M5 are
+# closed to the global router in the channels and at the die's ends too, and
+# every port net crosses the slice columns on M6 or M7. The last 5 um before
+# each slice's spine edge stay open for the slice pins.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set pin_margin [expr {round(5.0 * $dbu)}]
+set columns {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set west [expr {[$box xMin] < ([$core xMin] + [$core xMax]) / 2}]
+  dict lappend columns $west [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set closed 0
+dict for {west boxes} $columns {
+  set boxes [lsort -integer -index 1 $boxes]
+  if {$west} {
+    set x0 [$core xMin]
+    set x1 [expr {[lindex $boxes 0 2] - $pin_margin}]
+  } else {
+    set x0 [expr {[lindex $boxes 0 0] + $pin_margin}]
+    set x1 [$core xMax]
+  }
+  set bottom [$core yMin]
+  foreach box [concat $boxes [list [list 0 [$core yMax] 0 [$core yMax]]]] {
+    set top [lindex $box 1]
+    if {$top > $bottom} {
+      foreach layer {M2 M3 M4 M5} {
+        set_global_routing_region_adjustment \
+          [list [expr {$x0 / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$top / double($dbu)}]] \
+          -layer $layer -adjustment 1.0
+      }
+      incr closed
+    }
+    set bottom [lindex $box 3]
+  }
+}
+if {$closed != 10} {
+  error "grt: expected 10 channel and end areas beside the slices, found $closed"
+}
 
 # H-tree
 # The tree's nets keep the wires that the H-tree script drew and tuned. They
