@@ -845,9 +845,9 @@ the figures that the limit judges.
 Every SRAM macro is counted at 5 mW, which is 35 mW per slice and 280 mW for
 the block.
 
-At SS the slice drops 1.22% on VDD and 1.32% on VSS, and the top 1.02%
-on VDD and 0.98% on VSS, in the sign-off runs of both levels (run
-``top_rebuild_8``).
+At SS the slice drops 1.22% on VDD and 1.32% on VSS in its whole sign-off
+run, and the top 0.88% on VDD and 0.94% on VSS in the sign-off IR check of
+run ``top_rebuild_9``.
 
 Floorplan
 ---------
@@ -1173,9 +1173,8 @@ chain, between ``scan_in`` and its first slice. The spine's flops are cut
 into seven groups by height, chain 0 taking the southernmost, and after the
 clock tree each group is threaded again leaf by leaf. Chain 7 holds the
 ``hclk`` flops of the north end alone. The routed netlists of run
-``top_rebuild_8`` give these lengths, as the scan shift simulation of that
-run read them. Its shift through the top had not finished when the run was
-recorded, so only the slice's chains are shown to shift there:
+``top_rebuild_9`` give these lengths, and its scan shift simulation
+shifted a pattern through all eight chains (17,346 bits, none wrong):
 
 .. list-table::
    :header-rows: 1

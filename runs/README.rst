@@ -550,3 +550,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 0 router markers at both levels; slice DRC clean in 48 windows; top DRC not run
      - slice 5,298; top 8,578 (spine cells)
+   * - ``top_rebuild_9``
+     - top
+     - top from synthesis on commit 2429840 with the flow of commit 061ffcf (release gates in regions, channels closed at global route, smaller gate leaves); route, ECO stage and threshold swap; top sign-off in groups, flat timing in both modes (insertion 570.9 ps, skew 70.1 ps), own checks
+     - top +0.5 (sign-off), -73.1 before the ECO; flat -13.7
+     - top 0 (sign-off); flat -31.1
+     - top +4.3 (sign-off); flat +1.5
+     - 0
+     - 0 router markers after the route and after the ECO; top DRC not run
+     - top 8,652.7 (spine cells)

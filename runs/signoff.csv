@@ -5,19 +5,19 @@ hj_gather,bench_four_match_rows_per_cycle,0.977
 hj_gather,bench_interleaved_throughput_pct,86.89
 hj_gather,bench_single_match_rows_per_cycle,0.998
 hj_gather,bench_throughput_pct,97.16
-hj_gather,cell_area_um2,8022.65
+hj_gather,cell_area_um2,8652.68
 hj_gather,core_area_um2,253687
 hj_gather,die_area_um2,253687
-hj_gather,excepted_endpoints,488
+hj_gather,excepted_endpoints,520
 hj_gather,exceptions,16
-hj_gather,hold_slack_ns,-0.04276
+hj_gather,hold_slack_ns,0.004328
 hj_gather,max_delays_ns,0.9
 hj_gather,period_ns,0.9375
 hj_gather,power_mw,555.321
-hj_gather,setup_slack_ns,-0.0725
-hj_gather,synth_cells,34836
-hj_gather,timed_endpoints,43644
-hj_gather,wire_length_um,1.4486e+06
+hj_gather,setup_slack_ns,0.000535
+hj_gather,synth_cells,35534
+hj_gather,timed_endpoints,44396
+hj_gather,wire_length_um,1.37967e+06
 hj_slice,bench_cycles,7032
 hj_slice,bench_descending_throughput_pct,96.15
 hj_slice,bench_four_match_rows_per_cycle,0.977
