@@ -38,10 +38,14 @@ set_global_routing_layer_adjustment M3 0.30
 # top_rebuild_8). Over the slices only M6 and M7 are free, so M2 to M5 are
 # closed to the global router in the channels and at the die's ends too, and
 # every port net crosses the slice columns on M6 or M7. The last 5 um before
-# each slice's spine edge stay open for the slice pins.
+# each slice's spine edge stay open for the slice pins. Each closed area
+# reaches 2 um into the slices, since the router left a gcell row that
+# straddles a slice's edge open, and 383 port nets ran along those rows, up
+# to 143.5 um of them on M2 to M5 (run top_rebuild_9).
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set pin_margin [expr {round(5.0 * $dbu)}]
+set overlap [expr {round(2.0 * $dbu)}]
 set columns {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -63,9 +67,11 @@ dict for {west boxes} $columns {
   foreach box [concat $boxes [list [list 0 [$core yMax] 0 [$core yMax]]]] {
     set top [lindex $box 1]
     if {$top > $bottom} {
+      set y0 [expr {max($bottom - $overlap, [$core yMin])}]
+      set y1 [expr {min($top + $overlap, [$core yMax])}]
       foreach layer {M2 M3 M4 M5} {
         set_global_routing_region_adjustment \
-          [list [expr {$x0 / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$top / double($dbu)}]] \
+          [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]] \
           -layer $layer -adjustment 1.0
       }
       incr closed
