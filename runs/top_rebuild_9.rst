@@ -104,7 +104,8 @@ the same 17 pins. No port net is over the limit, where run
 ``top_rebuild_8`` missed on one. The levels check failed because the top's
 make rewrote the slice's GDS, whose stream is not byte for byte
 repeatable, after the slice's whole run had judged the earlier copy. A
-second whole run of the slice on the new copy was started. The record
+second whole run of the slice on the new copy read SIGNOFF PASS with 29
+checks, and the top's levels check then passed. The record
 check differs from ``runs/signoff.csv`` on the top's cell area, synthesis
 cells and excepted endpoints, which the RTL and flow changes moved, and
 those rows now hold this run's figures.
@@ -157,8 +158,9 @@ wrong or unknown, chain lengths as in run ``top_rebuild_8``). The targets
 script measured the routed tap spread (14.7 ps at SS, 14.3 ps at FF, taps
 at 311.6 to 326.3 ps), the hold-buffer share (slice 5.53%, top 1.87%) and
 the SLVT share (slice 16.01%, top 13.20%). The top's cut-chain scan test
-and the rest of the targets script were still running when this record
-was written.
+fails as it must ("the cut chain failed the simulation"). The targets
+script's own damaged-input tests were still running when this record was
+written.
 
 Port nets in the channels
 -------------------------
