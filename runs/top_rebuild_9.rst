@@ -159,8 +159,8 @@ script measured the routed tap spread (14.7 ps at SS, 14.3 ps at FF, taps
 at 311.6 to 326.3 ps), the hold-buffer share (slice 5.53%, top 1.87%) and
 the SLVT share (slice 16.01%, top 13.20%). The top's cut-chain scan test
 fails as it must ("the cut chain failed the simulation"). The targets
-script's own damaged-input tests were still running when this record was
-written.
+script passes with every miss listed in ``signoff/pending``, and each of
+its parts fails on its damaged input (``make targets-test``).
 
 Port nets in the channels
 -------------------------
