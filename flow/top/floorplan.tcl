@@ -293,6 +293,36 @@ foreach inst [$block getInsts] {
     dict incr counts band
   }
 }
+# Unnamed cells between hclk-side cells
+# Synthesis names some cells of the hclk side after no module, such as the
+# inverter between the two stages of each hclk synchronizer. In the band it
+# stood 190 um from both flops (run top_rebuild_9). A cell whose every
+# neighbour is at the north end goes there too.
+set north_cells {}
+foreach inst [$band_group getInsts] {
+  if {[[$inst getMaster] isSequential]} continue
+  set neighbours 0
+  set north_only 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]]} { set north_only 0 }
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {[$other getInst] eq $inst} continue
+      incr neighbours
+      if {$group eq "NULL" || [$group getName] ne "spine_north"} { set north_only 0 }
+    }
+  }
+  if {$north_only && $neighbours} { lappend north_cells $inst }
+}
+foreach inst $north_cells {
+  $band_group removeInst $inst
+  $north_group addInst $inst
+}
+dict incr counts band [expr {-[llength $north_cells]}]
+dict incr counts north [llength $north_cells]
+
 puts "floorplan: [dict get $counts band] cells in the mid-height band, [dict get $counts north] at the north end,\
  [dict get $counts release] on the release bus"
 if {[dict get $counts north] == 0} {

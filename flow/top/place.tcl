@@ -17,8 +17,8 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Port and repair buffers join no group, and the placers would push those
 # that land in a fenced region out of it. Each one is given to the region
-# at its height, since both regions span the spine column. Tie cells are of
-# their own LEF class and were once left out, so the placer pushed the
+# at its height, since every region spans the spine column. Tie cells are
+# of their own LEF class and were once left out, so the placer pushed the
 # constant outputs' ties past the band's ends, 200 um from their loads (run
 # top_rebuild_5).
 proc adopt_new_cells {} {
@@ -131,6 +131,42 @@ foreach {cell port} [list $tie_low_cell L $tie_high_cell H] {
   set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
   repair_tie_fanout -separation 0.5 $library/$cell/$port
 }
+
+# Each tie joins its load's group. Nothing is placed yet, so a tie's own
+# height says nothing about where it belongs. Taken by height, the ties of
+# the reset synchronizers joined the outer pairs' regions, up to 238 um from
+# their flops, and their buffered nets ended up to 345 ps over the slew limit
+# on M3 (run top_rebuild_9). A tie whose load has no group, a port buffer or
+# a slice pin, is moved to its load and joins the region at that height.
+set tie_groups {}
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} { lappend loads $other }
+      }
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "place: tie [$inst getName] has [llength $loads] loads, where repair_tie_fanout leaves one"
+  }
+  set load [lindex $loads 0]
+  set group [[$load getInst] getGroup]
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  if {$group ne "NULL"} {
+    $group addInst $inst
+    dict incr tie_groups [$group getName]
+  } else {
+    set box [$load getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    dict incr tie_groups "load without group"
+  }
+}
+puts "place: tie cells by their load's group: $tie_groups"
 adopt_new_cells
 global_connect
 
