@@ -22,7 +22,7 @@ and hold on the extracted routed slice and routes it again. Since commit
 ECO stage and the threshold swap that follows it, which moves the launching
 flop of a short hold path to a slower flavour without moving a cell or a
 wire. The slice has passed sign-off, and the top has not (run
-``top_rebuild_9``, built through the ECO stage and the swap).
+``top_rebuild_10``, built through the ECO stage and the swap).
 Section Status of *Sungazer-HJ* lists what the sign-off runs still find.
 
 .. list-table::
@@ -130,9 +130,9 @@ Clocks and resets
    * - ``clk``
      - 1.067 GHz (0.9375 ns)
      - the DDR5 channel's 8,533 MT/s divided by eight. It enters an H-tree
-       whose nine taps see it 311.6 to 326.3 ps after the pin, and the
-       flops at most 570.9 ps after it, at SS on both routed levels (run
-       ``top_rebuild_9``). The limit for any flop is 590 ps.
+       whose nine taps see it 313.5 to 329.4 ps after the pin, and the
+       flops at most 574.1 ps after it, at SS on both routed levels (run
+       ``top_rebuild_10``). The limit for any flop is 590 ps.
    * - ``hclk``
      - 533 MHz (1.875 ns) or slower
      - AHB-Lite fabric clock, asynchronous to ``clk``. Both clocks run
@@ -183,8 +183,8 @@ SRAM at 5 mW.
      - ``top_rebuild_8``
    * - ``hj_gather``
      - 0.88%
-     - 0.94%
-     - ``top_rebuild_9``
+     - 0.82%
+     - ``top_rebuild_10``
 
 Port budgets
 ------------
@@ -266,7 +266,7 @@ The block has eight scan chains between ``scan_in[k]`` and ``scan_out[k]``,
 shifted with ``scan_en`` high and both clocks at 10 ns. Chains 0 to 6 run on
 ``clk`` and pass the spine's flops and then the slices' chains. Chain 7 runs
 on ``hclk`` and holds the 99 flops of the AHB-Lite side. The longest chain
-has 10,097 flops (run ``top_rebuild_9``), so a full load takes 10,097 shift
+has 10,097 flops (run ``top_rebuild_10``), so a full load takes 10,097 shift
 cycles, about 101 us. Every scan flop inverts, and chains 1 to 5 and 7 have
 an odd length, so they return the shifted value inverted. The specification,
 section Scan, gives each chain. ``scan_en`` must be low in functional mode.
@@ -275,7 +275,7 @@ Not yet delivered
 -----------------
 
 The LEF abstract and the Liberty model of ``hj_gather`` are not built. The
-slice is signed off and the top is not (run ``top_rebuild_9``). The top's
+slice is signed off and the top is not (run ``top_rebuild_10``). The top's
 open items are the rows of ``signoff/pending``, which the README's State
 section gives with their figures. The bench runs read latencies
 of 10 to 80 cycles, so the read latency of about 200 cycles that the reorder slots cover at the full rate is one of the

@@ -846,8 +846,8 @@ Every SRAM macro is counted at 5 mW, which is 35 mW per slice and 280 mW for
 the block.
 
 At SS the slice drops 1.22% on VDD and 1.32% on VSS in its whole sign-off
-run, and the top 0.88% on VDD and 0.94% on VSS in the sign-off IR check of
-run ``top_rebuild_9``.
+run, and the top 0.88% on VDD and 0.82% on VSS in the sign-off IR check of
+run ``top_rebuild_10``.
 
 Floorplan
 ---------

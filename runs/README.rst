@@ -559,3 +559,12 @@ area counts standard cells and taps, without the macros.
      - 0
      - 0 router markers after the route and after the ECO; top DRC not run
      - top 8,652.7 (spine cells)
+   * - ``top_rebuild_10``
+     - top
+     - top from the floorplan with the netlist of run ``top_rebuild_9`` and the flow of commit ec51f88 (each tie cell in its load's group, the channel areas reaching 2 um into the slices); route, ECO stage and threshold swap; top sign-off in groups, flat timing (insertion 574.1 ps, skew 66.2 ps), reset simulation, targets
+     - top -43.2 (sign-off), -69.5 before the ECO; flat -43.2
+     - top -2,509 (sign-off); flat -2,509.4
+     - top +4.5 (sign-off); flat +1.9
+     - 0
+     - 0 router markers after the route and after the ECO; top DRC not run
+     - top 8,587.4 (spine standard cells)

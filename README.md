@@ -10,9 +10,9 @@ rate divided by eight) in ASAP7: eight copies of one hardened slice
 (`hj_slice`, seven SRAM macros each) around a spine (`hj_gather`), 56 macros
 in all.
 
-<img src="runs/top_rebuild_9.png" alt="routed top level of run top_rebuild_9" height="320">
+<img src="runs/top_rebuild_10.png" alt="routed top level of run top_rebuild_10" height="320">
 
-The picture shows the routed top of run `top_rebuild_9`: the eight slice
+The picture shows the routed top of run `top_rebuild_10`: the eight slice
 abstracts (grey), placed plain on the west and mirrored on the east, the
 read data and joined rows crossing pairs 1 and 2 on M6 (red) from the port
 buffers at the spine column's edge, and the spine column's long wires on M7
@@ -23,36 +23,36 @@ buffers at the spine column's edge, and the spine column's long wires on M7
 The slice `hj_slice` is signed off. Its whole sign-off run reads SIGNOFF
 PASS with 29 checks (setup +43.3 ps, hold +1.9 ps at FF, IR 1.22% on VDD
 and 1.32% on VSS). The top `hj_gather` is not signed off. Run
-`top_rebuild_9` built it from commit 2429840 with the flow of commit
-061ffcf, through the route, the ECO stage and the threshold swap. On that
-database sign-off's setup and hold pass in every mode and corner (+0.5 ps
-setup at SS, +4.3 ps hold at FF), as do clock slew at TT (46.9 ps), the
-RTL check, equivalence, gate-level simulation, routing and the rest of the
-checks that were run. Slew misses on 17 pins of the asynchronous reset
-nets, and flat timing misses setup by 13.7 ps on slice-to-spine paths.
-The top's sign-off ran as groups of checks, not as one whole run, and DRC
-was not run on its flat GDS. `signoff/pending` lists each open item with
-its figure and cause. The table gives the targets against this run.
+`top_rebuild_10` built it from commit 2429840's netlist with the flow of
+commit ec51f88, through the route, the ECO stage and the threshold swap.
+On that database the electrical check passes, and so do hold in every mode
+and corner, grid, power, IR, LVS and routing (the checks run, as groups).
+Setup misses by 43.2 ps at SS on 89 endpoints, 82 of them on one bit of
+the order queue's push data, whose fanout the ECO stage buffered without
+timing the new net. Flat timing misses by the same path. Sign-off of the
+top ran as groups of checks, not as one whole run, and DRC was not run on
+its flat GDS. `signoff/pending` lists each open item with its figure and
+cause. The table gives the targets against this run.
 
 | target (SS, 0.63 V, 100 C, 5% OCV; hold at FF) | limit | measured | run |
 |---|---|---|---|
 | throughput, one probe or joined row a cycle | at least 95% | 97.16%; 86.89% with the beats of different bursts interleaved (miss) | sign-off bench, `+test=workload` |
-| setup at 0.9375 ns | slack at least 0 | slice +43.3 ps; top +0.5 ps (+42.5 ps in `shift`); flat -13.7 ps in `func` (TNS -31.1 ps, slice-to-spine paths, miss), +42.5 ps in `shift` | `top_rebuild_9`; slice whole run on the same files |
-| hold at the fast corner, and at SS | slack at least 0 | slice +1.9 ps at FF; top +4.3 ps at FF, +11.5 ps at SS; flat +1.5 ps at FF and +11.5 ps at SS in `func`, +6.3 ps at FF in `shift`; boundary paths +45.6 ps at FF | `top_rebuild_9` |
-| H-tree tap arrival spread | at most 20 ps | 14.7 ps at SS and 14.3 ps at FF on the routed top's extraction, taps at 311.6 to 326.3 ps at SS | `top_rebuild_9` (`make htree-routed-taps`) |
-| insertion delay, clock pin to any flop | at most 590 ps | 570.9 ps flat at SS | `top_rebuild_9` (`make flat`) |
-| skew across the hierarchy | at most 100 ps | 70.1 ps flat at SS | `top_rebuild_9` (`make flat`) |
-| hold buffers | at most 10% of cell area | slice 5.53%; top 1.87% | `top_rebuild_9` (targets script) |
-| SLVT cells | at most 25% of cells | slice 16.01%; top 13.20% | `top_rebuild_9` (targets script) |
-| static IR drop per rail, at SS | at most 3% (1.5% slice, 1.5% top) | slice 1.22% (VDD) and 1.32% (VSS); top 0.88% (VDD) and 0.94% (VSS) | sign-off ir, `top_rebuild_9` |
+| setup at 0.9375 ns | slack at least 0 | slice +43.3 ps; top -43.2 ps in `func` on 89 endpoints (TNS -2,509 ps, miss), +88.9 ps in `shift`; flat -43.2 ps in `func` (the same paths), slice-to-spine paths -0.2 ps | `top_rebuild_10`; slice whole run on the same files |
+| hold at the fast corner, and at SS | slack at least 0 | slice +1.9 ps at FF; top +4.5 ps at FF, +15.6 ps at SS; flat +1.9 ps at FF and +15.6 ps at SS in `func`; boundary paths +46.0 ps at FF | `top_rebuild_10` |
+| H-tree tap arrival spread | at most 20 ps | 15.8 ps at SS and 15.0 ps at FF on the routed top's extraction | `top_rebuild_10` (`make htree-routed-taps`) |
+| insertion delay, clock pin to any flop | at most 590 ps | 574.1 ps flat at SS | `top_rebuild_10` (`make flat`) |
+| skew across the hierarchy | at most 100 ps | 66.2 ps flat at SS | `top_rebuild_10` (`make flat`) |
+| hold buffers | at most 10% of cell area | slice 5.53%; top 1.72% | `top_rebuild_10` (targets script) |
+| SLVT cells | at most 25% of cells | slice 16.01%; top 13.15% | `top_rebuild_10` (targets script) |
+| static IR drop per rail, at SS | at most 3% (1.5% slice, 1.5% top) | slice 1.22% (VDD) and 1.32% (VSS); top 0.88% (VDD) and 0.82% (VSS) | sign-off ir, `top_rebuild_10` |
 | gather return, west pin to the farthest ROB write | at most 5 cycles | 3 cycles by construction, asserted in the spine and in the slice | sign-off bench |
 | compare and select | the cycle after the registered bank read | asserted in the key table | sign-off bench |
 | slice utilization at RTL freeze | 53% | 53.6% (cells, taps and macros over the core, at the floorplan) | `release_1_0` |
 | outline (die area) | slice 21,884 um2, top 253,688 um2 | slice 21,883.5 um2, top 253,687.0 um2 | sign-off, `top_rebuild_9` |
 | plain channels | at most 12 um | 11.52 to 11.56 um | `release_1_0` |
-| router markers, DRC, LVS | none beyond a stock block's | slice 0 router markers, DRC clean in 48 windows, LVS passes; top 0 markers after the route and after the ECO, sign-off routing and LVS pass, DRC not run | `top_rebuild_9`; slice whole run |
+| router markers, DRC, LVS | none beyond a stock block's | slice 0 router markers, DRC clean in 48 windows, LVS passes; top 0 markers after the route and after the ECO, sign-off routing and LVS pass, DRC not run | `top_rebuild_10`; slice whole run |
 | cells | about 190,000; slice 22,000, spine 14,000 | slice 25,817 at synthesis; top (spine) 35,534 at synthesis, 48,191 placed | sign-off size and placement, `top_rebuild_9` |
-| power at TT with the workload's activity | (reported, no limit) | slice 67.42 mW in its own run; the top's own cells 33.58 mW (sign-off power group, slices and SRAMs not counted in it) | `top_rebuild_9` |
+| power at TT with the workload's activity | (reported, no limit) | slice 67.42 mW in its own run; the top's own cells 33.03 mW (sign-off power group, slices and SRAMs not counted in it) | `top_rebuild_10` |
 
 ## Release 1.0
 
@@ -85,11 +85,28 @@ Other weaknesses, known but not a sign-off item:
   written reason and does not verify it, because its first stage also
   feeds the AHB-Lite slave's hold of a transfer taken during the release.
 - The top's detailed route and the ECO stage's reroute of every net each
-  take about 1 h 40 min at 14 threads (run `top_rebuild_9`), with most of
-  the first passes' markers in the band near its west edge.
+  take about 1 h 40 min at 14 threads (runs `top_rebuild_9` and
+  `top_rebuild_10`), with most of the first passes' markers in the band
+  near its west edge. The spine column's wires run mostly on M3 and M5
+  (40.5% and 29.2% of their global route capacity, against 7.8% on M6 and
+  1.8% on M7, run `top_rebuild_10`).
+- The top's ECO stage times the nets that its own repair creates without
+  parasitics, and then routes every net again, so its 5 ps margin does not
+  hold (run `top_rebuild_10`: +7.4 ps in the stage, -43.2 ps routed). The
+  global route stage runs no slew repair after its setup repair, which can
+  remove buffers.
+- The slice's timing view ends each output arc in the pin's own slew, so
+  the top times the wire beyond a slice pin as driven by that edge and not
+  by the slice's port buffer. On the release outputs this read 44.8 ps
+  more slack than flat timing (run `top_rebuild_10`'s record, on the
+  database of `top_rebuild_9`).
 - The global router leaves the M5 and M3 columns at the die's east and west
-  edges open beside the port pins, so port nets take short steps there
-  (up to about 35 um in a trial of the flow's next commit).
+  edges open beside the port pins, so port nets take short steps there. No
+  port net misses slew in run `top_rebuild_10`.
+- Sign-off's DRC of the top runs on 516 of its 2,580 windows of 10 um. A
+  run on the flat GDS of `top_rebuild_9` took about 4 minutes a window at
+  six windows in parallel and was stopped after two rounds, so the top's
+  DRC alone should take about 2.5 hours at 14 in parallel.
 
 ## RTL freeze
 
