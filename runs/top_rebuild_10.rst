@@ -173,7 +173,8 @@ Sign-off of the top
 
 Sign-off ran on the swap database in groups of checks, each with an output
 folder of its own, and not as one whole run. DRC was not run on the flat
-GDS. The electrical check passes, with no pin over the slew limit:
+GDS. The electrical check passes, with no pin over the slew limit (the
+worst at SS is 276.3 ps, at ``_43709_/B``):
 
 .. code-block:: text
 
@@ -188,8 +189,10 @@ Of the 89 setup misses, 82 are bit 4 of the order queue's entries, and 7
 run from read port 1's ``head_valid[2]`` into its request entries, up to
 -9.7 ps. The ECO had met those 7 with its margin before it routed every net
 again. Hold passes at every corner (+4.5 ps at FF, +15.6 ps at SS), and
-the shift mode's setup has +88.9 ps. Grid, power, IR, LVS, size, design,
-equivalence, structure, crossings and the bench pass.
+the shift mode's setup has +88.9 ps. Clocks pass (clock slew at TT 39.3
+ps, port skew 26.2 ps at SS against 46.9 ps), and so do grid, power, IR,
+LVS, the RTL check, size, design, equivalence, structure, crossings,
+placement, corners, parasitics and the bench.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +208,10 @@ equivalence, structure, crossings and the bench pass.
      - +4.5 ps
    * - pins over the slew limit
      - 17 (665.4 ps, the synchronizers' tie nets)
-     - 0
+     - 0 (worst 276.3 ps)
+   * - clock slew at TT
+     - 46.9 ps
+     - 39.3 ps
    * - IR drop VDD / VSS
      - 0.88% / 0.94%
      - 0.88% / 0.82%
@@ -231,17 +237,26 @@ equivalence, structure, crossings and the bench pass.
      - 1 h 41 min / about 1 h 40 min
      - 1 h 47 min / 1 h 40 min
 
-The reset simulation passes at both levels. The targets script measured
-the routed tap spread, the insertion delay and skew, and the hold-buffer
-and SLVT shares above.
+Flat timing in the shift mode has +88.9 ps of setup at SS and +5.8 ps of
+hold at FF. The reset simulation passes at both levels. The targets script
+measured the routed tap spread, the insertion delay and skew and the
+hold-buffer and SLVT shares above, and passes with its one miss listed:
+
+.. code-block:: text
+
+   hj_flat_setup              -43.2 ps      WNS at least 0 ps  FAIL    listed
+   targets: PASS, every missed target is listed in signoff/pending
 
 Not run on this build
 ---------------------
 
-A whole sign-off run of the top, DRC on its flat GDS, the top's cut-chain
-scan test, ``make targets-test``, and a second whole run of the slice on
-the slice GDS that the top's make wrote again, which the top's levels check
-needs.
+A whole sign-off run of the top, DRC on its flat GDS, the top's scan shift
+simulation and its cut-chain test (the first was still running when this
+record was written), ``make targets-test``, and a second whole run of the
+slice on the slice GDS that the top's make wrote again, which the top's
+levels check needs. Of the groups that were started, routing, gate-level
+simulation, macros, SDC, constraints, exceptions, goals and the record
+check had not finished either.
 
 Next
 ----

@@ -26,7 +26,8 @@ and 1.32% on VSS). The top `hj_gather` is not signed off. Run
 `top_rebuild_10` built it from commit 2429840's netlist with the flow of
 commit ec51f88, through the route, the ECO stage and the threshold swap.
 On that database the electrical check passes, and so do hold in every mode
-and corner, grid, power, IR, LVS and routing (the checks run, as groups).
+and corner, clocks, the RTL check, grid, power, IR and LVS, among the
+checks that were run.
 Setup misses by 43.2 ps at SS on 89 endpoints, 82 of them on one bit of
 the order queue's push data, whose fanout the ECO stage buffered without
 timing the new net. Flat timing misses by the same path. Sign-off of the
@@ -38,7 +39,7 @@ cause. The table gives the targets against this run.
 |---|---|---|---|
 | throughput, one probe or joined row a cycle | at least 95% | 97.16%; 86.89% with the beats of different bursts interleaved (miss) | sign-off bench, `+test=workload` |
 | setup at 0.9375 ns | slack at least 0 | slice +43.3 ps; top -43.2 ps in `func` on 89 endpoints (TNS -2,509 ps, miss), +88.9 ps in `shift`; flat -43.2 ps in `func` (the same paths), slice-to-spine paths -0.2 ps | `top_rebuild_10`; slice whole run on the same files |
-| hold at the fast corner, and at SS | slack at least 0 | slice +1.9 ps at FF; top +4.5 ps at FF, +15.6 ps at SS; flat +1.9 ps at FF and +15.6 ps at SS in `func`; boundary paths +46.0 ps at FF | `top_rebuild_10` |
+| hold at the fast corner, and at SS | slack at least 0 | slice +1.9 ps at FF; top +4.5 ps at FF, +15.6 ps at SS; flat +1.9 ps at FF and +15.6 ps at SS in `func`, +5.8 ps at FF in `shift`; boundary paths +46.0 ps at FF | `top_rebuild_10` |
 | H-tree tap arrival spread | at most 20 ps | 15.8 ps at SS and 15.0 ps at FF on the routed top's extraction | `top_rebuild_10` (`make htree-routed-taps`) |
 | insertion delay, clock pin to any flop | at most 590 ps | 574.1 ps flat at SS | `top_rebuild_10` (`make flat`) |
 | skew across the hierarchy | at most 100 ps | 66.2 ps flat at SS | `top_rebuild_10` (`make flat`) |
